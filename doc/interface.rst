@@ -1,0 +1,146 @@
+TPMI pair selector interface
+============================
+
+This page lists what you see at the ports and registers of ``tpmi_sel``. The
+number formats and the algorithm are in the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+===================  =====  ======  ========  ====================================
+ Port                 Dir    Width   Clock     Function
+===================  =====  ======  ========  ====================================
+ ``clk``              in     1       --        core clock, 1474.56 MHz
+ ``rst_n``            in     1       async     reset of the ``clk`` domain, active low
+ ``cfg_clk``          in     1       --        control clock, ``clk`` / 2, in phase
+ ``cfg_rst_n``        in     1       async     reset of the ``cfg_clk`` domain, active low
+ ``ch_valid``         in     1       clk       channel beat valid
+ ``ch_ready``         out    1       clk       channel beat accepted when both are 1
+ ``ch_data``          in     192     clk       header or channel beat
+ ``ch_last``          in     1       clk       last beat of a UE
+ ``res_valid``        out    1       clk       result valid
+ ``res_ready``        in     1       clk       result taken when both are 1
+ ``res_data``         out    64      clk       result
+ ``s_axil_*``         --     --      cfg_clk   AXI4-Lite slave, 12-bit address, 32-bit data
+ ``scan_en``          in     1       --        scan shift enable, 0 in functional mode
+ ``scan_mode``        in     1       --        scan mode, bypasses the reset synchronizers
+ ``scan_in``          in     16      --        scan chain inputs
+ ``scan_out``         out    16      --        scan chain outputs
+===================  =====  ======  ========  ====================================
+
+The AXI4-Lite ports are ``awaddr[11:0]``, ``awvalid``, ``awready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``,
+``bvalid``, ``bready``, ``araddr[11:0]``, ``arvalid``, ``arready``,
+``rdata[31:0]``, ``rresp[1:0]``, ``rvalid`` and ``rready``, each with the
+prefix ``s_axil_``. There is no AxPROT. The ports are registered: every
+output comes from a flop, and every input goes to a flop.
+
+Channel stream
+--------------
+
+A beat is transferred on a rising edge of ``clk`` with ``ch_valid`` and
+``ch_ready`` both 1. A UE is one header beat and 256 channel beats, the last
+with ``ch_last`` = 1. The fields of the header and the order of the channel
+beats are in the specification (Channel stream). After each accepted beat
+``ch_ready`` is 0 for at least the next two edges, so the stream runs at one
+beat every three cycles at most. ``ch_valid`` may fall again without a
+transfer, and the data may change while ``ch_ready`` is 0.
+
+``ch_ready`` is 0 while the channel input expects a header and one of the
+following holds: ``CTRL.enable`` is 0, or both banks hold a UE. In the middle
+of a UE it is 0 only during the two cycles after each beat. It is 0 while
+``rst_n`` is low, falling at once with ``rst_n``.
+
+Result stream
+-------------
+
+A result is transferred on a rising edge of ``clk`` with ``res_valid`` and
+``res_ready`` both 1. Once ``res_valid`` is 1, it and ``res_data`` hold until
+the transfer or until ``rst_n`` falls, which withdraws the result at once.
+The result fields are in the specification (Result stream).
+
+Latency
+~~~~~~~
+
+For a UE that arrives when the block is idle (no UE in any bank, in the
+search or in the result queue) with ``res_ready`` held at 1, ``res_valid``
+rises exactly ``LATENCY`` clock edges after the edge that accepts the UE's
+last beat. It is 32 subbands of scoring (6,272 cycles with four lanes, 12,544
+with two) plus the fixed terms below.
+
+========================  ======  =========================================
+ Term                      Cycles  Step
+========================  ======  =========================================
+ (filled in from the RTL)
+========================  ======  =========================================
+
+Registers
+---------
+
+Registers are 32 bits wide, on ``cfg_clk``, at byte addresses aligned to four.
+``wstrb`` selects the bytes written to a read-write register. Unused bits read
+as 0.
+
+==========  ===================  ======  ============  =========================================
+ Address     Name                 Access  Reset         Fields
+==========  ===================  ======  ============  =========================================
+ 0x000       ``ID``               RO      see field     31:16 0x5450, 15:8 version 0x01, 7:0 lane count
+ 0x004       ``CTRL``             RW      0x00000000    0 enable: accept new UEs
+ 0x008       ``STATUS``           RO      --            see below
+ 0x00C       ``COMMIT``           WO      --            0 write 1 to copy both shadow masks to the working masks
+ 0x010       ``MASK1``            RW      0x0FFFFFFF    27:0 shadow mask of panel 1
+ 0x014       ``MASK2``            RW      0x0FFFFFFF    27:0 shadow mask of panel 2
+ 0x018       ``MASK1_ACTIVE``     RO      0x0FFFFFFF    27:0 working mask of panel 1
+ 0x01C       ``MASK2_ACTIVE``     RO      0x0FFFFFFF    27:0 working mask of panel 2
+ 0x020       ``RESULT_COUNT``     RO      0             results transferred on the result stream
+ 0x024       ``DROP_COUNT``       RO      0             malformed UEs dropped
+ 0x028       ``UE_COUNT``         RO      0             headers accepted
+==========  ===================  ======  ============  =========================================
+
+``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
+A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
+are ``clk``-domain levels sampled by the read.
+
+The counters live on ``clk``, are cleared by ``rst_n`` only, and wrap at
+2^32. A read returns their value at the ``cfg_clk`` edge that takes the read
+address. ``ID``, ``STATUS`` and the counters do not change with
+``cfg_rst_n``.
+
+Writes
+~~~~~~
+
+The write address and write data may arrive in either order or together.
+The slave holds each until it has both, then writes the register and raises
+``bvalid`` on the next edge. A write to a read-only register or to
+``COMMIT`` with bit 0 clear changes nothing and returns OKAY. An address
+above 0x028 returns SLVERR (``bresp`` = 2) for a write and SLVERR with data 0
+for a read. Writing ``COMMIT`` with bit 0 and ``wstrb[0]`` set copies both
+shadow masks to the working masks on the ``cfg_clk`` edge on which ``bvalid``
+rises. The specification (Masks) says which UE first uses them.
+
+Order
+~~~~~
+
+The slave handles one transaction at a time. When a read address and a
+complete write are both waiting on the same edge, the read is taken first, so
+a read of a register that is being written returns the old value. A header
+accepted on the ``clk`` edge that coincides with the commit's ``cfg_clk`` edge
+uses the old working masks.
+
+Reset
+~~~~~
+
+While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` are 0, falling at once with ``cfg_rst_n``. A transaction that
+was in progress gets no response. The first edge on which ``awready``,
+``wready`` or ``arready`` can be 1 is the fourth ``cfg_clk`` edge after
+``cfg_rst_n`` rises.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+The specification (Clocks, resets and modes) says what a reset of one domain
+alone does. In short, ``rst_n`` loses every UE in the block and clears the
+counters, and ``cfg_rst_n`` clears the AXI4-Lite slave, ``CTRL`` and the
+masks while the UEs already accepted complete.

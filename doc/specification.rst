@@ -1,0 +1,454 @@
+TPMI pair selector specification
+================================
+
+The TPMI pair selector (``tpmi_sel``) chooses, for every uplink UE with two
+antenna panels that is received at two TRPs, the pair of rank-1 precoders (one
+TPMI per panel) that maximizes the sum rate over both TRPs. It takes the SRS
+channel estimates of one UE from the channel estimator, scores all 784 pairs
+in each of 32 subbands, and hands the best pair and its score to the uplink
+scheduler. The block is hardened flat in ASAP7 at 1474.56 MHz. The SoC
+carries four instances, one for each 100 MHz carrier.
+
+This document is the plan and the specification. Ports and registers are
+listed in the interface description (doc/interface.rst). Every number format
+below is bit-exact, and the reference model (``model/tpmi_model.py``)
+computes exactly what is written here.
+
+Operation
+---------
+
+A UE arrives on the channel stream as one header beat and 256 channel beats.
+Once its last beat has been accepted and the framing checked, the UE waits in
+one of two channel-buffer banks until the search engine is free. The search
+takes 32 subbands. For each subband the Gram unit forms the Gram matrices,
+cross products, quadratic forms and reciprocals, and the hypothesis lanes then
+score every precoder pair, one pair per lane per cycle. The scores are summed
+over the subbands in the score accumulator, and during the last subband every
+lane keeps its best pair. The result unit compares the lane maxima and sends
+the best pair on the result stream.
+
+While one UE is searched, the next UE is loaded into the other bank, and the
+Gram unit prepares subband s+1 while the lanes score subband s. With four
+lanes a new result is therefore ready every 32 x 196 cycles plus a short gap.
+
+Signal model
+------------
+
+For a pair (w1, w2), panel 1 is the desired signal at TRP 1 and panel 2 the
+interferer, and the roles swap at TRP 2. With the MMSE receiver and one
+interferer, the SINR at TRP t follows from the Sherman-Morrison identity::
+
+    SINR_t = (q_d - |x|^2 * r) / sigma2_t
+    q_d = wd^H G_d wd      q_i = wi^H G_i wi
+    r   = 1 / (sigma2_t + q_i)      x = wi^H C wd
+
+G_d and G_i are the 4x4 Gram matrices of the desired and the interfering
+panel's channel at that TRP, and C = H_i^H H_d is their cross product. The
+score of a pair in one subband is log2(1 + SINR_1) + log2(1 + SINR_2). The
+pair with the largest sum over the 32 subbands wins.
+
+The channels are named H(t,p) for TRP t and panel p. Channel index c numbers
+them in stream order:
+
+===  =====  =====  ============================  ======================
+ c   TRP    Panel  Role                          Rotated
+===  =====  =====  ============================  ======================
+ 0   1      1      desired at TRP 1              no
+ 1   1      2      interferer at TRP 1           yes, ramp of panel 2
+ 2   2      1      interferer at TRP 2           yes, ramp of panel 1
+ 3   2      2      desired at TRP 2              no
+===  =====  =====  ============================  ======================
+
+So G_d1 = G(H0), G_i1 = G(H1), C_1 = H1^H H0, and G_d2 = G(H3),
+G_i2 = G(H2), C_2 = H2^H H3.
+
+Codebook
+--------
+
+The 28 precoders are those of 3GPP TS 38.211, Table 6.3.1.5-3 (precoding
+matrix W for single-layer transmission using four antenna ports with
+transform precoding disabled). Every precoder is 1/2 times a vector w' whose
+entries are 0, +1, -1, +j or -j. The block works with w' and folds the factors
+of 1/2 into the noise scale (see below), so no multiplier is needed for any
+quadratic or bilinear form.
+
+======  ======================  ======  ======================
+ TPMI   w' (ports 0 to 3)        TPMI   w' (ports 0 to 3)
+======  ======================  ======  ======================
+ 0      1, 0, 0, 0               14     1, 1, -1, -1
+ 1      0, 1, 0, 0               15     1, 1, -j, -j
+ 2      0, 0, 1, 0               16     1, j, 1, j
+ 3      0, 0, 0, 1               17     1, j, j, -1
+ 4      1, 0, 1, 0               18     1, j, -1, -j
+ 5      1, 0, -1, 0              19     1, j, -j, 1
+ 6      1, 0, j, 0               20     1, -1, 1, -1
+ 7      1, 0, -j, 0              21     1, -1, j, -j
+ 8      0, 1, 0, 1               22     1, -1, -1, 1
+ 9      0, 1, 0, -1              23     1, -1, -j, j
+ 10     0, 1, 0, j               24     1, -j, 1, -j
+ 11     0, 1, 0, -j              25     1, -j, j, 1
+ 12     1, 1, 1, 1               26     1, -j, -1, j
+ 13     1, 1, j, j               27     1, -j, -j, -1
+======  ======================  ======  ======================
+
+Pair order and lane mapping
+---------------------------
+
+The 784 pairs of a subband are scored in order of w1 (outer loop, 0 to 27)
+and w2 (inner loop). With L lanes (``LANES``, 2 or 4), lane k takes
+w2 = k + L j for j = 0 to 28/L - 1, so all lanes work on the same w1 in
+every cycle. A subband takes 784 / L cycles: 196 with four lanes and 392
+with two. Inside lane k the pair (w1, w2 = k + L j) has the lane pair index
+i = w1 (28/L) + j. The global pair index is 28 w1 + w2.
+
+Channel stream
+--------------
+
+Beats are 192 bits wide and transfer on a rising edge of ``clk`` where
+``ch_valid`` and ``ch_ready`` are both 1. The first beat of a UE is its header:
+
+===========  ========  ===================================================
+ Bits         Field     Meaning
+===========  ========  ===================================================
+ 15:0         tag       UE tag, returned with the result
+ 53:32        noise_1   N_1, noise term at TRP 1, unsigned (see below)
+ 85:64        noise_2   N_2, noise term at TRP 2, unsigned
+ 111:96       dphi_1    phase step per subband of panel 1, unsigned
+ 127:112      dphi_2    phase step per subband of panel 2, unsigned
+ others       --        reserved, ignored
+===========  ========  ===================================================
+
+The 256 channel beats follow. Channel beat b (0 to 255) carries subband
+s = b / 8, channel c = (b / 2) mod 4 and half h = b mod 2. A subband's
+channel is a 4x4 complex matrix H[r][u], r the receive port and u the UE port.
+Element e = 4 r + u sits in half e / 8, at bits [24 (e mod 8) +: 24] of the
+beat: bits 11:0 are I and bits 23:12 are Q, both two's complement.
+``ch_last`` must be 1 on the last channel beat and 0 on every other beat.
+
+The channel input accepts at most one beat every three cycles: after each
+accepted beat ``ch_ready`` stays low for at least two cycles, while the beat
+is written to the channel buffer. ``ch_ready`` is also low while the channel
+input waits for a header and no bank is free, while ``CTRL.enable`` is 0 and
+a header is expected, and while ``rst_n`` is low.
+
+The header's working masks are sampled when the header beat is accepted
+(see Masks).
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A UE is malformed when ``ch_last`` is 1 on the header or on any channel beat
+before the 256th, or 0 on the 256th. A malformed UE gives no result, its bank
+is freed, and ``DROP_COUNT`` counts it once. On an early ``ch_last`` the next
+beat is taken as a new header. On a missing ``ch_last`` the channel input
+discards beats up to and including the next beat with ``ch_last`` = 1, and the
+beat after that is taken as a header.
+
+Channel buffers
+---------------
+
+There are eight single-port 256x64 macros, one per channel c and bank (A or
+B). A UE is written to one bank: the first UE after reset goes to bank A,
+and each later UE goes to the other bank from its predecessor once that bank
+is free. A subband's channel (384 bits) is packed into six 64-bit words at
+address 6 s + k, word k holding bits [64 k +: 64] of the two beats taken
+together (half 0 in bits 191:0). A bank is free again once the Gram unit has
+read the UE's last subband.
+
+Rotator
+-------
+
+The interferer channels H1 and H2 are rotated by a per-subband phase ramp
+from the panel's timing offset: H1 by the ramp of panel 2, H2 by the ramp of
+panel 1. In subband s the phase is theta = (s dphi_p) mod 2^16, in units of
+2 pi / 2^16, and the table index is a = theta[15:8]. The table holds::
+
+    COS[a] = floor(2047 cos(2 pi a / 256) + 0.5)
+    SIN[a] = floor(2047 sin(2 pi a / 256) + 0.5)
+
+Each element H = I + jQ becomes, with arithmetic right shifts::
+
+    I' = (I COS[a] - Q SIN[a] + 1024) >> 11
+    Q' = (I SIN[a] + Q COS[a] + 1024) >> 11
+
+I' and Q' are 13-bit two's complement and never overflow (|I'| <= 4094).
+The unrotated channels H0 and H3 are sign-extended to 13 bits. A common
+phase on a subband's interferer channel changes the scores only by rounding,
+so the rotator has a unit test of its own against the model.
+
+Gram unit
+---------
+
+For each subband the Gram unit forms, from the 13-bit elements::
+
+    G(H)[a][b] = sum over r of conj(H[r][a]) H[r][b]        for H0..H3
+    C_1[a][b]  = sum over r of conj(H1[r][a]) H0[r][b]
+    C_2[a][b]  = sum over r of conj(H2[r][a]) H3[r][b]
+
+These are 1,024 real products a subband. The sums are exact (28 bits with
+sign), and each real and imaginary part is then rounded half up and saturated
+to 18 bits::
+
+    Z18 = sat18((Z + 128) >> 8)        sat18 clamps to [-131072, 131071]
+
+Only the upper triangle of a Gram matrix is needed (G is Hermitian). The
+imaginary parts of its diagonal are zero.
+
+Quadratic forms
+~~~~~~~~~~~~~~~
+
+For each precoder w' and Gram matrix G (18-bit entries)::
+
+    q' = sum over a of |w'_a|^2 G[a][a]
+       + 2 sum over a < b of Re(conj(w'_a) w'_b G[a][b])
+
+Every term is a sign change or selection of Re or Im, so q' is an exact
+integer, held as 23-bit two's complement. The lane uses q_d1[w1] = q'(G(H0),
+w1), q_d2[w2] = q'(G(H3), w2), and the interferer forms q_i1[w2] =
+q'(G(H1), w2) and q_i2[w1] = q'(G(H2), w1).
+
+Noise scale
+~~~~~~~~~~~
+
+With w = w'/2 and G in units of 256 LSB^2 (after the shift by 8),
+SINR = (q_d' - |x'|^2 r') / N, with N = sigma2 / 64 in LSB^2 of the channel
+estimate per receive port, and r' = 1 / (N + q_i'). The header's noise fields
+carry N directly. N = 0 is taken as 1.
+
+Reciprocal
+~~~~~~~~~~
+
+A reciprocal of a positive integer D (1 <= D < 2^23) is held as a 16-bit
+mantissa M and a 5-bit exponent E::
+
+    E = floor(log2 D)                          (0 to 22)
+    M = min(floor(2^(E + 16) / D), 65535)
+    1/D ~ M 2^-(E + 16)
+
+The Gram unit forms 56 reciprocals a subband, r_1[w2] of D = N_1 + q_i1[w2]
+and r_2[w1] of D = N_2 + q_i2[w1], with D clamped to at least 1, and two a UE,
+of D = N_1 and D = N_2.
+
+Column terms
+~~~~~~~~~~~~
+
+When w1 changes, the product buffer forms, with 21-bit components::
+
+    v = C_1 w1'          v_a = sum over b of C_1[a][b] w1'_b
+    u = C_2^H w1'        u_a = sum over b of conj(C_2[b][a]) w1'_b
+
+Hypothesis lanes
+----------------
+
+Each lane scores one pair a cycle at both TRPs. For the pair (w1, w2)::
+
+    x_1 = sum over a of conj(w2'_a) v_a           (23-bit components)
+    x_2 = sum over a of conj(w2'_a) u_a           (|x_2| equals |w1'^H C_2 w2'|)
+
+At TRP t, with desired form q_d, interferer reciprocal (M, E), noise
+reciprocal (M_N, E_N) and bilinear form x = X_I + j X_Q::
+
+    S    = X_I^2 + X_Q^2                          (44 bits, exact)
+    P    = min(S >> E, 2^24 - 1)                  (24 bits)
+    Y    = (P M) >> 16                            (24 bits)
+    num  = max(q_d - Y, 0)                        (q_d signed, num 22 bits)
+    Z    = (num M_N) >> (E_N + 8)
+    sinr = min(Z, 65535)                          (unsigned Q8.8)
+
+TRP 1 uses q_d1[w1], r_1[w2] and 1/N_1; TRP 2 uses q_d2[w2], r_2[w1] and
+1/N_2.
+
+log2(1 + SINR)
+~~~~~~~~~~~~~~
+
+The SINR is converted with a 64-entry table and linear interpolation. For
+sinr = 0 the result is 0. Otherwise, with p = floor(log2 sinr) (0 to 15)::
+
+    n     = sinr << (15 - p)                      (16 bits, bit 15 set)
+    i     = 4 p + n[14:13]                        (table index)
+    f     = n[12:0]                               (13-bit fraction)
+    lg    = BASE[i] + ((DELTA[i] f + 4096) >> 13)
+
+The table, for i = 4 p + k, holds::
+
+    s0 = 2^p (4 + k) / 4        s1 = 2^p (5 + k) / 4
+    BASE[i]  = floor(4096 log2(1 + s0 / 256) + 0.5)
+    DELTA[i] = floor(4096 log2(1 + s1 / 256) + 0.5) - BASE[i]
+
+lg is unsigned Q4.12 (16 bits), and DELTA fits in 11 bits. The subband score
+of a pair is lg_1 + lg_2 (17 bits).
+
+Score accumulator and argmax
+----------------------------
+
+Each lane owns one two-port 128x64 macro with four lanes, or two with two
+lanes (the first for lane pair indices 0 to 195, the second for 196 to 391).
+A word holds two 32-bit scores. Lane pair index i (within the macro) lives in
+word i mod 98, half i div 98 (bits 31:0 or 63:32), so a word is never read on
+the edge that writes it. In subband 0 the sum is written without a read (zero
+in place of the read), and in subbands 1 to 31 the stored sum is read, added
+and written back in one cycle, using the bit mask. Sums are 22 bits (five
+guard bits over the subband score), zero-extended to 32, and never saturate.
+
+During subband 31 every lane keeps a running maximum over its allowed pairs,
+compared on a registered copy of the sum. A pair replaces the maximum only if
+its score is strictly larger, so among equal scores the first pair in the
+lane's order wins. The result unit compares the lane maxima and, among equal
+scores, takes the smallest global pair index. The winner is therefore the
+allowed pair with the highest score and, among those, the smallest
+28 w1 + w2.
+
+Masks
+-----
+
+``MASK1`` and ``MASK2`` (28 bits each, bit n for TPMI n) allow precoders of
+panel 1 and panel 2. A pair is allowed when mask1[w1] and mask2[w2] are both
+1. A masked pair is scored but never wins. A UE whose masks allow no pair
+gives a result with the no-pair flag set, TPMIs 0 and score 0.
+
+Software writes the shadow masks and then writes ``COMMIT``, which copies
+both shadow masks to the working masks on one edge of ``cfg_clk``. That edge
+is the one on which ``s_axil_bvalid`` rises for the commit write. A UE uses
+the working masks at the ``clk`` edge that accepts its header: a header
+accepted on that ``cfg_clk`` edge or earlier uses the old masks, and a header
+accepted later uses the new ones.
+
+Result stream
+-------------
+
+A result is a 64-bit beat on ``res_data``, valid while ``res_valid`` is 1 and
+taken on a ``clk`` edge with ``res_ready`` = 1. ``res_valid`` and
+``res_data`` hold until taken.
+
+=========  =========  ================================================
+ Bits       Field      Meaning
+=========  =========  ================================================
+ 15:0       tag        the UE's tag from its header
+ 20:16      tpmi_1     winning TPMI of panel 1 (w1)
+ 28:24      tpmi_2     winning TPMI of panel 2 (w2)
+ 31         no_pair    the masks allowed no pair
+ 53:32      score      sum of the subband scores of the winner
+ others     --         0
+=========  =========  ================================================
+
+Results leave in the order in which the UEs' headers were accepted, for the
+UEs that were not dropped. The result queue holds two results. A UE starts its
+search only when the queue will have room for its result, so results are
+never lost under back-pressure. A long stall of ``res_ready`` stops the search
+and then, once both banks are full, the channel stream.
+
+Schedule and throughput
+-----------------------
+
+A UE's search starts once its last beat has been accepted and the search
+engine has finished its predecessor's Gram work. Subband s+1 is formed while
+subband s is scored, and the next UE's subband 0 while the last subband of
+the current one is scored. With four lanes the steady state is one result
+every 6,600 cycles or fewer, and with two lanes every 13,000 or fewer. The
+bench's sustained workload prints ``FIGURE ue_cycles N``, the cycles between
+two results, and ``FIGURE lanes N``, read from the ID register.
+
+Latency
+~~~~~~~
+
+The hypothesis pipeline runs from the broadcast register in the product
+buffer to the write of the score: at most 18 cycles, fixed in RTL. The score
+read, add and write is one cycle. For a UE that arrives at an idle block with
+``res_ready`` held at 1, ``res_valid`` rises a fixed number of cycles after the
+edge that accepts the UE's last beat. That number is given in the interface
+description and checked by the bench.
+
+Clocks, resets and modes
+------------------------
+
+======================  ===========  ==========================================
+ Clock                   Period       Domain
+======================  ===========  ==========================================
+ ``clk``                 0.678168 ns  everything but the control interface
+ ``cfg_clk``             1.356336 ns  AXI4-Lite slave and registers
+======================  ===========  ==========================================
+
+``cfg_clk`` is divided by two from the core clock in the SoC's clock
+controller, and its rising edges coincide with every second rising edge of
+``clk`` at the block's pins. Transfers between the two clocks are ordinary
+single-cycle paths and need no synchronizer. Every signal from ``cfg_clk``
+to ``clk`` is a level. Events on ``clk`` (results, dropped UEs, headers) are
+counted by counters on ``clk``, and an AXI read samples their value.
+
+Each domain has its own asynchronous active-low reset, ``rst_n`` for ``clk``
+and ``cfg_rst_n`` for ``cfg_clk``. A reset asserts asynchronously and is
+released through a two-flop synchronizer in its domain, then through one
+register stage per unit as a synchronous reset. Only control registers are
+reset. Every ready and valid output is also gated by the synchronizer's output,
+which falls at once with the reset input, so no port completes a transfer
+while the logic behind it is in reset.
+
+Minimum reset length: ``rst_n`` low for at least 4 cycles of ``clk`` and
+``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``. Both resets may be
+applied together or alone, at any time, while the clocks run.
+
+``rst_n`` alone
+  Clears the channel input, the bank states, the search, the lanes, the
+  result queue and the counters on ``clk`` (``RESULT_COUNT``,
+  ``DROP_COUNT``, ``UE_COUNT``). UEs being received, waiting or searched are
+  lost without a result, and a result on the port is withdrawn. The AXI4-Lite
+  slave and the registers on ``cfg_clk`` keep working. The first ``clk`` edge
+  on which ``ch_ready`` can be 1 is the fourth after ``rst_n`` rises.
+
+``cfg_rst_n`` alone
+  Clears the AXI4-Lite slave (a transaction in progress is abandoned and gets
+  no response) and sets ``CTRL`` to 0 and the shadow and working masks to all
+  ones. With ``CTRL.enable`` at 0 the channel input accepts no new header, but
+  the UE being received and every UE waiting or searched complete with the
+  masks they captured, and their results are delivered. The first ``cfg_clk``
+  edge on which an AXI ready can be 1 is the fourth after ``cfg_rst_n`` rises.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+from the tester, ``scan_en`` and ``scan_mode`` are 1 and the reset
+synchronizers are bypassed, so the resets come straight from their pins.
+Every flop is on one of 16 scan chains except the reset synchronizers' flops,
+and no chain mixes the two clocks. Each lane has its own clock gate, enabled
+while the broadcast register holds a valid pair for it, while any of its
+stages up to the argmax holds a valid pair, or while the lane is in reset; its
+test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is L-shaped. The die is the bounding box W by H, and a notch of
+0.45 W by 0.65 H at the upper right belongs to the PUSCH equalizer. The notch
+has a hard placement blockage and routing blockages on every layer, with no
+rows, no grid and no pins. The core area is 0.7075 W H, sized for 63%
+utilization. A first estimate of 12,000 um2 of cells and 6,742 um2 of macros
+gives about 30,000 um2 of core, so W and H are near 205 um, and the first
+synthesis sets the real figure.
+
+Data flows from the upper left to the bottom edge. The stream enters on the
+upper half of the left edge. The eight channel buffers stand in two rows of
+four across the top of the left column, mirrored in pairs so that their pins
+face a shared channel. The channel input, rotator, Gram unit and product
+buffer fill the left column below them, with the product buffer at the inner
+corner of the L. The lanes stand as columns of equal width W / L side by
+side in the bottom strip. Each takes the broadcast at its top and runs down to
+its accumulator macro near the bottom edge. The argmax and result queue sit
+near x = W / 2 next to the result pins on the bottom edge. The AXI4-Lite slave
+sits at the left edge below the stream pins.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The block's supply pins
+are on M9. Static IR drop is held to 3% per rail, with 1.2 mW for each
+channel buffer and 1.5 mW for each accumulator macro. Cells are LVT, with
+SLVT on at most 28% of cells. After routing, no register in the lane pipeline
+drives more than 24 loads, so the broadcast is a tree of registers.
+
+Sign-off
+--------
+
+The block is flat, so flat timing across a hierarchy does not apply. The
+sign-off configuration is ``signoff/tpmi_sel.toml``. The project's own
+scripts cover what the sign-off command does not measure: utilization over
+the L-shaped core, SLVT share, lane-register fanout after routing, the
+18-cycle latency in a gate-level run, pin sides, keep-outs, macro
+orientation, chains and routing layers, clock skew and insertion delay, a
+shift simulation through every chain, and a four-state reset simulation.
+The macros' Liberty views are typical only, so every figure that rests on
+them is an estimate.
