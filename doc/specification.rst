@@ -172,7 +172,9 @@ Each element H = I + jQ becomes, with arithmetic right shifts::
     Q' = (I SIN[a] + Q COS[a] + 1024) >> 11
 
 I' and Q' are 13-bit two's complement and never overflow (|I'| <= 4094).
-The unrotated channels H0 and H3 are sign-extended to 13 bits. A common
+The rotator is applied in every subband, also at angle 0, where COS[0] = 2047
+makes it differ from the identity by rounding. The unrotated channels H0 and
+H3 are sign-extended to 13 bits. A common
 phase on a subband's interferer channel changes the scores only by rounding,
 so the rotator has a unit test of its own against the model.
 
@@ -185,8 +187,8 @@ For each subband the Gram unit forms, from the 13-bit elements::
     C_1[a][b]  = sum over r of conj(H1[r][a]) H0[r][b]
     C_2[a][b]  = sum over r of conj(H2[r][a]) H3[r][b]
 
-These are 1,024 real products a subband. The sums are exact (28 bits with
-sign), and each real and imaginary part is then rounded half up and saturated
+These are 1,024 real products a subband. The sums are exact (they fit in 27
+bits with sign), and each real and imaginary part is then rounded half up and saturated
 to 18 bits::
 
     Z18 = sat18((Z + 128) >> 8)        sat18 clamps to [-131072, 131071]
@@ -213,7 +215,8 @@ Noise scale
 With w = w'/2 and G in units of 256 LSB^2 (after the shift by 8),
 SINR = (q_d' - |x'|^2 r') / N, with N = sigma2 / 64 in LSB^2 of the channel
 estimate per receive port, and r' = 1 / (N + q_i'). The header's noise fields
-carry N directly. N = 0 is taken as 1.
+carry N directly. A noise field of 0 is taken as N = 1 everywhere, in 1/N and
+in the sums D = N + q_i'.
 
 Reciprocal
 ~~~~~~~~~~
