@@ -27,7 +27,7 @@ package tpmi_pkg;
   localparam int SCORE_BITS = 22;
 
   // rotator pipeline depth, element in to element out
-  localparam int ROTATOR_LATENCY = 2;
+  localparam int ROTATOR_LATENCY = 3;
 
   // scan
   localparam int SCAN_CHAINS = 16;

@@ -1,0 +1,266 @@
+// Subband products, fill and active banks, and the broadcast register
+module product_buffer
+  import tpmi_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+
+  input  logic                                job_start,
+  input  logic                                job_done,
+  input  logic                                write_bank,
+  input  logic                                first_subband,
+  input  logic                                last_subband,
+  input  logic [NUM_TPMI-1:0]                 mask1,
+
+  input  logic                                result_valid,
+  input  logic [2:0]                          result_matrix,
+  input  logic [1:0]                          result_row,
+  input  logic [1:0]                          result_column,
+  input  logic [GRAM_BITS-1:0]                result_re,
+  input  logic [GRAM_BITS-1:0]                result_im,
+
+  input  logic                                noise1_write,
+  input  logic                                noise2_write,
+  input  logic                                r2_write,
+  input  logic [4:0]                          r2_index,
+  input  logic [RECIP_MANT_BITS-1:0]          recip_mant,
+  input  logic [RECIP_EXP_BITS-1:0]           recip_exp,
+
+  output logic                                fill_ready,
+  output logic                                broadcast_busy,
+
+  output logic                                bc_valid,
+  output logic [4:0]                          bc_w1,
+  output logic [3:0]                          bc_j,
+  output logic                                bc_table_bank,
+  output logic                                bc_first_sb,
+  output logic                                bc_last_sb,
+  output logic                                bc_ue_last,
+  output logic [3:0][COLUMN_BITS-1:0]         bc_v_re,
+  output logic [3:0][COLUMN_BITS-1:0]         bc_v_im,
+  output logic [3:0][COLUMN_BITS-1:0]         bc_u_re,
+  output logic [3:0][COLUMN_BITS-1:0]         bc_u_im,
+  output logic signed [FORM_BITS-1:0]         bc_qd1,
+  output logic [RECIP_MANT_BITS-1:0]          bc_r2_mant,
+  output logic [RECIP_EXP_BITS-1:0]           bc_r2_exp,
+  output logic                                bc_mask1,
+  output logic [RECIP_MANT_BITS-1:0]          bc_n1_mant,
+  output logic [RECIP_EXP_BITS-1:0]           bc_n1_exp,
+  output logic [RECIP_MANT_BITS-1:0]          bc_n2_mant,
+  output logic [RECIP_EXP_BITS-1:0]           bc_n2_exp
+);
+
+  localparam int J = NUM_TPMI / LANES;
+
+  // matrix ids of the Gram unit's results kept here
+  localparam logic [2:0] GRAM_H0 = 3'd0;
+  localparam logic [2:0] CROSS_2 = 3'd3;
+  localparam logic [2:0] CROSS_1 = 3'd5;
+
+  // one subband's products, written by the subband job
+  typedef struct packed {
+    logic [3:0][GRAM_BITS-1:0]                g0_diag;
+    logic [5:0][GRAM_BITS-1:0]                g0_off_re;
+    logic [5:0][GRAM_BITS-1:0]                g0_off_im;
+    logic [15:0][GRAM_BITS-1:0]               c1_re;
+    logic [15:0][GRAM_BITS-1:0]               c1_im;
+    logic [15:0][GRAM_BITS-1:0]               c2_re;
+    logic [15:0][GRAM_BITS-1:0]               c2_im;
+    logic [NUM_TPMI-1:0][RECIP_MANT_BITS-1:0] r2_mant;
+    logic [NUM_TPMI-1:0][RECIP_EXP_BITS-1:0]  r2_exp;
+    logic [RECIP_MANT_BITS-1:0]               n1_mant;
+    logic [RECIP_EXP_BITS-1:0]                n1_exp;
+    logic [RECIP_MANT_BITS-1:0]               n2_mant;
+    logic [RECIP_EXP_BITS-1:0]                n2_exp;
+    logic [NUM_TPMI-1:0]                      mask1;
+    logic                                     first;
+    logic                                     last;
+    logic                                     parity;
+  } bank_t;
+
+  bank_t fill;
+  bank_t active;
+
+  // storage slot of the upper-triangle entry (row, column)
+  function automatic logic [2:0] pair_index(input logic [1:0] row, input logic [1:0] column);
+    return row == 2'd0 ? 3'(column) - 3'd1 : row == 2'd1 ? 3'(column) + 3'd1 : 3'd5;
+  endfunction
+  logic  active_valid;
+
+  logic       issue_last;
+  logic       take_fill;
+  logic [4:0] issue_w1, next_w1;
+  logic [3:0] issue_j, next_j;
+  logic [3:0] next_nonzero;
+  logic [3:0][1:0] next_phase;
+
+  logic                       pair_valid;
+  logic [4:0]                 pair_w1;
+  logic [3:0]                 pair_j;
+  logic                       pair_parity, pair_first, pair_last, pair_mask1;
+  logic [RECIP_MANT_BITS-1:0] pair_r2_mant, pair_n1_mant, pair_n2_mant;
+  logic [RECIP_EXP_BITS-1:0]  pair_r2_exp, pair_n1_exp, pair_n2_exp;
+
+  // fill bank
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      fill.first <= first_subband;
+      fill.last <= last_subband;
+      fill.parity <= write_bank;
+      fill.mask1 <= mask1;
+    end
+    if (noise1_write) begin
+      fill.n1_mant <= recip_mant;
+      fill.n1_exp <= recip_exp;
+    end
+    if (noise2_write) begin
+      fill.n2_mant <= recip_mant;
+      fill.n2_exp <= recip_exp;
+    end
+    if (r2_write) begin
+      fill.r2_mant[r2_index] <= recip_mant;
+      fill.r2_exp[r2_index] <= recip_exp;
+    end
+    if (result_valid && result_matrix == CROSS_1) begin
+      fill.c1_re[{result_row, result_column}] <= result_re;
+      fill.c1_im[{result_row, result_column}] <= result_im;
+    end
+    if (result_valid && result_matrix == CROSS_2) begin
+      fill.c2_re[{result_row, result_column}] <= result_re;
+      fill.c2_im[{result_row, result_column}] <= result_im;
+    end
+    if (result_valid && result_matrix == GRAM_H0 && result_row == result_column) begin
+      fill.g0_diag[result_row] <= result_re;
+    end
+    if (result_valid && result_matrix == GRAM_H0 && result_row < result_column) begin
+      fill.g0_off_re[pair_index(result_row, result_column)] <= result_re;
+      fill.g0_off_im[pair_index(result_row, result_column)] <= result_im;
+    end
+  end
+
+  // copy a complete fill bank into the active bank on the edge that issues the last pair
+  assign issue_last = active_valid && issue_w1 == 5'(NUM_TPMI - 1) && issue_j == 4'(J - 1);
+  assign take_fill = fill_ready && (!active_valid || issue_last);
+
+  always_ff @(posedge clk) begin
+    if (take_fill) begin
+      active <= fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_ready <= 1'b0;
+      active_valid <= 1'b0;
+    end else begin
+      if (take_fill) begin
+        fill_ready <= 1'b0;
+      end else if (job_done) begin
+        fill_ready <= 1'b1;
+      end
+      if (take_fill) begin
+        active_valid <= 1'b1;
+      end else if (issue_last) begin
+        active_valid <= 1'b0;
+      end
+    end
+  end
+
+  // pairs in order w1, then j
+  always_comb begin
+    next_w1 = issue_w1;
+    next_j = issue_j;
+    if (active_valid) begin
+      next_j = issue_j == 4'(J - 1) ? '0 : issue_j + 4'd1;
+      if (issue_j == 4'(J - 1)) begin
+        next_w1 = issue_last ? '0 : issue_w1 + 5'd1;
+      end
+    end
+  end
+
+  precoder_codebook u_codebook (
+    .tpmi    (next_w1),
+    .nonzero (next_nonzero),
+    .phase   (next_phase)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_w1 <= '0;
+      issue_j <= '0;
+    end else begin
+      issue_w1 <= next_w1;
+      issue_j <= next_j;
+    end
+  end
+
+  // v, u and q_d1 of the issued w1 reach the broadcast register with the pair
+  column_terms u_columns (
+    .clk     (clk),
+    .c1_re   (active.c1_re),
+    .c1_im   (active.c1_im),
+    .c2_re   (active.c2_re),
+    .c2_im   (active.c2_im),
+    .next_nonzero (next_nonzero),
+    .next_phase   (next_phase),
+    .v_re    (bc_v_re),
+    .v_im    (bc_v_im),
+    .u_re    (bc_u_re),
+    .u_im    (bc_u_im)
+  );
+
+  quadratic_form u_form_d1 (
+    .clk     (clk),
+    .diag    (active.g0_diag),
+    .off_re  (active.g0_off_re),
+    .off_im  (active.g0_off_im),
+    .next_nonzero (next_nonzero),
+    .next_phase   (next_phase),
+    .form    (bc_qd1)
+  );
+
+  // read the per-pair fields as the pair is issued, since the bank can change behind it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+      bc_valid <= 1'b0;
+    end else begin
+      pair_valid <= active_valid;
+      bc_valid <= pair_valid;
+    end
+    pair_w1 <= issue_w1;
+    pair_j <= issue_j;
+    pair_parity <= active.parity;
+    pair_first <= active.first;
+    pair_last <= active.last;
+    pair_mask1 <= active.mask1[issue_w1];
+    pair_r2_mant <= active.r2_mant[issue_w1];
+    pair_r2_exp <= active.r2_exp[issue_w1];
+    pair_n1_mant <= active.n1_mant;
+    pair_n1_exp <= active.n1_exp;
+    pair_n2_mant <= active.n2_mant;
+    pair_n2_exp <= active.n2_exp;
+  end
+
+  // broadcast register
+  always_ff @(posedge clk) begin
+    bc_w1 <= pair_w1;
+    bc_j <= pair_j;
+    bc_table_bank <= pair_parity;
+    bc_first_sb <= pair_first;
+    bc_last_sb <= pair_last;
+    bc_ue_last <= pair_last && pair_w1 == 5'(NUM_TPMI - 1) && pair_j == 4'(J - 1);
+    bc_r2_mant <= pair_r2_mant;
+    bc_r2_exp <= pair_r2_exp;
+    bc_mask1 <= pair_mask1;
+    bc_n1_mant <= pair_n1_mant;
+    bc_n1_exp <= pair_n1_exp;
+    bc_n2_mant <= pair_n2_mant;
+    bc_n2_exp <= pair_n2_exp;
+  end
+
+  assign broadcast_busy = active_valid | pair_valid | bc_valid;
+
+endmodule
