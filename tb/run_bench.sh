@@ -1,0 +1,68 @@
+#!/bin/sh
+# Bench runs in Verilator
+set -e
+
+cd "$(dirname "$0")/.."
+build=${BUILD:-build/tb}
+period=${PERIOD_NS:-0.678168}
+threads=${THREADS:-4}
+
+# sources: the package first, then every other module the top can reach
+if [ -z "$FILES" ]; then
+  FILES="rtl/tpmi_pkg.sv $(ls rtl/generated/*.sv rtl/*.sv tb/models/*.sv | grep -v tpmi_pkg.sv)"
+fi
+
+# runs, one plusargs entry a line
+if [ -z "$RUNS" ]; then
+  RUNS="+test=directed
++test=random +seed=1
++test=random +seed=2
++test=workload
++test=core_reset
++test=cfg_reset
++test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3
++test=malformed
++test=backpressure
++test=masks"
+fi
+
+# build both benches
+mkdir -p "$build"
+echo "building in $build"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+  --top-module tpmi_sel_tb --Mdir "$build/top" -o tpmi_sel_tb $FILES tb/tpmi_sel_tb.sv \
+  > "$build/build_top.log" 2>&1 || { grep -A4 %Error "$build/build_top.log" | head -40; exit 1; }
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+  --top-module rotator_tb --Mdir "$build/rotator" -o rotator_tb $FILES tb/rotator_tb.sv \
+  > "$build/build_rotator.log" 2>&1 || { grep -A4 %Error "$build/build_rotator.log" | head -40; exit 1; }
+
+# judge a run by its last line of its own, after the simulator's closing report
+judge() {
+  last=$(grep -v '^- ' "$1" | tail -1)
+  [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$1"
+}
+
+# run each entry with the clock period last, as sign-off does
+status=0
+start_all=$(date +%s.%N)
+echo "$RUNS" | while read -r args; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  start=$(date +%s.%N)
+  "$build/top/tpmi_sel_tb" $args +period_ns=$period > "$build/$name.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if judge "$build/$name.log"; then
+    printf '%-60s pass %6.2f s\n' "$name" "$seconds"
+  else
+    printf '%-60s FAIL %6.2f s  %s\n' "$name" "$seconds" "$build/$name.log"
+    touch "$build/failed"
+  fi
+done
+printf 'top bench, all runs %.2f s\n' "$(echo "$(date +%s.%N) - $start_all" | bc)"
+
+"$build/rotator/rotator_tb" +period_ns=$period > "$build/rotator.log" 2>&1 || true
+if judge "$build/rotator.log"; then echo "rotator pass"; else echo "rotator FAIL  $build/rotator.log"; touch "$build/failed"; fi
+
+if [ -e "$build/failed" ]; then
+  rm -f "$build/failed"
+  exit 1
+fi
