@@ -66,14 +66,18 @@ Latency
 For a UE that arrives when the block is idle (no UE in any bank, in the
 search or in the result queue) with ``res_ready`` held at 1, ``res_valid``
 rises exactly ``LATENCY`` clock edges after the edge that accepts the UE's
-last beat. It is 32 subbands of scoring (6,272 cycles with four lanes, 12,544
-with two) plus the fixed terms below.
+last beat:
 
-========================  ======  =========================================
- Term                      Cycles  Step
-========================  ======  =========================================
- (filled in from the RTL)
-========================  ======  =========================================
+=======  ==========  =====================================================
+ Lanes    LATENCY     Parts
+=======  ==========  =====================================================
+ 2        12,692      32 x 392 cycles of scoring and 148 fixed cycles
+ 4        6,421       32 x 196 cycles of scoring and 149 fixed cycles
+=======  ==========  =====================================================
+
+The fixed cycles are the last buffer write (the UE is searched only once it
+is complete), the Gram work of subband 0, the lane pipeline of 17 stages up
+to the score write, the argmax stage and the compare of the lane maxima.
 
 Registers
 ---------

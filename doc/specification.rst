@@ -382,9 +382,13 @@ Each domain has its own asynchronous active-low reset, ``rst_n`` for ``clk``
 and ``cfg_rst_n`` for ``cfg_clk``. A reset asserts asynchronously and is
 released through a two-flop synchronizer in its domain, then through one
 register stage per unit as a synchronous reset. Only control registers are
-reset. Every ready and valid output is also gated by the synchronizer's output,
-which falls at once with the reset input, so no port completes a transfer
-while the logic behind it is in reset.
+reset. Every ready and valid output is also gated by its domain's reset pin,
+so it falls at once with the reset, and its own register stays 0 until the
+unit leaves reset, so no port completes a transfer while the logic behind it
+is in reset. The gate takes the pin and not the synchronizer's output because
+the AXI4-Lite outputs leave only 68 ps between the reset bound (678 ps) and
+their output delay (610 ps), less than a flop's clear arc with the port
+buffers takes at SS.
 
 Minimum reset length: ``rst_n`` low for at least 4 cycles of ``clk`` and
 ``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``. Both resets may be

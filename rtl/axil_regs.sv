@@ -6,6 +6,7 @@ module axil_regs
 ) (
   input  logic                 cfg_clk,
   input  logic                 rst_sync_n,
+  input  logic                 ports_open,
 
   input  logic [11:0]          s_axil_awaddr,
   input  logic                 s_axil_awvalid,
@@ -69,11 +70,11 @@ module axil_regs
   logic bvalid_q;
   logic rvalid_q;
 
-  assign s_axil_awready = awready_q && rst_sync_n;
-  assign s_axil_wready = wready_q && rst_sync_n;
-  assign s_axil_arready = arready_q && rst_sync_n;
-  assign s_axil_bvalid = bvalid_q && rst_sync_n;
-  assign s_axil_rvalid = rvalid_q && rst_sync_n;
+  assign s_axil_awready = awready_q && ports_open;
+  assign s_axil_wready = wready_q && ports_open;
+  assign s_axil_arready = arready_q && ports_open;
+  assign s_axil_bvalid = bvalid_q && ports_open;
+  assign s_axil_rvalid = rvalid_q && ports_open;
 
   logic aw_fire;
   logic w_fire;

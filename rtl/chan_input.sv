@@ -4,6 +4,7 @@ module chan_input
 (
   input  logic                              clk,
   input  logic                              rst_sync_n,
+  input  logic                              ports_open,
 
   input  logic                              ch_valid,
   output logic                              ch_ready,
@@ -65,7 +66,7 @@ module chan_input
   logic accept;
 
   assign ready_int = ready_q && (!header_wait_q || enable);
-  assign ch_ready = ready_int && rst_sync_n;
+  assign ch_ready = ready_int && ports_open;
   assign accept = ch_valid && ready_int;
 
   // count on the accepting edge

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic ports_open
 );
 
   logic [1:0] stage_q;
@@ -19,5 +20,8 @@ module reset_sync (
 
   // In scan mode the reset pin drives the domain directly, so the tester controls it.
   assign rst_out_n = scan_mode ? rst_in_n : stage_q[1];
+
+  // Close the ports straight from the pin, because the flops' clear arc is too slow for the AXI budget.
+  assign ports_open = rst_in_n;
 
 endmodule

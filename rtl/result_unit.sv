@@ -6,6 +6,7 @@ module result_unit
 ) (
   input  logic                               clk,
   input  logic                               rst_sync_n,
+  input  logic                               ports_open,
 
   input  logic [LANES-1:0]                   lane_done,
   input  logic [LANES-1:0][SCORE_BITS-1:0]   lane_best_score,
@@ -158,7 +159,7 @@ module result_unit
   assign push = winner_valid;
 
   // The port is gated by the synchronizer output so that a result is withdrawn as rst_n falls.
-  assign res_valid = head_valid_q && rst_sync_n;
+  assign res_valid = head_valid_q && ports_open;
   assign pop = head_valid_q && res_ready;
 
   always_comb begin

@@ -45,19 +45,23 @@ module tpmi_sel
   // reset synchronizers
   logic rst_sync_n;
   logic cfg_rst_sync_n;
+  logic ports_open;
+  logic cfg_ports_open;
 
   reset_sync u_rst_sync_core (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_sync_n)
+    .rst_out_n  (rst_sync_n),
+    .ports_open (ports_open)
   );
 
   reset_sync u_rst_sync_cfg (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (cfg_rst_sync_n)
+    .rst_out_n  (cfg_rst_sync_n),
+    .ports_open (cfg_ports_open)
   );
 
   // control registers
@@ -74,6 +78,7 @@ module tpmi_sel
   ) u_axil (
     .cfg_clk        (cfg_clk),
     .rst_sync_n     (cfg_rst_sync_n),
+    .ports_open     (cfg_ports_open),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -121,6 +126,7 @@ module tpmi_sel
   chan_input u_chan_in (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .ports_open   (ports_open),
     .ch_valid     (ch_valid),
     .ch_ready     (ch_ready),
     .ch_data      (ch_data),
@@ -329,6 +335,7 @@ module tpmi_sel
   ) u_result (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .ports_open      (ports_open),
     .lane_done       (lane_done),
     .lane_best_score (lane_best_score),
     .lane_best_w1    (lane_best_w1),
