@@ -1,0 +1,4 @@
+# Router settings beyond stock OpenROAD
+
+puts "hooks: router effort normal"
+set_effort normal

@@ -1,0 +1,19 @@
+# Tool commands for the block flow, included by the top Makefile
+
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := laypnr
+VIEW_TOOL   := openroad
+
+# synthesis: the script reads its settings from the environment
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: one session a stage, started from the previous stage's database
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# pictures from DEF, since the viewer can't read the router's database
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit
+
+# router settings that stock OpenROAD lacks, sourced by the stage scripts when present
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(VIEW_TOOL) -version
