@@ -1,0 +1,134 @@
+# TPMI selector, RTL to layout
+
+include tools/tools.mk
+
+DESIGN    := tpmi_sel
+THREADS   ?= 8
+BUILD_DIR ?= build/$(DESIGN)
+# sources as design.json lists them, else the package and every file under rtl/
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+               rtl/tpmi_pkg.sv $(sort $(filter-out rtl/tpmi_pkg.sv,$(wildcard rtl/*.sv rtl/generated/*.sv))))
+
+# kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+MACROS       := fakeram_256x64 fakeregfile_128x64
+
+cell_libs = $(foreach group,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              OA_$(1)_$(2)_nldm_211120.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib, \
+              $(LIB_DIR)/asap7sc7p5t_$(group))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+export DESIGN THREADS BUILD_DIR PLATFORM_DIR
+export RTL_FILES
+export TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export SLOW_LIBS  := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
+export FAST_LIBS  := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
+export SDC_FUNC   := $(abspath constraints/func.sdc)
+
+# cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and the others follow the kit's own list.
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+# SLVT cells are read for repair, which may use them only where SLVT is not barred here
+export SLVT_DONT_USE  ?= *_ASAP7_75t_SL
+
+# synthesis
+export SYNTH_LIBS       := $(call cell_libs,LVT,SS) $(MACRO_LIBS)
+export SYNTH_LEFS       := $(TECH_LEF) $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
+export SYNTH_SDC        := $(SDC_FUNC)
+export SYNTH_EFFORT     ?= 2
+export SYNTH_NETLIST    := $(BUILD_DIR)/synth.v
+export SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
+
+# floorplan
+# UTILIZATION sizes the L-shaped core from the netlist; DIE_WIDTH and DIE_HEIGHT override it.
+export UTILIZATION ?= 63
+export ASPECT      ?= 1.0
+export DIE_WIDTH   ?=
+export DIE_HEIGHT  ?=
+export MACRO_HALO  ?= 1.08
+export SRAM_CHANNEL ?= 16.2
+export SCAN_CHAINS ?= 16
+# reset synchronizer flops stay off the chains
+export SCAN_EXCLUDE ?= *u_rst_sync*
+
+# placement
+export PLACE_DENSITY ?= 0.70
+
+STAGES := floorplan place cts route final
+STAMP   = $(BUILD_DIR)/stamps
+LOGS    = $(BUILD_DIR)/logs
+
+FLOW_COMMON := flow/load.tcl flow/save.tcl $(SDC_FUNC) tools/pnr_hooks.tcl
+
+# content stamps: a stamp is rewritten only when the hash of its inputs and settings changes
+define stamp
+	@mkdir -p $(STAMP)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: $(notdir $@) inputs changed"; fi
+endef
+
+# run one stage with time and memory logged
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@echo "make: $(1) started"
+	/usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -o $(LOGS)/$(1).time $(2) 2>&1 | tee $(LOGS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+	@cat $(LOGS)/$(1).time
+endef
+SHELL := /bin/bash
+
+.PHONY: all synth floorplan place cts route final layout picture floorplan-picture versions clean script FORCE
+all: final
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+layout: place picture
+picture: $(BUILD_DIR)/reports/place.png
+floorplan-picture: $(BUILD_DIR)/reports/floorplan.png
+
+$(STAMP)/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+$(BUILD_DIR)/synth.v: $(STAMP)/synth
+	$(call run_stage,synth,$(SYNTH_RUN))
+
+$(STAMP)/floorplan: FORCE
+	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON),\
+	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS))
+$(STAMP)/place: FORCE
+	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE))
+$(STAMP)/cts: FORCE
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON),$(SLVT_DONT_USE))
+$(STAMP)/route: FORCE
+	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE))
+$(STAMP)/final: FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb flow/final.tcl $(FLOW_COMMON),)
+
+# each stage starts from the database of the one before
+$(BUILD_DIR)/floorplan.odb: $(STAMP)/floorplan $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/place.odb: $(STAMP)/place $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/cts.odb: $(STAMP)/cts $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/route.odb: $(STAMP)/route $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/final.odb: $(STAMP)/final $(BUILD_DIR)/route.odb
+$(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
+	$(call run_stage,$*,env STAGE=$* $(PNR_RUN) flow/$*.tcl)
+
+# pictures of the floorplan and of the placed layout
+$(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	env PICTURE_STAGE=$* $(VIEW_RUN) -log $(LOGS)/$*.picture.log flow/picture.tcl
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# run a script of your own in a stage's setting: make script STAGE=place SCRIPT=my.tcl
+script:
+	env STAGE=$(STAGE) $(PNR_RUN) $(SCRIPT)

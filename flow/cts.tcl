@@ -1,0 +1,92 @@
+# TPMI selector clock tree
+
+source flow/load.tcl
+source flow/save.tcl
+set block [ord::get_db_block]
+
+# clock wires on M5 and above
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree builder, which would give them a tree of their own clocked well
+# ahead of the flops, and hang them on the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "flow: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held back"
+
+clock_tree_synthesis -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# tree cells and the root net above each
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    if {![string match clk* [$inst getName]]} { return $net }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+  return $net
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation]]
+}
+
+# give each SRAM a buffer of its own beside its clock pins, fed from the level above the nearest leaf
+set sram_pins [dict create]
+foreach {iterm root} $sram_clocks { dict lappend sram_pins [[$iterm getInst] getName] $iterm $root }
+dict for {name entries} $sram_pins {
+  lassign [lindex $entries 0] iterm
+  lassign [[lindex $entries 0] getAvgXY] found x y
+  set root [lindex $entries 1]
+  set feed $root
+  set best_distance -1
+  foreach leaf $leaves {
+    lassign $leaf leaf_root net bx by
+    if {$leaf_root ne [$root getName]} continue
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} { set feed $net; set best_distance $distance }
+  }
+  set pins {}
+  foreach {iterm root} $entries {
+    $iterm connect $feed
+    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
+}
+detailed_placement
+
+# propagated clocks, and port budgets from the registers' mean arrival
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# match the cfg_clk tree to the clk tree's insertion delay
+source flow/balance.tcl
+
+# timing repair at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+foreach clock {clk cfg_clk} {
+  puts [format "flow: %s mean arrival %.1f ps slow, %.1f ps fast" $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+report_stage_timing cts
+save_stage cts

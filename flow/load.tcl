@@ -1,0 +1,38 @@
+# Stage start: kit, design and constraints
+
+set stage    $::env(STAGE)
+set build    $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set stages   {floorplan place cts route final}
+puts "flow: $stage started"
+
+# kit views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+
+# design: the netlist for the floorplan, else the previous stage's database
+if {$stage eq "floorplan"} {
+  read_verilog $build/synth.v
+  link_design $::env(DESIGN)
+} else {
+  set previous [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
+  read_db $build/$previous.odb
+  puts "flow: read $build/$previous.odb"
+}
+
+# constraints
+# Leave scan_en open so that shift paths get hold repair along with the rest.
+set ::scan_free 1
+read_sdc $::env(SDC_FUNC)
+# Time no path from scan_en itself: it is held constant in every mode that sign-off times.
+set_false_path -from [get_ports scan_en]
+source $platform/setRC.tcl
+
+# cells that repair may not use
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
+
+if {[file exists $::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

@@ -1,0 +1,47 @@
+# Pin placement on the left and bottom edges
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return $names
+}
+proc span {edge from to extent} { format "%s:%.3f-%.3f" $edge [expr {$from * $extent}] [expr {$to * $extent}] }
+
+# clk enters at the height of the inner corner
+place_pin -pin_name clk -layer M4 -location [list 0 $notch_y] -force_to_die_boundary
+
+# channel stream on the upper half of the left edge
+set_io_pin_constraint -pin_names [port_names {ch_*}] -region [span left 0.52 0.97 $height]
+
+# AXI4-Lite below the stream
+set_io_pin_constraint -pin_names [port_names {s_axil_*}] -region [span left 0.39 0.50 $height]
+
+# other clock and resets beside clk
+set_io_pin_constraint -pin_names {cfg_clk rst_n cfg_rst_n} -region [span left 0.31 0.38 $height]
+
+# results on the bottom edge near the middle
+set_io_pin_constraint -pin_names [port_names {res_*}] -region [span bottom 0.42 0.58 $width]
+
+# scan ports on the bottom edge, left of the results
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region [span bottom 0.03 0.40 $width]
+
+# no pins on the notch edges or under the accumulators
+set excluded {-exclude top:* -exclude right:*}
+foreach entry $accumulators {
+  set box [[lindex $entry 1] getBBox]
+  lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box xMax] / double($dbu) + 2}]]
+}
+# keep bottom pins clear of the M5 straps, which run to the die edge with their via stacks
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > 0} continue
+      lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, [$box xMin] / double($dbu) - 0.3)}] [expr {min($width, [$box xMax] / double($dbu) + 0.3)}]]
+    }
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded

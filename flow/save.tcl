@@ -1,0 +1,21 @@
+# Stage end: database, DEF and timing summary
+
+proc report_stage_timing {name} {
+  set reports $::env(BUILD_DIR)/reports
+  foreach corner {slow fast} {
+    puts [format "flow: %s %s corner: setup %.1f ps, hold %.1f ps" $name $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_wns > $reports/$name.wns.rpt
+  report_tns >> $reports/$name.wns.rpt
+  report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap input fanout} > $reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $reports/$name.hold.rpt
+  report_design_area
+}
+
+proc save_stage {name} {
+  set build $::env(BUILD_DIR)
+  write_db $build/$name.odb.tmp
+  write_def $build/$name.def
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+  puts "flow: wrote $build/$name.odb and $build/$name.def"
+}

@@ -1,0 +1,51 @@
+include = "signoff/tpmi_sel.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
+patience = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/tpmi_sel/synth.v"
+def = "build/tpmi_sel/final.def"
+gds = "build/tpmi_sel/final.gds"
+
+# own models: the kit's 256x64 model ORs writes, and its 128x64 model has the pins of a single-port RAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[extra_bench]]
+top = "rotator_tb"
+files = ["tb/rotator_tb.sv"]
+plusargs = ["+test=rotator"]
+
+# scan chains and their ports are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# both resets enter through their own two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the resets come straight from the tester"
