@@ -88,7 +88,8 @@
       "+test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=malformed",
       "+test=backpressure",
-      "+test=masks"
+      "+test=masks",
+      "+test=handover"
     ],
     "timescale": "1ns/1ps"
   },

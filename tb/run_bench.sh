@@ -23,7 +23,8 @@ if [ -z "$RUNS" ]; then
 +test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3
 +test=malformed
 +test=backpressure
-+test=masks"
++test=masks
++test=handover"
 fi
 
 # build both benches

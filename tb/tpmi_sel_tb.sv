@@ -740,7 +740,7 @@ module tpmi_sel_tb;
 
   // channel driver: one UE, optionally malformed, with gaps and junk while ch_ready is low
   task automatic send_ue(int ue, int tag = -1, int gap_max = 0, int gap_percent = 0, int last_at = LAST_NORMAL,
-                         int extra = 0, bit noisy = 0, int long_gap = 0);
+                         int extra = 0, bit noisy = 0, int long_gap = 0, longint last_edge = 0);
     int total = (last_at < LAST_NORMAL) ? last_at + 1 : (last_at == LAST_MISSING ? UE_BEATS + extra : UE_BEATS);
     longint base = beats_accepted;
     int sent = 0;
@@ -761,6 +761,10 @@ module tpmi_sel_tb;
         ch_valid = random_word() % 2;
         ch_data = random_beat();
         ch_last = random_word() % 2;
+        continue;
+      end
+      if (sent == total - 1 && cycle < last_edge - 1) begin
+        ch_valid = 1'b0;
         continue;
       end
       if (gap > 0) begin
@@ -1454,6 +1458,28 @@ module tpmi_sel_tb;
     read_counters(5, 0, 5, "after the mask tests");
   endtask
 
+  // handover: each UE completes just before its predecessor's result is due
+  task automatic test_handover();
+    int latency;
+    longint due;
+    start_block();
+    res_ready_mode = 0;
+    load_masks(ALL_TPMI, ALL_TPMI);
+    latency = (lanes == 4) ? LATENCY_FOUR_LANES : LATENCY_TWO_LANES;
+    send_ue(17);
+    due = last_beat_edge + latency;
+
+    // Step the lead so that the next search starts just before, on and just after the edge that
+    // queues the previous result.
+    for (int lead = 4; lead <= 8; lead++) begin
+      send_ue((14 + lead) % num_cases, -1, 0, 0, LAST_NORMAL, 0, 0, 0, due - lead);
+      $display("[%0d] last beat %0d edges before the previous result is due", cycle, due - last_beat_edge);
+      due = last_beat_edge + latency;
+    end
+    wait_results();
+    read_counters(6, 0, 6, "after the handovers");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1471,6 +1497,7 @@ module tpmi_sel_tb;
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "masks": test_masks();
+      "handover": test_handover();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
