@@ -199,8 +199,11 @@ module axil_regs
   // write response
   logic [1:0] bresp_q;
 
+  // reset the response codes too, so that no AXI output is unknown after reset
   always_ff @(posedge cfg_clk) begin
-    if (do_write) begin
+    if (reset_q) begin
+      bresp_q <= RESP_OKAY;
+    end else if (do_write) begin
       bresp_q <= (aw_addr_q > ADDR_UE_COUNT) ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -232,6 +235,13 @@ module axil_regs
   always_ff @(posedge cfg_clk) begin
     if (ar_fire) begin
       rdata_q <= read_value;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (reset_q) begin
+      rresp_q <= RESP_OKAY;
+    end else if (ar_fire) begin
       rresp_q <= (s_axil_araddr > ADDR_UE_COUNT) ? RESP_SLVERR : RESP_OKAY;
     end
   end
