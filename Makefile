@@ -33,8 +33,10 @@ export SDC_FUNC   := $(abspath constraints/func.sdc)
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and the others follow the kit's own list.
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
-# SLVT cells are read for repair, which may use them only where SLVT is not barred here
+# SLVT cells are barred from every step but setup repair, which swaps them in on failing paths only.
+# Setting SLVT_SETUP_REPAIR to 0 bars them from setup repair too.
 export SLVT_DONT_USE  ?= *_ASAP7_75t_SL
+export SLVT_SETUP_REPAIR ?= 1
 
 # synthesis
 export SYNTH_LIBS       := $(call cell_libs,LVT,SS) $(MACRO_LIBS)
@@ -53,11 +55,16 @@ export DIE_HEIGHT  ?=
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
 export SCAN_CHAINS ?= 16
+# each lane's region holds its cells at this utilization
+export LANE_UTILIZATION ?= 55
 # reset synchronizer flops stay off the chains
 export SCAN_EXCLUDE ?= *u_rst_sync*
 
 # placement
 export PLACE_DENSITY ?= 0.70
+
+# hold slack that repair keeps in hand after the tree, in ps
+export HOLD_SLACK_MARGIN ?= 15
 
 STAGES := floorplan place cts route final
 STAMP   = $(BUILD_DIR)/stamps
@@ -81,14 +88,15 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan place cts route final layout picture floorplan-picture versions clean script FORCE
-all: final
+.PHONY: all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 layout: place picture
 picture: $(BUILD_DIR)/reports/place.png
 floorplan-picture: $(BUILD_DIR)/reports/floorplan.png
@@ -99,16 +107,16 @@ $(BUILD_DIR)/synth.v: $(STAMP)/synth
 	$(call run_stage,synth,$(SYNTH_RUN))
 
 $(STAMP)/floorplan: FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON),\
-	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl $(FLOW_COMMON),\
+	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION))
 $(STAMP)/place: FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE))
+	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON),$(SLVT_DONT_USE))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN))
 $(STAMP)/route: FORCE
-	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE))
+	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN))
 $(STAMP)/final: FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb flow/final.tcl $(FLOW_COMMON),)
+	$(call stamp,$(BUILD_DIR)/route.odb flow/final.tcl flow/balance.tcl $(FLOW_COMMON),)
 
 # each stage starts from the database of the one before
 $(BUILD_DIR)/floorplan.odb: $(STAMP)/floorplan $(BUILD_DIR)/synth.v
@@ -118,6 +126,16 @@ $(BUILD_DIR)/route.odb: $(STAMP)/route $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/final.odb: $(STAMP)/final $(BUILD_DIR)/route.odb
 $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
 	$(call run_stage,$*,env STAGE=$* $(PNR_RUN) flow/$*.tcl)
+
+# GDS: the cells' layouts merged into the routed DEF
+# The kit has no layout of the fake memories, so their cells stay empty.
+GDS_ALLOW_EMPTY ?= fake.*
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+	@mkdir -p $(LOGS)
+	python3 flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --def $(BUILD_DIR)/final.def --gds $(CELL_GDS) --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	  2>&1 | tee $(LOGS)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # pictures of the floorplan and of the placed layout
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
@@ -132,3 +150,8 @@ clean:
 # run a script of your own in a stage's setting: make script STAGE=place SCRIPT=my.tcl
 script:
 	env STAGE=$(STAGE) $(PNR_RUN) $(SCRIPT)
+
+include ci.mk
+
+# own sign-off checks
+include signoff.mk

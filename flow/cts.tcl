@@ -7,6 +7,34 @@ set block [ord::get_db_block]
 # clock wires on M5 and above
 set_wire_rc -clock -layer M5
 
+# Drop the lane regions, which have done their work in placement. Tree and repair buffers join no
+# region, so inside one they would be legalized to its edge, far from their loads.
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+  odb::dbRegion_destroy $region
+}
+
+# move each clock gate to the middle of its registers, so that its branch starts there
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr count
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  puts [format "flow: %s moved to (%.1f, %.1f) among %d registers" [$inst getName] \
+    [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]] $count]
+}
+detailed_placement
+
 # Take the SRAM clock pins off the tree builder, which would give them a tree of their own clocked well
 # ahead of the flops, and hang them on the register tree afterwards.
 set sram_clocks {}
@@ -63,7 +91,10 @@ dict for {name entries} $sram_pins {
     $iterm connect $feed
     lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
   }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+  # Each clock pin of these views loads 25 fF, so the two of an accumulator need the stronger buffer
+  # to keep the pin slew under 60 ps at the typical corner.
+  set cell [expr {[llength $pins] > 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
 }
 detailed_placement
@@ -76,10 +107,11 @@ estimate_parasitics -placement
 
 # match the cfg_clk tree to the clk tree's insertion delay
 source flow/balance.tcl
+balance_clocks {detailed_placement; estimate_parasitics -placement}
 
 # timing repair at both corners
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,7 @@ puts [format "floorplan: notch from x %.3f, y %.3f" $notch_x $notch_y]
 
 # cut the rows short of the notch
 # The row just below the notch is cut too, because the notch's blockage would take the rail on its top edge.
+# The rows end four sites short of the notch, or the line-end keep-out of their M2 rails reaches its blockage.
 set row_limit [expr {[lindex $notch 1] - round($row_height * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -59,7 +60,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set site [$row getSite]
   set orient [$row getOrient]
-  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
+  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth] - 4}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
@@ -131,6 +132,9 @@ source flow/pins.tcl
 # scan flops
 scan_swap_flops
 global_connect
+
+# lane columns in the bottom strip
+source flow/lanes.tcl
 
 report_design_area
 save_stage floorplan

@@ -30,9 +30,22 @@ set ::scan_free 1
 read_sdc $::env(SDC_FUNC)
 # Time no path from scan_en itself: it is held constant in every mode that sign-off times.
 set_false_path -from [get_ports scan_en]
+# Buffer every net of more than 24 loads, so that no lane register drives more after routing.
+set_max_fanout 24 [current_design]
 source $platform/setRC.tcl
 
 # cells that repair may not use
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
+
+# Setup repair may swap SLVT cells in, and only it: it touches failing paths alone, so the
+# SLVT share stays with the paths that need it. Hold and electrical repair keep to LVT.
+proc repair_setup {args} {
+  if {$::env(SLVT_SETUP_REPAIR) && $::env(SLVT_DONT_USE) ne ""} {
+    unset_dont_use $::env(SLVT_DONT_USE)
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_timing -setup {*}$args
+  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
+}
 
 if {[file exists $::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

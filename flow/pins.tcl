@@ -18,10 +18,16 @@ place_pin -pin_name clk -layer M4 -location [list 0 $notch_y] -force_to_die_boun
 set_io_pin_constraint -pin_names [port_names {ch_*}] -region [span left 0.52 0.97 $height]
 
 # AXI4-Lite below the stream
-set_io_pin_constraint -pin_names [port_names {s_axil_*}] -region [span left 0.39 0.50 $height]
+set handshake {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}
+set axil_rest [lmap name [port_names {s_axil_*}] { expr {$name in $handshake ? [continue] : $name} }]
+set_io_pin_constraint -pin_names $axil_rest -region [span left 0.41 0.50 $height]
 
-# other clock and resets beside clk
-set_io_pin_constraint -pin_names {cfg_clk rst_n cfg_rst_n} -region [span left 0.31 0.38 $height]
+# cfg_rst_n at the foot of the AXI4-Lite pins, among the handshake outputs that it gates
+# Its path to them has 68 ps (reset bound less output delay), so the wires must stay short.
+set_io_pin_constraint -pin_names [concat $handshake cfg_rst_n] -region [span left 0.385 0.405 $height]
+
+# other clock and reset beside clk
+set_io_pin_constraint -pin_names {cfg_clk rst_n} -region [span left 0.31 0.38 $height]
 
 # results on the bottom edge near the middle
 set_io_pin_constraint -pin_names [port_names {res_*}] -region [span bottom 0.42 0.58 $width]

@@ -19,12 +19,27 @@ repair_design
 report_net -digits 1 [get_nets -of_objects [get_ports scan_en]]
 
 # setup repair ahead of the clock tree
-repair_timing -setup -skip_last_gasp
+repair_setup -skip_last_gasp
 
 # legal placement
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# cell density of each lane column, over the rows that macros leave free
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set free [expr {double([$box getDX]) * [$box getDY]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[$bounds xMin] < [$box xMin] || [$bounds xMin] >= [$box xMax] || [$bounds yMin] < [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
+    set area [expr {double([$bounds getDX]) * [$bounds getDY]}]
+    if {[[$inst getMaster] isBlock]} { set free [expr {$free - $area}] } else { set used [expr {$used + $area}] }
+  }
+  puts [format "flow: %s column %.1f%% dense, %d members" [$region getName] [expr {100.0 * $used / $free}] [llength [$region getRegionInsts]]]
+}
 
 estimate_parasitics -placement
 report_stage_timing place

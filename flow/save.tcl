@@ -10,6 +10,22 @@ proc report_stage_timing {name} {
   report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap input fanout} > $reports/$name.setup.rpt
   report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $reports/$name.hold.rpt
   report_design_area
+  report_slvt_share
+}
+
+# share of standard cells in SLVT, fill, taps and decap aside
+proc report_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    foreach pattern $::env(SLVT_DONT_USE) {
+      if {[string match $pattern [$master getName]]} { incr slvt; break }
+    }
+  }
+  puts [format "flow: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 }
 
 proc save_stage {name} {
