@@ -66,8 +66,8 @@ foreach row [$block getRows] {
 }
 
 # hard placement blockage and routing blockages on every layer
-set blockage [odb::dbBlockage_create $block {*}$notch]
-$blockage setSoft 0
+# A new blockage is hard, and setSoft takes no argument, so it is not called.
+odb::dbBlockage_create $block {*}$notch
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   odb::dbObstruction_create $block $layer {*}$notch

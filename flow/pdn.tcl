@@ -15,9 +15,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,3 +31,24 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $::env(
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# keep the supply pins on M9 only
+# The grid leaves stubs of its lower straps as pin shapes at the die edge, so each supply pin is
+# rebuilt from its M9 shapes alone.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes { odb::dbBox_create $bpin {*}$box }
+  $bpin setPlacementStatus FIRM
+  puts "pdn: $net_name pin kept with [llength $boxes] shapes on M9"
+}

@@ -1,0 +1,43 @@
+# Netlist for the equivalence check
+
+set input  $::env(NETLIST_INPUT)
+set output $::env(NETLIST_OUTPUT)
+file mkdir [file dirname $output]
+
+# read a database, or a netlist with its views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+if {[file extension $input] eq ".v"} {
+  foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+  read_verilog $input
+  link_design $::env(DESIGN)
+} else {
+  read_db $input
+}
+set block [ord::get_db_block]
+
+# Leave out taps, fillers and decaps, which have no logic and no timing view.
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]]} {
+    lappend physical [$master getName]
+  }
+}
+set physical [lsort -unique $physical]
+puts "netlist: leaving out [expr {[llength $physical] ? [join $physical {, }] : "no cells"}]"
+
+# write the whole netlist
+write_verilog -remove_cells $physical $output.v
+puts "netlist: wrote $output.v"
+
+# Write a copy without the scan outputs, which the RTL ties to 0, for the comparison in mission mode.
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+    incr removed
+  }
+}
+write_verilog -remove_cells $physical ${output}_noscan.v
+puts "netlist: wrote ${output}_noscan.v without $removed scan outputs"
