@@ -1,0 +1,86 @@
+# Damaged database copies for the checks' own failure tests
+
+set damage $::env(DAMAGE)
+set output $::env(DAMAGED_DB)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+read_db $::env(BUILD_DIR)/$::env(CHECK_STAGE).odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc plain_name {name} { string map {\\ ""} $name }
+
+switch $damage {
+  slvt {
+    # swap every second LVT logic cell for its SLVT twin
+    set swapped 0
+    set index 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+      if {[incr index] % 2} continue
+      set twin [$db findMaster [string range $name 0 end-1]SL]
+      if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
+    }
+    puts "damage: $swapped cells swapped to SLVT"
+  }
+  fanout {
+    # hang 30 more inverter inputs on one lane register's output
+    set source ""
+    foreach inst [$block getInsts] {
+      if {[string match {g_lane?0?.u_lane.valid_q?5?*} [plain_name [$inst getName]]]} { set source $inst; break }
+    }
+    set net [[$source findITerm QN] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {$moved == 30} break
+      if {![string match INV* [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      if {[$input getNet] eq $net} continue
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+    puts "damage: $moved more loads on [plain_name [$source getName]]"
+  }
+  utilization {
+    # remove every fourth logic cell
+    set removed 0
+    set index 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+      if {[incr index] % 4} continue
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    puts "damage: $removed cells removed"
+  }
+  clock {
+    # delay cfg_clk by eight buffers behind its port
+    set bterm [$block findBTerm cfg_clk]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [$db findMaster BUFx4_ASAP7_75t_L]
+    set late [odb::dbNet_create $block damage_cfg_clk_late]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $late
+    }
+    for {set index 0} {$index < 8} {incr index} {
+      set next [expr {$index == 7 ? $late : [odb::dbNet_create $block damage_cfg_clk_$index]}]
+      set inst [odb::dbInst_create $block $buffer damage_cfg_clk_buffer_$index]
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $next
+      set net $next
+    }
+    puts "damage: eight buffers behind cfg_clk"
+  }
+  default {
+    puts "damage: FAIL, unknown damage $damage"
+    exit 1
+  }
+}
+write_db $output
+puts "damage: wrote $output"

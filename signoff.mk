@@ -1,0 +1,159 @@
+# Own sign-off checks, included by the top Makefile
+
+OWN_DIR         ?= build/own
+SIGNOFF_STAGE   ?= final
+SIGNOFF_NETLIST ?= $(BUILD_DIR)/$(SIGNOFF_STAGE).v
+SIGNOFF_SPEF    ?= $(wildcard $(BUILD_DIR)/$(SIGNOFF_STAGE).spef)
+SIM             ?= tools/sim.sh
+OWN_RUN          = $(PNR_RUN)
+export CELL_KIT := $(PLATFORM_DIR)/verilog/stdcell
+export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
+
+SIM_MACROS  := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree
+OWN_FAILS   := $(addsuffix -fails,$(OWN_CHECKS))
+BAD         := $(OWN_DIR)/bad
+
+.PHONY: signoff-own signoff-own-fails own-netlist $(OWN_CHECKS) $(OWN_FAILS)
+
+# Run every check even after a failure, so that one run reports all of them, and fail at the end.
+signoff-own signoff-own-fails:
+	@mkdir -p $(OWN_DIR); : > $(OWN_DIR)/$@.txt; failed=0; \
+	for step in $(if $(filter signoff-own,$@),$(OWN_CHECKS),$(OWN_FAILS)); do \
+	  echo "$@: $$step started"; start=$$(date +%s); \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-20s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(OWN_DIR)/$@.txt; \
+	done; \
+	echo "$@: summary"; cat $(OWN_DIR)/$@.txt; \
+	test $$failed -eq 0
+
+# netlist of a stage that the flow writes none for: make own-netlist SIGNOFF_STAGE=place
+own-netlist:
+	env CHECK_STAGE=$(SIGNOFF_STAGE) NETLIST_DIR=$(OWN_DIR)/netlist $(OWN_RUN) scripts/write_netlist.tcl
+
+# scan shift through every chain
+scan-shift:
+	@mkdir -p $(OWN_DIR)/scan
+	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(SIGNOFF_NETLIST) -o $(OWN_DIR)/scan/cells.v
+	python3 scripts/scan_chains.py $(SIGNOFF_NETLIST) -o $(OWN_DIR)/scan/chains.txt
+	$(SIM) run --top scan_shift_tb $(OWN_DIR)/scan/cells.v $(SIM_MACROS) $(SIGNOFF_NETLIST) tb/scan_shift_tb.sv \
+	  +chains=$(OWN_DIR)/scan/chains.txt
+
+# A chain that skips a flop or gains an inverter must fail, with the chains traced from the good netlist.
+scan-shift-fails:
+	@mkdir -p $(BAD)
+	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(SIGNOFF_NETLIST) -o $(BAD)/cells.v
+	python3 scripts/scan_chains.py $(SIGNOFF_NETLIST) -o $(BAD)/chains.txt
+	@for damage in skip_link invert_link; do \
+	  python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) $$damage -o $(BAD)/$$damage.v || exit 1; \
+	  if $(SIM) run --top scan_shift_tb $(BAD)/cells.v $(SIM_MACROS) $(BAD)/$$damage.v tb/scan_shift_tb.sv \
+	       +chains=$(BAD)/chains.txt > $(BAD)/scan_$$damage.log 2>&1; then \
+	    echo "scan-shift-fails: FAILED, the check passed a chain with $$damage"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(BAD)/scan_$$damage.log | head -2; \
+	done; \
+	echo "scan-shift-fails: PASSED, the check rejected both damaged chains"
+
+# four-state reset, on the RTL and on the netlist
+reset-x:
+	@mkdir -p $(OWN_DIR)/reset
+	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(SIGNOFF_NETLIST) -o $(OWN_DIR)/reset/cells.v
+	python3 scripts/reset_probes.py $(SIGNOFF_NETLIST) -o $(OWN_DIR)/reset/reset_probes.svh
+	@status=0; \
+	echo "reset-x: RTL"; \
+	$(SIM) run --top reset_x_tb $(RTL_FILES) tb/models/*.sv tb/reset_x_tb.sv || status=1; \
+	echo "reset-x: netlist $(SIGNOFF_NETLIST)"; \
+	$(SIM) run --top reset_x_tb -DGATE +incdir+$(OWN_DIR)/reset $(OWN_DIR)/reset/cells.v $(SIM_MACROS) \
+	  $(SIGNOFF_NETLIST) tb/reset_x_tb.sv || status=1; \
+	exit $$status
+
+# A valid bit and bvalid that capture X on every edge must show up by name.
+reset-x-fails:
+	@mkdir -p $(BAD)
+	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(SIGNOFF_NETLIST) -o $(BAD)/cells.v
+	python3 scripts/reset_probes.py $(SIGNOFF_NETLIST) -o $(BAD)/reset_probes.svh
+	python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) open_reset --instance '\g_lane[1].u_lane.valid_q[2]$$_DFF_P_' -o $(BAD)/open_valid.v
+	python3 scripts/damage_netlist.py $(BAD)/open_valid.v open_reset --instance '\u_axil.bvalid_q$$_DFF_P_' -o $(BAD)/open_reset.v
+	@$(SIM) run --top reset_x_tb -DGATE +incdir+$(BAD) $(BAD)/cells.v $(SIM_MACROS) $(BAD)/open_reset.v tb/reset_x_tb.sv \
+	  > $(BAD)/reset_x.log 2>&1; \
+	grep "unknown at" $(BAD)/reset_x.log; \
+	for name in 'g_lane\[1\].u_lane.valid_q\[2\]' 's_axil_bvalid'; do \
+	  if ! grep -q "^reset: $$name unknown at" $(BAD)/reset_x.log; then \
+	    echo "reset-x-fails: FAILED, $$name was not caught (see $(BAD)/reset_x.log)"; exit 1; \
+	  fi; \
+	done; \
+	echo "reset-x-fails: PASSED, the check named both damaged registers"
+
+# SLVT share of the standard cells
+slvt-share:
+	env CHECK_STAGE=$(SIGNOFF_STAGE) $(OWN_RUN) scripts/check_slvt.tcl
+
+slvt-share-fails:
+	@mkdir -p $(BAD)
+	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=slvt DAMAGED_DB=$(BAD)/slvt.odb $(OWN_RUN) scripts/damage_database.tcl
+	@if env BUILD_DIR=$(BAD) CHECK_STAGE=slvt $(OWN_RUN) scripts/check_slvt.tcl; then \
+	  echo "slvt-share-fails: FAILED, the check passed half the cells in SLVT"; exit 1; \
+	fi; \
+	echo "slvt-share-fails: PASSED, the check rejected the SLVT-heavy layout"
+
+# utilization over the L-shaped core
+utilization:
+	env CHECK_RUN="$(OWN_RUN)" scripts/check_utilization.sh $(SIGNOFF_STAGE) $(OWN_DIR)/utilization
+
+utilization-fails:
+	@mkdir -p $(BAD)
+	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=utilization DAMAGED_DB=$(BAD)/utilization.odb $(OWN_RUN) scripts/damage_database.tcl
+	@if env BUILD_DIR=$(BAD) CHECK_RUN="$(OWN_RUN)" scripts/check_utilization.sh utilization $(BAD)/utilization; then \
+	  echo "utilization-fails: FAILED, the check passed a layout with a quarter of its cells gone"; exit 1; \
+	fi; \
+	echo "utilization-fails: PASSED, the check rejected the thinned layout"
+
+# loads of the lane pipeline registers
+lane-fanout:
+	env CHECK_STAGE=$(SIGNOFF_STAGE) $(OWN_RUN) scripts/check_fanout.tcl
+
+lane-fanout-fails:
+	@mkdir -p $(BAD)
+	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=fanout DAMAGED_DB=$(BAD)/fanout.odb $(OWN_RUN) scripts/damage_database.tcl
+	@if env BUILD_DIR=$(BAD) CHECK_STAGE=fanout $(OWN_RUN) scripts/check_fanout.tcl > $(BAD)/fanout.log 2>&1; then \
+	  echo "lane-fanout-fails: FAILED, the check passed a valid bit with 30 more loads"; exit 1; \
+	fi; \
+	grep "valid_q\|FAIL" $(BAD)/fanout.log; \
+	grep -q "loads on g_lane\[0\].u_lane.valid_q\[5\]" $(BAD)/fanout.log || \
+	  { echo "lane-fanout-fails: FAILED, the loaded valid bit was not named"; exit 1; }; \
+	echo "lane-fanout-fails: PASSED, the check named the overloaded register"
+
+# hypothesis pipeline latency in a gate-level run
+latency:
+	env SIM=$(SIM) scripts/check_latency.sh $(SIGNOFF_NETLIST) $(OWN_DIR)/latency
+
+# A result valid one cycle late must fail.
+latency-fails:
+	@mkdir -p $(BAD)
+	python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) delay_port --port res_valid -o $(BAD)/late_valid.v
+	@if env SIM=$(SIM) scripts/check_latency.sh $(BAD)/late_valid.v $(BAD)/latency; then \
+	  echo "latency-fails: FAILED, the check passed a result valid one cycle late"; exit 1; \
+	fi; \
+	echo "latency-fails: PASSED, the check rejected the late result"
+
+# clock insertion delay and skew at every corner
+clock-tree:
+	@mkdir -p $(OWN_DIR)
+	env CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_REPORT=$(OWN_DIR)/clocks.rpt $(OWN_RUN) scripts/report_clocks.tcl
+
+# A cfg_clk tree eight buffers late must fail.
+clock-tree-fails:
+	@mkdir -p $(BAD)
+	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=clock DAMAGED_DB=$(BAD)/clock.odb $(OWN_RUN) scripts/damage_database.tcl
+	@if env BUILD_DIR=$(BAD) CHECK_STAGE=clock CLOCK_SPEF= CLOCK_REPORT=$(BAD)/clocks.rpt \
+	     $(OWN_RUN) scripts/report_clocks.tcl > $(BAD)/clocks.log 2>&1; then \
+	  echo "clock-tree-fails: FAILED, the check passed a late cfg_clk tree"; exit 1; \
+	fi; \
+	grep "tree gap" $(BAD)/clocks.log; \
+	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree"
+
+# whole sign-off from the sources: the layout to GDS, the sign-off command, then the own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j 4
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-own
