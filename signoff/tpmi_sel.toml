@@ -11,10 +11,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[vars]
+layout = "build/tpmi_sel"
+
 [files]
-synth = "build/tpmi_sel/synth.v"
-def = "build/tpmi_sel/final.def"
-gds = "build/tpmi_sel/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # own models: the kit's 256x64 model ORs writes, and its 128x64 model has the pins of a single-port RAM
 [[macro]]
@@ -60,3 +63,14 @@ reason = "SINR 1 reads entry 0 and SINR 2 and 3 read entries 4 and 6, so no SINR
 module = "result_unit"
 text = ["if (ue_start && tag_count_q == 2'd2) begin"]
 reason = "a UE starts only while fewer than two started UEs wait for the queue, so a start never finds two tags held"
+
+# reserved bits
+[[allow]]
+what = "constant_output"
+names = ["res_data[21]", "res_data[22]", "res_data[23]", "res_data[29]", "res_data[30]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "reserved bits of the result beat, 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has bits above 27, so the top four data bits of a write are ignored"
