@@ -88,7 +88,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -140,6 +140,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 # pictures of the floorplan and of the placed layout
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	env PICTURE_STAGE=$* $(VIEW_RUN) -log $(LOGS)/$*.picture.log flow/picture.tcl
+
+# the README's picture of the final layout, committed with this rule as its generator
+readme-picture: $(BUILD_DIR)/final.odb flow/picture.tcl
+	env PICTURE_STAGE=final PICTURE_SMALL=runs/layout.png $(VIEW_RUN) -log $(LOGS)/final.picture.log flow/picture.tcl
 
 versions:
 	@$(TOOL_VERSIONS)

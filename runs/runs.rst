@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. Slacks are at
+SS with 5% OCV and 20 ps setup uncertainty (hold at FF), from the stage's own
+estimate unless the stage column says sign-off. Each run has a record in this
+folder.
+
+=====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
+ Run    Stage reached        LANES, cells   WNS (ps)    TNS (ps)    Hold (ps)   Overflow    DRC      Area um2   Record
+=====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
+ 1      synthesis            4, 136,822     -115 est.   --          --          --          --       26,535     001-first-synthesis.rst
+ 1      synthesis            2, 103,648     -110 est.   --          --          --          --       21,643     001-first-synthesis.rst
+ 2      placement            2, 103,648     -72.0       -604.2      --          --          --       23,369     002-first-placement.rst
+ 3      placement            2, 119,031*    +3.6        0           -9.5        --          --       24,617     003-reset-ports-and-lanes.rst
+ 4      clock tree           2, 119,031*    +4.7        0           +14.8       --          --       24,617     004-clock-trees.rst
+ 5      final (routed)       2, 119,031*    +5.0        0           +11.7       0           0        24,617     005-routing-and-final.rst
+ 6      sign-off, whole      2, 119,031*    +5.2        0           +10.9       0           0        24,617     006-first-whole-signoff.rst
+=====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
+
+Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.
