@@ -88,7 +88,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: views readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -140,6 +140,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 # pictures of the floorplan and of the placed layout
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	env PICTURE_STAGE=$* $(VIEW_RUN) -log $(LOGS)/$*.picture.log flow/picture.tcl
+
+# hand-off views: LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC and GDS
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl
+	env VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl
+	env VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl
+	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/tpmi_sel.spef
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/tpmi_sel.gds
+	echo "LANES $$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/tpmi_sel.sv)" > $(BUILD_DIR)/views/lanes.txt
+	@echo "views: lane count $$(cat $(BUILD_DIR)/views/lanes.txt)"; ls -l $(BUILD_DIR)/views
 
 # the README's picture of the final layout, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/final.odb flow/picture.tcl

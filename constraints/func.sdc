@@ -29,7 +29,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # board environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, which would count its delay into every arc.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

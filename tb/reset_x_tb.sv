@@ -88,6 +88,10 @@ module reset_x_tb;
     known("s_axil_arready", s_axil_arready, 1);
     known("s_axil_bvalid", s_axil_bvalid, 1);
     known("s_axil_rvalid", s_axil_rvalid, 1);
+  endfunction
+
+  // response codes, reset through the slave's register stage
+  function automatic void check_responses();
     known("s_axil_bresp", s_axil_bresp, 2);
     known("s_axil_rresp", s_axil_rresp, 2);
   endfunction
@@ -131,12 +135,13 @@ module reset_x_tb;
     join_none
 
     // Check the ports between the edges from the second clk edge on, since the ready and valid
-    // outputs are gated by the reset pins. The lane probes are reset through a register stage,
-    // so they are checked once rst_n is released.
+    // outputs are gated by the reset pins. The lane probes and the AXI response codes are reset
+    // through a register stage, so they are checked once their reset is released.
     repeat (2) @(posedge clk);
     for (int cycle = 1; cycle <= 2 * RESET_CYCLES + WATCH_CYCLES; cycle++) begin
       @(negedge clk);
       check_ports();
+      if (cfg_rst_n) check_responses();
       if (rst_n) check_probes();
       if (cycle % 16 == 0) $display("reset: %0d clk cycles checked, %0d unknown values", cycle, failures);
     end
