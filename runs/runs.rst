@@ -16,6 +16,7 @@ folder.
  4      clock tree           2, 119,031*    +4.7        0           +14.8       --          --       24,617     004-clock-trees.rst
  5      final (routed)       2, 119,031*    +5.0        0           +11.7       0           0        24,617     005-routing-and-final.rst
  6      sign-off, whole      2, 119,031*    +5.2        0           +10.9       0           0        24,617     006-first-whole-signoff.rst
+ 7      sign-off, whole      2, 119,533*    +7.0        0           +6.8        0           0        24,658     007-second-whole-signoff.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.

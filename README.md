@@ -10,32 +10,33 @@ macros (two per lane), and the SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Placed and routed layout" width="360">
 
-The block is **not signed off**. The whole sign-off run (runs/006) passed 26
-of its checks and failed on the static IR drop, on the record of its figures
-and on two lists of reserved and unread port bits that are now in the
-configuration. The figures below come from the runs named in the last column
-(runs/runs.rst), on the layout of commit 76190ac unless the run says
-otherwise.
+The block is **not signed off**. The second whole sign-off run (runs/007)
+passed every item of every check on the routed layout, but its verdict is
+FAIL: two pending rows had nothing left under them, and the exceptions check
+read the functional SDC while it was being edited. A clean whole run on the
+committed sources is the next step. The figures below come from the runs
+named in the last column (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +5.2 ps at SS, hold +10.9 ps at FF | runs/006 |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +7.0 ps at SS, hold +6.8 ps at FF | runs/007 |
 | Config clock | 737.28 MHz, in phase with `clk` | trees 286 ps and 277 ps at SS, skew 14 ps | runs/006 |
 | Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 5.0 ps | runs/006 |
 | Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/006 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
 | Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 stages to the score write, unchanged on the routed netlist (12,692 cycles end to end) | own latency check |
-| Cells | about 82,000 placed | 119,031 placed (103,825 synthesized) | runs/006 |
+| Cells | about 82,000 placed | 119,533 placed (104,114 synthesized) | runs/007 |
 | Utilization | 63% at RTL freeze | 63.7% after placement, 65.9% routed | floorplan and own checks |
 | SLVT share | at most 28% of cells | 9.8% | own check |
-| Static IR drop | at most 3% per rail | 4.44% on VDD (straps since made denser, not yet judged) | runs/006 |
+| Static IR drop | at most 3% per rail | 2.42% (4.44% before the denser straps) | runs/007 |
 | Lane register fanout | at most 24 loads after routing | 24 | own check |
 | DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/006 |
 
-What is open: the IR drop, the record of the sign-off figures, and the cell
-count, which is 45% above the plan because the search engine holds two
-subbands of products and the channel registers in flops. The RTL is not yet
-frozen.
+What is open: a clean whole sign-off run, and the cell count, which is 46%
+above the plan because the search engine holds two subbands of products and
+the channel registers in flops. `make views` builds the hand-off views (LEF
+with the notch free, Liberty at SS and FF, netlist, SPEF, SDC, GDS, lane
+count) into build/tpmi_sel/views. The RTL is not yet frozen.
 
 ## Using it
 
