@@ -75,12 +75,11 @@ set_output_delay {*}$config -max 340 [get_ports {scan_out[15]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
-# rst_n is asserted asynchronously and released through the core reset synchronizer, so only the
-# delay of its wire to the synchronizer and the port gates is bounded.
+# rst_n is sampled on assertion and release by the two flops of the core reset synchronizer, so only
+# the delay of its wire to the first flop is bounded.
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer's flops clear asynchronously, so rst_n has no hold requirement.
+# The pin is asynchronous to clk and is taken by a synchronizer, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n is released through the configuration reset synchronizer, so it gets the same bound.
+# cfg_rst_n enters through the configuration reset synchronizer in the same way.
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# The configuration synchronizer clears asynchronously too.
 set_false_path -hold -from [get_ports cfg_rst_n]

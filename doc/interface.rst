@@ -49,15 +49,17 @@ transfer, and the data may change while ``ch_ready`` is 0.
 
 ``ch_ready`` is 0 while the channel input expects a header and one of the
 following holds: ``CTRL.enable`` is 0, or both banks hold a UE. In the middle
-of a UE it is 0 only during the two cycles after each beat. It is 0 while
-``rst_n`` is low, falling at once with ``rst_n``.
+of a UE it is 0 only during the two cycles after each beat. After ``rst_n``
+falls it is 0 from the second ``clk`` edge that samples the pin low until the
+channel input leaves reset (specification, Clocks, resets and modes).
 
 Result stream
 -------------
 
 A result is transferred on a rising edge of ``clk`` with ``res_valid`` and
 ``res_ready`` both 1. Once ``res_valid`` is 1, it and ``res_data`` hold until
-the transfer or until ``rst_n`` falls, which withdraws the result at once.
+the transfer or until a reset withdraws the result, on the second ``clk`` edge
+that samples ``rst_n`` low.
 The result fields are in the specification (Result stream).
 
 Latency
@@ -135,11 +137,13 @@ uses the old working masks.
 Reset
 ~~~~~
 
-While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
-and ``rvalid`` are 0, falling at once with ``cfg_rst_n``. A transaction that
-was in progress gets no response. The first edge on which ``awready``,
-``wready`` or ``arready`` can be 1 is the fourth ``cfg_clk`` edge after
-``cfg_rst_n`` rises.
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall on the
+second ``cfg_clk`` edge that samples ``cfg_rst_n`` low and stay 0 until the
+slave leaves reset. Handshakes on the first two such edges complete normally.
+A transaction whose response has not been taken by the second of those edges
+gets none, and the slave is cleared two edges later. The first edge on which ``awready``, ``wready`` or
+``arready`` can be 1 is the fourth ``cfg_clk`` edge after ``cfg_rst_n``
+rises.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

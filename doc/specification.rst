@@ -378,21 +378,30 @@ single-cycle paths and need no synchronizer. Every signal from ``cfg_clk``
 to ``clk`` is a level. Events on ``clk`` (results, dropped UEs, headers) are
 counted by counters on ``clk``, and an AXI read samples their value.
 
-Each domain has its own asynchronous active-low reset, ``rst_n`` for ``clk``
-and ``cfg_rst_n`` for ``cfg_clk``. A reset asserts asynchronously and is
-released through a two-flop synchronizer in its domain, then through one
-register stage per unit as a synchronous reset. Only control registers are
-reset. Every ready and valid output is also gated by its domain's reset pin,
-so it falls at once with the reset, and its own register stays 0 until the
-unit leaves reset, so no port completes a transfer while the logic behind it
-is in reset. The gate takes the pin and not the synchronizer's output because
-the AXI4-Lite outputs leave only 68 ps between the reset bound (678 ps) and
-their output delay (610 ps), less than a flop's clear arc with the port
-buffers takes at SS.
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``cfg_rst_n`` for ``cfg_clk``. The pins are asynchronous to the clocks. A
+two-flop synchronizer in each domain samples its pin on every rising edge, on
+assertion as well as on release, and the synchronized reset reaches the units
+through one register stage per unit as a synchronous reset. Only control
+registers are reset. The clocks must run while a reset is low.
+
+Every ready and valid output is gated by its domain's synchronized reset. If
+edge 1 is the first rising edge of the domain's clock that samples the reset
+pin low, the ready and valid outputs fall just after edge 2 and stay 0 until
+the unit behind them leaves reset. Transfers can complete on edges 1 and 2,
+on which every unit still runs normally. The units are cleared on edge 4, and
+what they accepted before is lost with the rest of their state. No port
+completes a transfer while the logic behind it is in reset, and in mission
+mode a ready or valid output changes only on a rising edge of its clock,
+never between two, so a neighbour that keeps running sees a clean
+handshake.
 
 Minimum reset length: ``rst_n`` low for at least 4 cycles of ``clk`` and
 ``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``. Both resets may be
-applied together or alone, at any time, while the clocks run.
+applied together or alone, at any time, while the clocks run. Four cycles
+give every unit at least two edges in reset, even when the synchronizer
+misses the first one, and the lanes need two because their registers take
+the reset through the lane clock gate.
 
 ``rst_n`` alone
   Clears the channel input, the bank states, the search, the lanes, the
@@ -412,8 +421,8 @@ applied together or alone, at any time, while the clocks run.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 from the tester, ``scan_en`` and ``scan_mode`` are 1 and the reset
-synchronizers are bypassed, so the resets come straight from their pins.
-Every flop is on one of 16 scan chains except the reset synchronizers' flops,
+synchronizers are bypassed, so the resets come straight from their pins and
+gate the ports at once. Every flop is on one of 16 scan chains except the reset synchronizers' flops,
 and no chain mixes the two clocks. Each lane has its own clock gate, enabled
 while the broadcast register holds a valid pair for it, while any of its
 stages up to the argmax holds a valid pair, or while the lane is in reset; its

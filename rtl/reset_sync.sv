@@ -9,19 +9,17 @@ module reset_sync (
 
   logic [1:0] stage_q;
 
-  // assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage_q <= 2'b00;
-    end else begin
-      stage_q <= {stage_q[0], 1'b1};
-    end
+  // sample the pin on both edges of the reset
+  // Assertion is synchronized too, so the ports close on a clock edge and never between two.
+  always_ff @(posedge clk) begin
+    stage_q <= {stage_q[0], rst_in_n};
   end
 
   // In scan mode the reset pin drives the domain directly, so the tester controls it.
   assign rst_out_n = scan_mode ? rst_in_n : stage_q[1];
 
-  // Close the ports straight from the pin, because the flops' clear arc is too slow for the AXI budget.
-  assign ports_open = rst_in_n;
+  // The units take rst_out_n through one more register, so the ports close one edge before the
+  // units enter reset.
+  assign ports_open = rst_out_n;
 
 endmodule
