@@ -389,19 +389,26 @@ Every ready and valid output is gated by its domain's synchronized reset. If
 edge 1 is the first rising edge of the domain's clock that samples the reset
 pin low, the ready and valid outputs fall just after edge 2 and stay 0 until
 the unit behind them leaves reset. Transfers can complete on edges 1 and 2,
-on which every unit still runs normally. The units are cleared on edge 4, and
-what they accepted before is lost with the rest of their state. No port
+on which every unit still runs normally, and no transfer is taken on edge 3
+because the units count only what the ports show. The units are cleared on
+edge 4. Until then a transfer already taken is carried out as usual (a write
+whose address and data were taken changes its register, but its response is
+never shown), and the clear then loses it with the rest of the state. No port
 completes a transfer while the logic behind it is in reset, and in mission
 mode a ready or valid output changes only on a rising edge of its clock,
 never between two, so a neighbour that keeps running sees a clean
 handshake.
 
-Minimum reset length: ``rst_n`` low for at least 4 cycles of ``clk`` and
-``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``. Both resets may be
-applied together or alone, at any time, while the clocks run. Four cycles
-give every unit at least two edges in reset, even when the synchronizer
-misses the first one, and the lanes need two because their registers take
-the reset through the lane clock gate.
+Minimum reset length: ``rst_n`` low for at least 8 cycles of ``clk`` and
+``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``, the same 5.43 ns.
+Both resets may be applied together or alone, at any time, while the clocks
+run. Each length gives every unit of its domain at least two edges in reset,
+even when the synchronizer misses the first one, and the lanes need two
+because their registers take the reset through the lane clock gate. The
+longer ``rst_n`` is needed when both resets fall together: ``CTRL`` and the
+masks are cleared on the fourth ``cfg_clk`` edge, and the channel input must
+not leave reset before then, or it could take a header under the values that
+the registers held before the reset.
 
 ``rst_n`` alone
   Clears the channel input, the bank states, the search, the lanes, the

@@ -61,9 +61,8 @@ module axil_regs
   end
 
   // handshakes
-  // The ports are gated by the synchronizer output so that they fall with cfg_rst_n. The
-  // handshakes use the registers alone to keep the reset pin out of the slave's logic, and
-  // whatever they take on the first edge after cfg_rst_n falls is cleared on the next.
+  // The ports close two edges before the slave is cleared. The handshakes take the gated ports,
+  // so that nothing is taken in between that the master did not see taken.
   logic awready_q;
   logic wready_q;
   logic arready_q;
@@ -82,11 +81,11 @@ module axil_regs
   logic b_fire;
   logic r_fire;
 
-  assign aw_fire = s_axil_awvalid && awready_q;
-  assign w_fire = s_axil_wvalid && wready_q;
-  assign ar_fire = s_axil_arvalid && arready_q;
-  assign b_fire = bvalid_q && s_axil_bready;
-  assign r_fire = rvalid_q && s_axil_rready;
+  assign aw_fire = s_axil_awvalid && s_axil_awready;
+  assign w_fire = s_axil_wvalid && s_axil_wready;
+  assign ar_fire = s_axil_arvalid && s_axil_arready;
+  assign b_fire = s_axil_bvalid && s_axil_bready;
+  assign r_fire = s_axil_rvalid && s_axil_rready;
 
   // write address and data, held until both are in
   logic        aw_have_q;

@@ -59,15 +59,14 @@ module chan_input
   logic [1:0] write_step_q;
 
   // ready and transfer
-  // The port is gated by the synchronizer output so that it falls with rst_n. The transfer itself
-  // uses the register alone to keep the reset pin out of the framing logic. A beat taken on the
-  // first edge after rst_n falls is cleared on the next edge with everything else.
+  // The port closes two edges before the channel input is cleared, and only a beat taken at the
+  // port counts.
   logic ready_int;
   logic accept;
 
   assign ready_int = ready_q && (!header_wait_q || enable);
   assign ch_ready = ready_int && ports_open;
-  assign accept = ch_valid && ready_int;
+  assign accept = ch_valid && ch_ready;
 
   // count on the accepting edge
   assign header_event = accept && header_wait_q;

@@ -158,9 +158,10 @@ module result_unit
 
   assign push = winner_valid;
 
-  // The port is gated by the synchronizer output so that a result is withdrawn as rst_n falls.
+  // The port closes two edges before the queue is cleared, and only a result taken at the port
+  // leaves the queue.
   assign res_valid = head_valid_q && ports_open;
-  assign pop = head_valid_q && res_ready;
+  assign pop = res_valid && res_ready;
 
   always_comb begin
     res_data = '0;
