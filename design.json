@@ -89,7 +89,8 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=masks",
-      "+test=handover"
+      "+test=handover",
+      "+test=ties"
     ],
     "timescale": "1ns/1ps"
   },

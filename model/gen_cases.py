@@ -179,6 +179,12 @@ def build_ues():
     add("strong interference", random_channels(rng, 500, 1800), 300, 300, dphi(), dphi(),
         mask1=random_mask(rng, 22), mask2=random_mask(rng, 20))
 
+    # Pair 3/1 runs in lane 1 and pair 3/4 in lane 0 with two and with four lanes, so a compare
+    # that favours the lower lane among equal maxima picks 3/4.
+    add("zero channels, tie across lanes", [[zero_matrix() for _ in range(4)] for _ in range(32)],
+        100, 100, dphi(), dphi(), mask1=1 << 3, mask2=(1 << 1) | (1 << 4), expect=(3, 1),
+        ties=True)
+
     ues[0]["header"].tag = 0x0000
     ues[-1]["header"].tag = 0xFFFF
     return ues

@@ -24,7 +24,8 @@ if [ -z "$RUNS" ]; then
 +test=malformed
 +test=backpressure
 +test=masks
-+test=handover"
++test=handover
++test=ties"
 fi
 
 # build both benches

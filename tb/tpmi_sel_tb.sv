@@ -83,8 +83,11 @@ module tpmi_sel_tb;
   int unsigned seed = 1;
   int unsigned random_state = 32'h1234_5678;
   longint cycle = 0;
+  realtime clk_rise_time = -1.0;
+  realtime cfg_rise_time = -1.0;
   int checks = 0;
   int failures = 0;
+  longint output_changes = 0;
   int lanes = 0;
   int latency_expected;
 
@@ -100,6 +103,8 @@ module tpmi_sel_tb;
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
+      clk_rise_time = $realtime;
+      if (!cfg_clk) cfg_rise_time = $realtime;
       clk = 1'b1;
       cfg_clk = ~cfg_clk;
       #(period_ns / 2.0);
@@ -144,6 +149,7 @@ module tpmi_sel_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("%0d changes of ready and valid outputs checked against their clock edges", output_changes);
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0 && checks > 0) begin
       $display("BENCH PASS");
@@ -225,7 +231,7 @@ module tpmi_sel_tb;
   bit cfg_checks_on = 0;
   int cfg_low_edges = 0;
   int cfg_release_edges = 0;
-  longint cfg_fall_cycle = -1;
+  int cfg_falls_in_transfer = 0;
   longint axi_ready_first_edge = -1;
   bit aw_pending = 0;
   bit w_pending = 0;
@@ -252,7 +258,6 @@ module tpmi_sel_tb;
   logic [31:0] prev_rdata = '0;
   logic [1:0] prev_rresp = '0;
   bit bvalid_sampled = 0;
-  logic [5:0] prev_cfg_outputs = '0;
 
   typedef struct {
     logic [11:0] addr;
@@ -279,7 +284,7 @@ module tpmi_sel_tb;
   bit core_checks_on = 0;
   int core_low_edges = 0;
   int core_release_edges = 0;
-  longint core_fall_cycle = -1;
+  int core_falls_in_transfer = 0;
   longint ch_ready_first_edge = -1;
   longint beats_accepted = 0;
   longint last_beat_edge = -100;
@@ -446,63 +451,130 @@ module tpmi_sel_tb;
     if (e.addr == REG_STATUS) status_seen = data;
   endfunction
 
-  // reset of the cfg_clk domain
-  always @(negedge cfg_rst_n) begin
+  // ready and valid outputs move only on a rising edge of their own clock in mission mode
+  realtime scan_change_time = 0.0;
+
+  always @(scan_mode) scan_change_time = $realtime;
+
+  // The time step in which scan_mode switches is skipped, because the synchronizer bypass can move
+  // the ports there.
+  function automatic void check_output_edge(string name, realtime edge_time, string clock_name);
+    if ($realtime == 0.0 || scan_mode !== 1'b0 || $realtime == scan_change_time) return;
+    output_changes++;
+    check_quiet($realtime == edge_time, $sformatf("%s changed at %0.3f ns, not on a rising edge of %s", name,
+                                                  $realtime, clock_name));
+  endfunction
+
+  always @(ch_ready) check_output_edge("ch_ready", clk_rise_time, "clk");
+  always @(res_valid) check_output_edge("res_valid", clk_rise_time, "clk");
+  always @(s_axil_awready) check_output_edge("s_axil_awready", cfg_rise_time, "cfg_clk");
+  always @(s_axil_wready) check_output_edge("s_axil_wready", cfg_rise_time, "cfg_clk");
+  always @(s_axil_arready) check_output_edge("s_axil_arready", cfg_rise_time, "cfg_clk");
+  always @(s_axil_bvalid) check_output_edge("s_axil_bvalid", cfg_rise_time, "cfg_clk");
+  always @(s_axil_rvalid) check_output_edge("s_axil_rvalid", cfg_rise_time, "cfg_clk");
+
+  function automatic bit axi_transfer_due();
+    return (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
+           (s_axil_arvalid && s_axil_arready) || (s_axil_bvalid && s_axil_bready) ||
+           (s_axil_rvalid && s_axil_rready);
+  endfunction
+
+  // forget the AXI transactions once the ports have closed
+  function automatic void clear_axi_model();
     aw_pending = 0;
     w_pending = 0;
     write_applied = 0;
+    write_both_edge = -1;
     ar_pending = 0;
     prev_bvalid = 0;
     prev_rvalid = 0;
     bvalid_sampled = 0;
+  endfunction
+
+  // registers return to their reset values on the edge that clears the slave
+  function automatic void reset_register_model();
     if (ctrl_enable) enable_change_edge = cycle;
     ctrl_enable = 0;
     shadow_mask1 = ALL_TPMI;
     shadow_mask2 = ALL_TPMI;
     working_mask1 = ALL_TPMI;
     working_mask2 = ALL_TPMI;
-    cfg_fall_cycle = cycle;
-    mask_unsure_until = cycle + 8;
-    #0.001;
-    if (cfg_checks_on)
-      check_quiet(!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid),
-                  "AXI ready and valid outputs fall with cfg_rst_n");
-  end
+    $display("[%0d] register model back to reset values", cycle);
+  endfunction
 
-  // reset of the clk domain
-  always @(negedge rst_n) begin
+  // forget everything in the clk domain once its ports have closed
+  function automatic void clear_core_model();
     expect_q.delete();
     result_edges.delete();
     drop_edges.delete();
     header_edges.delete();
     ch_state = EXPECT_HEADER;
     prev_res_valid = 0;
-    core_fall_cycle = cycle;
+  endfunction
+
+  // cfg_rst_n falls
+  // In mission mode the ports stay open for two more cfg_clk edges, so the model is cleared from
+  // sample_cfg_edge. With scan_mode at 1 the pin closes them at once.
+  always @(negedge cfg_rst_n) begin
+    mask_unsure_until = cycle + 8;
+    if (cfg_checks_on && !scan_mode && $realtime != cfg_rise_time && axi_transfer_due()) begin
+      cfg_falls_in_transfer++;
+      $display("[%0d] cfg_rst_n falls between cfg_clk edges with an AXI transfer due", cycle);
+    end
+    if (scan_mode) begin
+      clear_axi_model();
+      #0.001;
+      if (cfg_checks_on)
+        check_quiet(!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid),
+                    "AXI ready and valid outputs fall with cfg_rst_n in scan mode");
+    end
+  end
+
+  // rst_n falls
+  always @(negedge rst_n) begin
     counter_unsure_until = cycle + 1_000_000_000;
-    #0.001;
-    if (core_checks_on) check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid fall with rst_n");
+    if (core_checks_on && !scan_mode && $realtime != clk_rise_time && ch_valid && ch_ready) begin
+      core_falls_in_transfer++;
+      $display("[%0d] rst_n falls between clk edges with a channel beat due", cycle);
+    end
+    if (scan_mode) begin
+      clear_core_model();
+      #0.001;
+      if (core_checks_on) check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid fall with rst_n in scan mode");
+    end
   end
 
   // cfg_clk edge: AXI handshakes and register reads
   task automatic sample_cfg_edge();
     bit any_ready = s_axil_awready || s_axil_wready || s_axil_arready;
+
+    // reset low: edges 1 and 2 run normally, the ports are closed from then on
     if (!cfg_rst_n) begin
       cfg_low_edges++;
-      if (cfg_low_edges >= 2) cfg_checks_on = 1;
-      if (cfg_checks_on)
-        check_quiet(!(any_ready || s_axil_bvalid || s_axil_rvalid), "no AXI handshake while cfg_rst_n is low");
       cfg_release_edges = 0;
       axi_ready_first_edge = -1;
-      return;
-    end
-    if (!cfg_checks_on) return;
-    cfg_release_edges++;
+      if (cfg_low_edges >= 3) cfg_checks_on = 1;
+      if (scan_mode || cfg_low_edges >= 3) begin
+        if (cfg_checks_on)
+          check_quiet(!(any_ready || s_axil_bvalid || s_axil_rvalid),
+                      "AXI ready and valid 0 while cfg_rst_n holds the ports closed");
+        if (cfg_low_edges == 3) clear_axi_model();
+        return;
+      end
+      if (!cfg_checks_on) return;
+      if (axi_transfer_due())
+        $display("[%0d] AXI transfer on cfg_clk edge %0d with cfg_rst_n low", cycle, cfg_low_edges);
+    end else begin
+      cfg_low_edges = 0;
+      if (!cfg_checks_on) return;
+      cfg_release_edges++;
 
-    // release timing
-    if (cfg_release_edges <= 3 && !scan_mode) check_quiet(!any_ready, "AXI ready low on the first three cfg_clk edges after release");
-    if (axi_ready_first_edge < 0 && any_ready) begin
-      axi_ready_first_edge = cfg_release_edges;
-      $display("[%0d] AXI ready first seen on cfg_clk edge %0d after cfg_rst_n release", cycle, cfg_release_edges);
+      // release timing
+      if (cfg_release_edges <= 3 && !scan_mode) check_quiet(!any_ready, "AXI ready low on the first three cfg_clk edges after release");
+      if (axi_ready_first_edge < 0 && any_ready) begin
+        axi_ready_first_edge = cfg_release_edges;
+        $display("[%0d] AXI ready first seen on cfg_clk edge %0d after cfg_rst_n release", cycle, cfg_release_edges);
+      end
     end
 
     // no X on control outputs
@@ -656,27 +728,38 @@ module tpmi_sel_tb;
 
   task automatic sample_core_edge();
     longint since_beat;
+
+    // reset low: edges 1 and 2 run normally, the ports are closed from then on
     if (!rst_n) begin
       core_low_edges++;
-      if (core_low_edges >= 2) core_checks_on = 1;
-      if (core_checks_on) check_quiet(!ch_ready && !res_valid, "no channel or result handshake while rst_n is low");
       core_release_edges = 0;
       ch_ready_first_edge = -1;
-      prev_res_valid = 0;
-      return;
-    end
-    if (!core_checks_on) return;
-    core_release_edges++;
-    if (core_release_edges == 1) begin
-      counter_unsure_until = cycle + 3;
-      core_release_cycle = cycle - 1;
-    end
+      if (core_low_edges >= 3) core_checks_on = 1;
+      if (scan_mode || core_low_edges >= 3) begin
+        if (core_checks_on)
+          check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid 0 while rst_n holds the ports closed");
+        if (core_low_edges == 3) clear_core_model();
+        prev_res_valid = 0;
+        return;
+      end
+      if (!core_checks_on) return;
+      if (ch_valid && ch_ready) $display("[%0d] channel beat taken on clk edge %0d with rst_n low", cycle, core_low_edges);
+      if (res_valid && res_ready) $display("[%0d] result taken on clk edge %0d with rst_n low", cycle, core_low_edges);
+    end else begin
+      core_low_edges = 0;
+      if (!core_checks_on) return;
+      core_release_edges++;
+      if (core_release_edges == 1) begin
+        counter_unsure_until = cycle + 3;
+        core_release_cycle = cycle - 1;
+      end
 
-    // release timing
-    if (core_release_edges <= 3 && !scan_mode) check_quiet(!ch_ready, "ch_ready low on the first three clk edges after release");
-    if (ch_ready_first_edge < 0 && ch_ready) begin
-      ch_ready_first_edge = core_release_edges;
-      $display("[%0d] ch_ready first seen on clk edge %0d after rst_n release", cycle, core_release_edges);
+      // release timing
+      if (core_release_edges <= 3 && !scan_mode) check_quiet(!ch_ready, "ch_ready low on the first three clk edges after release");
+      if (ch_ready_first_edge < 0 && ch_ready) begin
+        ch_ready_first_edge = core_release_edges;
+        $display("[%0d] ch_ready first seen on clk edge %0d after rst_n release", cycle, core_release_edges);
+      end
     end
 
     // no X on control outputs
@@ -716,17 +799,14 @@ module tpmi_sel_tb;
   always @(posedge clk) begin
     bit cfg_edge;
     cfg_edge = cfg_clk;
-    if (cfg_rst_n && cfg_checks_on) begin
-      if (s_axil_bvalid && !bvalid_sampled) apply_write(cfg_edge ? cycle - 2 : cycle - 1);
-      // outputs sampled just before a cfg_clk edge must not have moved at the falling edge of cfg_clk
-      if (cfg_edge && cfg_fall_cycle < cycle - 1)
-        check_quiet({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, 1'b0} ==
-                    prev_cfg_outputs, "AXI outputs change only on cfg_clk edges");
-    end
-    bvalid_sampled = s_axil_bvalid && cfg_rst_n;
-    prev_cfg_outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, 1'b0};
+    if (cfg_checks_on && s_axil_bvalid && !bvalid_sampled) apply_write(cfg_edge ? cycle - 2 : cycle - 1);
+    bvalid_sampled = s_axil_bvalid;
     if (cfg_edge) sample_cfg_edge();
     sample_core_edge();
+
+    // A header taken on the edge that clears the registers still sees the old masks, so the
+    // register model is reset after the channel sample.
+    if (cfg_edge && !cfg_rst_n && cfg_low_edges == (scan_mode ? 2 : 4)) reset_register_model();
   end
 
   // result ready
@@ -905,6 +985,15 @@ module tpmi_sel_tb;
     cfg_rst_n = 1'b0;
     repeat (low_cycles) #(2.0 * period_ns);
     cfg_rst_n = 1'b1;
+  endtask
+
+  // wait until a reset pin has been sampled low on this many edges, then to the next falling clk edge
+  task automatic wait_core_low_edges(int count);
+    while (core_low_edges < count) @(negedge clk);
+  endtask
+
+  task automatic wait_cfg_low_edges(int count);
+    while (cfg_low_edges < count) @(negedge clk);
   endtask
 
   // go to a point inside a clock cycle: clk high or low, cfg_clk high or low
@@ -1143,16 +1232,19 @@ module tpmi_sel_tb;
     load_masks(case_mask1(1), case_mask2(1));
     send_ue(1);
 
-    // reset with one UE in the search and one half received
+    // reset with one UE in the search, one half received and its next beat due
     fork
       send_ue(2);
       begin
         while (beats_accepted % UE_BEATS < 100) @(negedge clk);
-        go_to_phase(0);
-        $display("[%0d] rst_n falls: one UE in the search, one half received", cycle);
-        channel_abort = 1;
+        do go_to_phase(1); while (!(ch_valid && ch_ready));
+        $display("[%0d] rst_n falls: one UE in the search, one half received, a beat due", cycle);
         fork
           core_reset(8);
+          begin
+            wait_core_low_edges(2);
+            channel_abort = 1;
+          end
           begin
             axi_write(REG_MASK2, 32'h0F0F_0F0F);
             axi_write(REG_COMMIT, 32'h1);
@@ -1180,12 +1272,14 @@ module tpmi_sel_tb;
     go_to_phase(3);
     $display("[%0d] rst_n falls: result waiting, next UE in the search", cycle);
 
-    // header waiting when the reset ends
+    // result held for two edges, then withdrawn, and a header waiting when the reset ends
     fork
       core_reset(4);
       begin
-        #0.001;
-        check(!res_valid, "a waiting result is withdrawn when rst_n falls");
+        wait_core_low_edges(1);
+        check(res_valid, "result still offered after the first clk edge with rst_n low");
+        wait_core_low_edges(2);
+        check(!res_valid, "a waiting result is withdrawn on the second clk edge with rst_n low");
         res_ready_mode = 0;
         send_ue(6);
       end
@@ -1261,8 +1355,10 @@ module tpmi_sel_tb;
         fork
           cfg_reset(4);
           begin
-            #0.001;
-            check(!s_axil_rvalid, "a waiting read response is abandoned when cfg_rst_n falls");
+            wait_cfg_low_edges(1);
+            check(s_axil_rvalid, "read response still offered after the first cfg_clk edge with cfg_rst_n low");
+            wait_cfg_low_edges(2);
+            check(!s_axil_rvalid, "a waiting read response is abandoned on the second cfg_clk edge with cfg_rst_n low");
           end
         join
         axi_abort = 0;
@@ -1298,11 +1394,15 @@ module tpmi_sel_tb;
               go_to_phase(phase);
               $display("[%0d] trial %0d: reset %0d (0 rst_n, 1 cfg_rst_n, 2 both) in phase %0d, %0d edges after the commit write",
                        cycle, trial, kind, phase, cycle - both_edge);
-              channel_abort = 1;
-              if (kind != 0) axi_abort = 1;
               fork
                 if (kind != 1) core_reset(4);
                 if (kind != 0) cfg_reset(4);
+                begin
+                  if (kind != 1) wait_core_low_edges(2);
+                  if (kind != 0) wait_cfg_low_edges(2);
+                  channel_abort = 1;
+                  if (kind != 0) axi_abort = 1;
+                end
               join
             end
           join
@@ -1329,6 +1429,13 @@ module tpmi_sel_tb;
       status_exact = -1;
       read_counters(0, 0, 0, "counters after a short rst_n");
     end
+
+    // the trials must have cut into running traffic in both domains
+    check(core_falls_in_transfer > 0,
+          $sformatf("%0d resets fell between clk edges with a channel beat due", core_falls_in_transfer));
+    check(cfg_falls_in_transfer > 0,
+          $sformatf("%0d resets fell between cfg_clk edges with an AXI transfer due", cfg_falls_in_transfer));
+
     // both resets with the synchronizers bypassed
     scan_mode = 1'b1;
     go_to_phase(1);
@@ -1370,16 +1477,31 @@ module tpmi_sel_tb;
   // long back-pressure, then long input gaps
   task automatic test_backpressure();
     longint stall_start;
+    longint stall_cycles;
+    int header_ready_edges = 0;
     start_block();
     load_masks(ALL_TPMI, ALL_TPMI);
+
+    // Hold res_ready low for three searches. A third search started without room in the queue
+    // would finish before the stall ends and overwrite a queued result.
     res_ready_mode = 2;
     stall_start = cycle;
+    stall_cycles = 3 * 32 * NUM_PAIRS / lanes + 3000;
     for (int k = 0; k < 4; k++) send_ue(12 + k);
+    $display("[%0d] four UEs in, res_ready held low for %0d cycles", cycle, stall_cycles);
     fork
       send_ue(2);
       begin
-        while (cycle - stall_start < 2 * 32 * NUM_PAIRS / lanes + 3000) @(negedge clk);
+        while (cycle - stall_start < stall_cycles) begin
+          @(negedge clk);
+          if (ch_ready) header_ready_edges++;
+        end
+        check(header_ready_edges == 0,
+              $sformatf("ch_ready held at 0 with both banks full and a header waiting (%0d edges at 1)",
+                        header_ready_edges));
         check(header_edges.size() == 4, "no header accepted with both banks full and two results waiting");
+        check(expect_q.size() == 4, $sformatf("%0d UEs outstanding at the end of the stall, expected 4",
+                                              expect_q.size()));
         check(res_valid, "result waiting");
         status_exact = 32'h2C;
         read_check(REG_STATUS, 32'h2C, "both banks full, two results queued");
@@ -1391,7 +1513,7 @@ module tpmi_sel_tb;
     join
     wait_results(80000);
 
-    // input gaps longer than a subband, into an idle search
+    // input gaps longer than a subband, into an idle block whose lanes have drained
     res_ready_mode = 0;
     wait_cycles(500);
     send_ue(0, -1, 0, 0, LAST_NORMAL, 0, 0, 3 * NUM_PAIRS / lanes);
@@ -1480,6 +1602,36 @@ module tpmi_sel_tb;
     read_counters(6, 0, 6, "after the handovers");
   endtask
 
+  // equal scores: every tie case under its own masks
+  localparam int TIE_CASES [7] = '{4, 15, 16, 17, 18, 19, 25};
+
+  task automatic test_ties();
+    start_block();
+    res_ready_mode = 0;
+    check(num_cases > 25, $sformatf("%0d cases loaded, the tie cases go up to 25", num_cases));
+    foreach (TIE_CASES[k]) begin
+      int ue = TIE_CASES[k];
+      logic [27:0] mask1;
+      logic [27:0] mask2;
+      logic [63:0] word;
+      int tied = 0;
+      if (ue >= num_cases) continue;
+
+      // count the allowed pairs that share the maximum
+      mask1 = case_mask1(ue);
+      mask2 = case_mask2(ue);
+      word = expected_result(ue, case_tag(ue), mask1, mask2);
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        if (mask1[pair / 28] && mask2[pair % 28] && case_scores[ue * NUM_PAIRS + pair][21:0] == word[53:32])
+          tied++;
+      check(tied >= 2, $sformatf("case %0d: %0d allowed pairs tied at score %0d, model winner %0d/%0d",
+                                 ue, tied, word[53:32], word[20:16], word[28:24]));
+      send_case(ue);
+    end
+    wait_results();
+    read_counters($size(TIE_CASES), 0, $size(TIE_CASES), "after the tie cases");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1498,6 +1650,7 @@ module tpmi_sel_tb;
       "backpressure": test_backpressure();
       "masks": test_masks();
       "handover": test_handover();
+      "ties": test_ties();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
