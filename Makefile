@@ -47,11 +47,12 @@ export SYNTH_NETLIST    := $(BUILD_DIR)/synth.v
 export SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
 
 # floorplan
-# UTILIZATION sizes the L-shaped core from the netlist; DIE_WIDTH and DIE_HEIGHT override it.
+# UTILIZATION sizes the L-shaped core from the netlist when DIE_WIDTH and DIE_HEIGHT are empty.
+# The outline is fixed at the RTL freeze, where UTILIZATION 63 gave this die.
 export UTILIZATION ?= 63
 export ASPECT      ?= 1.0
-export DIE_WIDTH   ?=
-export DIE_HEIGHT  ?=
+export DIE_WIDTH   ?= 228.528
+export DIE_HEIGHT  ?= 228.96
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
 export SCAN_CHAINS ?= 16

@@ -34,10 +34,10 @@ set height [expr {$width * $::env(ASPECT)}]
 if {$::env(DIE_WIDTH) ne ""} { set width $::env(DIE_WIDTH) }
 if {$::env(DIE_HEIGHT) ne ""} { set height $::env(DIE_HEIGHT) }
 
-# Snap the width to the placement sites and the height to 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
+# Round the width up to the placement sites and the height to 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
 # so that macros flush with the top edge have their pins on tracks.
-set width [expr {[snap $width 0.432] + 0.432}]
-set height [expr {[snap $height 2.16] + 2.16}]
+set width [expr {ceil($width / 0.432 - 1e-6) * 0.432}]
+set height [expr {ceil($height / 2.16 - 1e-6) * 2.16}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
