@@ -58,10 +58,11 @@ names the test or run that covers it.
      - ``ch_ready`` and the AXI readies fall two edges after a reset
        asserts, so beats are accepted and lost.
      - high
-     - Every ready and valid output is gated by the reset synchronizer's
-       output, which falls at once with the reset pin.
+     - Every ready and valid output is gated by the synchronized reset,
+       which closes the ports two edges before the units are cleared (S3).
      - Bench runs with each reset falling in mid-transfer in both phases of
-       both clocks, with an assertion that no handshake completes in reset.
+       both clocks, with an assertion that no handshake completes after the
+       ports close and before the units leave reset.
    * - R7
      - A one-cycle event on ``clk`` is missed by ``cfg_clk`` about half of
        the time, and unequal trees need about 180 ps of hold padding.
@@ -102,3 +103,59 @@ names the test or run that covers it.
      - Four columns of equal width W / 4, lane 2 straddling the corner.
      - The floorplan check reports the cell density of each lane region after
        placement.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again with a failing
+case for each finding, gave the four cases below. Each one held for the plan
+as it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``res_ready`` held low, two results fill the queue and a third
+       UE finishes its search with no entry to write, while the lanes can't
+       stall. The plan gave the sequencer no condition on queue space.
+     - high
+     - A UE starts its search only when the queue will have room for its
+       result, so back-pressure stops the search and then ``ch_ready`` and
+       never drops a UE.
+     - The backpressure run holds ``res_ready`` low until both banks and
+       the queue are full and checks every result.
+   * - S2
+     - Saturated or all-zero channels give equal maxima in several lanes,
+       and a comparison that favours the lower lane picks a pair that
+       depends on the lane count.
+     - medium
+     - Among equal scores the smallest 28 w1 + w2 wins. Each lane keeps its
+       first maximum and the result unit compares pair indices on equal
+       scores. The reference model follows the same rule.
+     - The ties run, with saturated SINR, all-zero channels and ties that
+       a lower-lane rule would get wrong at two and four lanes.
+   * - S3
+     - A reset pin falling between two edges pulled ``ch_ready``,
+       ``res_valid`` and the AXI4-Lite handshakes low in mid-cycle, inside
+       the input budget of a neighbour that keeps running.
+     - high
+     - The synchronizer samples the pin on assertion too. The ports close
+       on the second edge that samples it low and the units are cleared two
+       edges later.
+     - A bench monitor that fails on any ready or valid change between two
+       edges of its clock in mission mode, in the reset runs. Ordinary
+       setup and hold timing of the synchronizer to the ports.
+   * - S4
+     - After the lanes drain, the lane tables of the next UE's first
+       subband are loaded while the lane clock gate is closed, so subband 0
+       is scored with the previous UE's tables.
+     - medium
+     - The lane tables are clocked by the free-running clock, not through
+       the lane clock gate.
+     - The backpressure run's last UE, sent after the lanes have drained.
