@@ -56,8 +56,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n changes only while the clocks are stopped too.
 set_false_path -hold -from [get_ports cfg_rst_n]
-# The ready and valid outputs are gated by the reset pins, and no path from a reset pin can meet the
-# reset bound against their 2 ns output delay. The resets change only while the clocks are stopped,
-# and the gated outputs settle before the next shift cycle, so these paths are false in shift mode.
-set_false_path -from [get_ports rst_n] -to [get_ports {ch_ready res_valid}]
-set_false_path -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]

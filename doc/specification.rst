@@ -428,8 +428,10 @@ the registers held before the reset.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 from the tester, ``scan_en`` and ``scan_mode`` are 1 and the reset
-synchronizers are bypassed, so the resets come straight from their pins and
-gate the ports at once. Every flop is on one of 16 scan chains except the reset synchronizers' flops,
+synchronizers are bypassed for the units, so the units' resets come straight
+from their pins. The ports stay gated by the synchronizers' second flops,
+which keep sampling the pins, so they close and open two edges after a pin
+changes as in mission mode. Every flop is on one of 16 scan chains except the reset synchronizers' flops,
 and no chain mixes the two clocks. Each lane has its own clock gate, enabled
 while the broadcast register holds a valid pair for it, while any of its
 stages up to the argmax holds a valid pair, or while the lane is in reset; its

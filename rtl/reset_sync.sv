@@ -18,8 +18,10 @@ module reset_sync (
   // In scan mode the reset pin drives the domain directly, so the tester controls it.
   assign rst_out_n = scan_mode ? rst_in_n : stage_q[1];
 
+  // Gate the ports from the second flop in scan mode too. Taken through the bypass, the pin would
+  // reach the handshake logic of the units, and synthesis merges the two into one cone.
   // The units take rst_out_n through one more register, so the ports close one edge before the
   // units enter reset.
-  assign ports_open = rst_out_n;
+  assign ports_open = stage_q[1];
 
 endmodule
