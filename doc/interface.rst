@@ -106,11 +106,11 @@ as 0.
 
 ``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
 A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
-are ``clk``-domain levels sampled by the read.
+are ``clk``-domain levels.
 
 The counters live on ``clk``, are cleared by ``rst_n`` only, and wrap at
-2^32. A read returns their value at the ``cfg_clk`` edge that takes the read
-address. ``ID``, ``STATUS`` and the counters do not change with
+2^32. A read of ``STATUS`` or of a counter returns the value held just
+before the ``cfg_clk`` edge that takes the read address. ``ID``, ``STATUS`` and the counters do not change with
 ``cfg_rst_n``.
 
 Writes

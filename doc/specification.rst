@@ -391,9 +391,10 @@ pin low, the ready and valid outputs fall just after edge 2 and stay 0 until
 the unit behind them leaves reset. Transfers can complete on edges 1 and 2,
 on which every unit still runs normally, and no transfer is taken on edge 3
 because the units count only what the ports show. The units are cleared on
-edge 4. Until then a transfer already taken is carried out as usual (a write
-whose address and data were taken changes its register, but its response is
-never shown), and the clear then loses it with the rest of the state. No port
+edge 4. Until then a transfer already taken is carried out as usual, in the order
+that the interface description gives (a write whose address and data were
+taken changes its register once no read goes ahead of it, but its response
+is never shown), and the clear then loses it with the rest of the state. No port
 completes a transfer while the logic behind it is in reset, and in mission
 mode a ready or valid output changes only on a rising edge of its clock,
 never between two, so a neighbour that keeps running sees a clean
