@@ -4,12 +4,13 @@
 module reset_x_tb;
 
   localparam real PERIOD_NS = 0.678168;
-  localparam int RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CFG_RESET_CYCLES = 4;
   // clk edges watched after both resets are released
   localparam int WATCH_CYCLES = 64;
 
   logic clk = 1'b0;
-  logic cfg_clk = 1'b0;
+  logic cfg_clk = 1'b1;
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
@@ -20,9 +21,25 @@ module reset_x_tb;
   logic [31:0] s_axil_rdata;
   logic [15:0] scan_out;
 
-  // cfg_clk rises with every second rising edge of clk
-  always #(PERIOD_NS / 2) clk = ~clk;
-  always #(PERIOD_NS) cfg_clk = ~cfg_clk;
+  // cfg_clk rises with every second rising edge of clk, in the same time step, starting with the
+  // second. CTRL is then cleared on clk edge 8, the latest that the minimum cfg_rst_n allows, so an
+  // rst_n shorter than 8 cycles shows up as an unknown ch_ready.
+  initial begin
+    forever begin
+      #(PERIOD_NS / 2);
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(PERIOD_NS / 2);
+      clk = 1'b0;
+    end
+  end
+
+  // count the rising edges that sample each reset pin low
+  int core_low_edges = 0;
+  int cfg_low_edges = 0;
+
+  always @(posedge clk) if (!rst_n) core_low_edges++;
+  always @(posedge cfg_clk) if (!cfg_rst_n) cfg_low_edges++;
 
   tpmi_sel dut (
     .clk            (clk),
@@ -79,10 +96,13 @@ module reset_x_tb;
     end
   endfunction
 
-  // control outputs
-  function automatic void check_ports();
+  // control outputs of each domain
+  function automatic void check_core_ports();
     known("ch_ready", ch_ready, 1);
     known("res_valid", res_valid, 1);
+  endfunction
+
+  function automatic void check_cfg_ports();
     known("s_axil_awready", s_axil_awready, 1);
     known("s_axil_wready", s_axil_wready, 1);
     known("s_axil_arready", s_axil_arready, 1);
@@ -120,27 +140,29 @@ module reset_x_tb;
 
   initial begin
     // both resets low from the start, each for its minimum length
-    $display("reset: rst_n low for %0d clk cycles, cfg_rst_n for %0d cfg_clk cycles", RESET_CYCLES, RESET_CYCLES);
+    $display("reset: rst_n low for %0d clk cycles, cfg_rst_n for %0d cfg_clk cycles", CORE_RESET_CYCLES,
+             CFG_RESET_CYCLES);
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(PERIOD_NS / 4) rst_n = 1'b1;
-        $display("reset: rst_n released at %0.0f ps", $realtime * 1000.0);
+        #(CORE_RESET_CYCLES * PERIOD_NS) rst_n = 1'b1;
+        $display("reset: rst_n released at %0.0f ps after %0d clk edges", $realtime * 1000.0, core_low_edges);
       end
       begin
-        repeat (RESET_CYCLES) @(posedge cfg_clk);
-        #(PERIOD_NS / 4) cfg_rst_n = 1'b1;
-        $display("reset: cfg_rst_n released at %0.0f ps", $realtime * 1000.0);
+        #(CFG_RESET_CYCLES * 2 * PERIOD_NS) cfg_rst_n = 1'b1;
+        $display("reset: cfg_rst_n released at %0.0f ps after %0d cfg_clk edges", $realtime * 1000.0, cfg_low_edges);
       end
     join_none
 
-    // Check the ports between the edges from the second clk edge on, since the ready and valid
-    // outputs are gated by the reset pins. The lane probes and the AXI response codes are reset
-    // through a register stage, so they are checked once their reset is released.
-    repeat (2) @(posedge clk);
-    for (int cycle = 1; cycle <= 2 * RESET_CYCLES + WATCH_CYCLES; cycle++) begin
-      @(negedge clk);
-      check_ports();
+    // The reset synchronizers have no reset of their own, so the ready and valid outputs are unknown
+    // until the synchronizer of their domain has sampled its pin low on two edges. Each domain is
+    // checked a quarter cycle after every clk edge from that second edge on. The lane probes and the
+    // AXI response codes are reset through a register stage, so they are checked once their reset is
+    // released.
+    for (int cycle = 1; cycle <= CORE_RESET_CYCLES + WATCH_CYCLES; cycle++) begin
+      @(posedge clk);
+      #(PERIOD_NS / 4);
+      if (core_low_edges >= 2) check_core_ports();
+      if (cfg_low_edges >= 2) check_cfg_ports();
       if (cfg_rst_n) check_responses();
       if (rst_n) check_probes();
       if (cycle % 16 == 0) $display("reset: %0d clk cycles checked, %0d unknown values", cycle, failures);

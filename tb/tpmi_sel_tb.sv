@@ -16,6 +16,12 @@ module tpmi_sel_tb;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int FAILURE_LIMIT = 40;
 
+  // minimum reset lengths
+  // rst_n is longer because with both resets together the channel input must stay in reset until
+  // CTRL and the masks are cleared on the fourth cfg_clk edge.
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CFG_RESET_CYCLES = 4;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -224,8 +230,8 @@ module tpmi_sel_tb;
   logic [27:0] working_mask1 = ALL_TPMI;
   logic [27:0] working_mask2 = ALL_TPMI;
   longint enable_change_edge = 0;
-  longint mask_unsure_until = -1;
   longint last_commit_edge = -1;
+  longint hidden_write_edge = -1;
 
   // AXI monitor state
   bit cfg_checks_on = 0;
@@ -241,6 +247,7 @@ module tpmi_sel_tb;
   logic [31:0] write_data = '0;
   logic [3:0] write_strb = '0;
   longint write_both_edge = -1;
+  longint ar_edge = -1;
   longint aw_handshakes = 0;
   longint w_handshakes = 0;
   longint b_handshakes = 0;
@@ -296,12 +303,11 @@ module tpmi_sel_tb;
   logic [15:0] ch_tag = '0;
   logic [27:0] ch_mask1 = '0;
   logic [27:0] ch_mask2 = '0;
-  bit ch_mask_unsure = 0;
   longint ch_header_edge = 0;
+  longint core_fall_edge = -1;
 
   typedef struct {
     logic [63:0] word;
-    logic [63:0] other_word;
     int ue;
     longint header_edge;
     longint last_edge;
@@ -314,6 +320,7 @@ module tpmi_sel_tb;
   bit prev_res_ready = 0;
   logic [63:0] prev_res_data = '0;
   longint results_taken = 0;
+  logic [63:0] last_result = '0;
   longint result_take_edges[$];
   bit latency_check = 0;
   longint latency_seen = -1;
@@ -451,7 +458,7 @@ module tpmi_sel_tb;
     if (e.addr == REG_STATUS) status_seen = data;
   endfunction
 
-  // ready and valid outputs move only on a rising edge of their own clock in mission mode
+  // ready and valid outputs move only on a rising edge of their own clock, in both modes
   realtime scan_change_time = 0.0;
 
   always @(scan_mode) scan_change_time = $realtime;
@@ -459,7 +466,7 @@ module tpmi_sel_tb;
   // The time step in which scan_mode switches is skipped, because the synchronizer bypass can move
   // the ports there.
   function automatic void check_output_edge(string name, realtime edge_time, string clock_name);
-    if ($realtime == 0.0 || scan_mode !== 1'b0 || $realtime == scan_change_time) return;
+    if ($realtime == 0.0 || $realtime == scan_change_time) return;
     output_changes++;
     check_quiet($realtime == edge_time, $sformatf("%s changed at %0.3f ns, not on a rising edge of %s", name,
                                                   $realtime, clock_name));
@@ -513,20 +520,12 @@ module tpmi_sel_tb;
   endfunction
 
   // cfg_rst_n falls
-  // In mission mode the ports stay open for two more cfg_clk edges, so the model is cleared from
-  // sample_cfg_edge. With scan_mode at 1 the pin closes them at once.
+  // The ports stay open for two more cfg_clk edges in both modes, so the model is cleared from
+  // sample_cfg_edge.
   always @(negedge cfg_rst_n) begin
-    mask_unsure_until = cycle + 8;
     if (cfg_checks_on && !scan_mode && $realtime != cfg_rise_time && axi_transfer_due()) begin
       cfg_falls_in_transfer++;
       $display("[%0d] cfg_rst_n falls between cfg_clk edges with an AXI transfer due", cycle);
-    end
-    if (scan_mode) begin
-      clear_axi_model();
-      #0.001;
-      if (cfg_checks_on)
-        check_quiet(!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid),
-                    "AXI ready and valid outputs fall with cfg_rst_n in scan mode");
     end
   end
 
@@ -537,28 +536,33 @@ module tpmi_sel_tb;
       core_falls_in_transfer++;
       $display("[%0d] rst_n falls between clk edges with a channel beat due", cycle);
     end
-    if (scan_mode) begin
-      clear_core_model();
-      #0.001;
-      if (core_checks_on) check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid fall with rst_n in scan mode");
-    end
   end
 
   // cfg_clk edge: AXI handshakes and register reads
   task automatic sample_cfg_edge();
     bit any_ready = s_axil_awready || s_axil_wready || s_axil_arready;
 
-    // reset low: edges 1 and 2 run normally, the ports are closed from then on
+    // reset low: the ports are open on edges 1 and 2 and closed from then on
+    // In scan mode the slave is already cleared on edge 2, so a transfer there is not carried out.
+    // The bench offers none in scan mode.
     if (!cfg_rst_n) begin
       cfg_low_edges++;
       cfg_release_edges = 0;
       axi_ready_first_edge = -1;
       if (cfg_low_edges >= 3) cfg_checks_on = 1;
-      if (scan_mode || cfg_low_edges >= 3) begin
+
+      // A write whose address and data are both in is still carried out on edge 2 or 3, after any
+      // read that goes first, but its response never reaches the closed port.
+      if (!scan_mode && (cfg_low_edges == 2 || cfg_low_edges == 3) && aw_pending && w_pending &&
+          !write_applied && !ar_pending && !(s_axil_arvalid && s_axil_arready))
+        hidden_write_edge = cycle;
+
+      // check the closed ports from edge 3 on, clear the model on edge 4
+      if (cfg_low_edges >= 3) begin
         if (cfg_checks_on)
           check_quiet(!(any_ready || s_axil_bvalid || s_axil_rvalid),
                       "AXI ready and valid 0 while cfg_rst_n holds the ports closed");
-        if (cfg_low_edges == 3) clear_axi_model();
+        if (cfg_low_edges == 4) clear_axi_model();
         return;
       end
       if (!cfg_checks_on) return;
@@ -570,7 +574,11 @@ module tpmi_sel_tb;
       cfg_release_edges++;
 
       // release timing
+      // In scan mode the readies leave reset on edge 1, so only the port gate holds them for two edges.
       if (cfg_release_edges <= 3 && !scan_mode) check_quiet(!any_ready, "AXI ready low on the first three cfg_clk edges after release");
+      if (cfg_release_edges <= 2 && scan_mode)
+        check_quiet(!(any_ready || s_axil_bvalid || s_axil_rvalid),
+                    "AXI ready and valid 0 on the first two cfg_clk edges after release in scan mode");
       if (axi_ready_first_edge < 0 && any_ready) begin
         axi_ready_first_edge = cfg_release_edges;
         $display("[%0d] AXI ready first seen on cfg_clk edge %0d after cfg_rst_n release", cycle, cfg_release_edges);
@@ -595,6 +603,7 @@ module tpmi_sel_tb;
       check_quiet(!ar_pending, "one read at a time");
       ar_pending = 1;
       ar_handshakes++;
+      ar_edge = cycle;
       ar_release_edge = cfg_release_edges;
       read_expect = expected_read(s_axil_araddr, cycle);
     end
@@ -655,7 +664,6 @@ module tpmi_sel_tb;
         ch_match = ch_data[BEAT_BITS-1:16] == case_beats[driving_case * UE_BEATS][BEAT_BITS-1:16];
         ch_mask1 = working_mask1;
         ch_mask2 = working_mask2;
-        ch_mask_unsure = cycle <= mask_unsure_until;
         ch_beat = 0;
         if (ch_last) begin
           drop_edges.push_back(cycle);
@@ -681,7 +689,6 @@ module tpmi_sel_tb;
           check_quiet(ch_match, "bench sent the beats of its case");
           e.ue = ch_case;
           e.word = expected_result(ch_case, ch_tag, ch_mask1, ch_mask2);
-          e.other_word = ch_mask_unsure ? expected_result(ch_case, ch_tag, ALL_TPMI, ALL_TPMI) : e.word;
           e.header_edge = ch_header_edge;
           e.last_edge = cycle;
           e.from_idle = expect_q.size() == 0 && !res_valid;
@@ -689,7 +696,6 @@ module tpmi_sel_tb;
           ch_state = EXPECT_HEADER;
           $display("[%0d] UE case %0d tag %04h in, masks %07h %07h, expecting %016h", cycle, ch_case, ch_tag,
                    ch_mask1, ch_mask2, e.word);
-          if (ch_mask_unsure) $display("[%0d] or %016h under the reset masks", cycle, e.other_word);
         end
       end
       DISCARD: begin
@@ -706,6 +712,7 @@ module tpmi_sel_tb;
   task automatic take_result();
     expect_t e;
     results_taken++;
+    last_result = res_data;
     result_edges.push_back(cycle);
     result_take_edges.push_back(cycle);
     if (expect_q.size() == 0) begin
@@ -713,13 +720,12 @@ module tpmi_sel_tb;
       return;
     end
     e = expect_q.pop_front();
-    check(res_data === e.word || res_data === e.other_word,
+    check(res_data === e.word,
           $sformatf("result of case %0d tag %04h: seen %016h, expected %016h", e.ue, e.word[15:0], res_data,
                     e.word));
 
     // name the pairs and their model totals so that a datapath fault can be told from an argmax fault
-    if (res_data !== e.word && res_data !== e.other_word && !$isunknown(res_data) && res_data[20:16] < 28 &&
-        res_data[28:24] < 28)
+    if (res_data !== e.word && !$isunknown(res_data) && res_data[20:16] < 28 && res_data[28:24] < 28)
       $display("[%0d] seen pair %0d/%0d score %0d, model total of that pair %0d; expected pair %0d/%0d score %0d",
                cycle, res_data[20:16], res_data[28:24], res_data[53:32],
                case_scores[e.ue * NUM_PAIRS + 28 * res_data[20:16] + res_data[28:24]][21:0],
@@ -729,16 +735,20 @@ module tpmi_sel_tb;
   task automatic sample_core_edge();
     longint since_beat;
 
-    // reset low: edges 1 and 2 run normally, the ports are closed from then on
+    // reset low: the ports are open on edges 1 and 2 and closed from then on
+    // In scan mode the units are already cleared on edge 2, as in the cfg_clk domain.
     if (!rst_n) begin
       core_low_edges++;
       core_release_edges = 0;
       ch_ready_first_edge = -1;
+      if (core_low_edges == 1) core_fall_edge = cycle;
       if (core_low_edges >= 3) core_checks_on = 1;
-      if (scan_mode || core_low_edges >= 3) begin
+
+      // check the closed ports from edge 3 on, clear the model on edge 4
+      if (core_low_edges >= 3) begin
         if (core_checks_on)
           check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid 0 while rst_n holds the ports closed");
-        if (core_low_edges == 3) clear_core_model();
+        if (core_low_edges == 4) clear_core_model();
         prev_res_valid = 0;
         return;
       end
@@ -756,6 +766,8 @@ module tpmi_sel_tb;
 
       // release timing
       if (core_release_edges <= 3 && !scan_mode) check_quiet(!ch_ready, "ch_ready low on the first three clk edges after release");
+      if (core_release_edges <= 2 && scan_mode)
+        check_quiet(!ch_ready && !res_valid, "ch_ready and res_valid 0 on the first two clk edges after release in scan mode");
       if (ch_ready_first_edge < 0 && ch_ready) begin
         ch_ready_first_edge = core_release_edges;
         $display("[%0d] ch_ready first seen on clk edge %0d after rst_n release", cycle, core_release_edges);
@@ -770,7 +782,7 @@ module tpmi_sel_tb;
     since_beat = cycle - last_beat_edge;
     if (since_beat <= 2) check_quiet(!ch_ready, "ch_ready low for two edges after a beat");
     else if (ch_state == IN_UE) check_quiet(ch_ready, "ch_ready high in the middle of a UE");
-    if (ch_state == EXPECT_HEADER && !ctrl_enable && cycle - enable_change_edge > 6 && cycle > mask_unsure_until)
+    if (ch_state == EXPECT_HEADER && !ctrl_enable && cycle - enable_change_edge > 6)
       check_quiet(!ch_ready, "no header accepted while CTRL.enable is 0");
     if (ch_state == EXPECT_HEADER && ctrl_enable && cycle - enable_change_edge > 6 && since_beat > 2 &&
         core_release_edges >= 4 && expect_q.size() == 0 && !res_valid && cycle - last_drop_edge > 20)
@@ -804,8 +816,14 @@ module tpmi_sel_tb;
     if (cfg_edge) sample_cfg_edge();
     sample_core_edge();
 
-    // A header taken on the edge that clears the registers still sees the old masks, so the
-    // register model is reset after the channel sample.
+    // A header taken on the edge of a register write or of the clear still sees the old values, so
+    // the register model follows both after the channel sample. The slave takes the reset through
+    // one register after the synchronizer, or after the pin in scan mode.
+    if (hidden_write_edge == cycle) begin
+      $display("[%0d] write %s = 0x%08h carried out on cfg_clk edge %0d with cfg_rst_n low, no response",
+               cycle, register_name(write_addr), write_data, cfg_low_edges);
+      apply_write(cycle);
+    end
     if (cfg_edge && !cfg_rst_n && cfg_low_edges == (scan_mode ? 2 : 4)) reset_register_model();
   end
 
@@ -975,13 +993,13 @@ module tpmi_sel_tb;
   endtask
 
   // resets
-  task automatic core_reset(int low_cycles = 4);
+  task automatic core_reset(int low_cycles = CORE_RESET_CYCLES);
     rst_n = 1'b0;
     repeat (low_cycles) #(period_ns);
     rst_n = 1'b1;
   endtask
 
-  task automatic cfg_reset(int low_cycles = 4);
+  task automatic cfg_reset(int low_cycles = CFG_RESET_CYCLES);
     cfg_rst_n = 1'b0;
     repeat (low_cycles) #(2.0 * period_ns);
     cfg_rst_n = 1'b1;
@@ -1227,6 +1245,7 @@ module tpmi_sel_tb;
 
   // rst_n alone in mid-traffic
   task automatic test_core_reset();
+    logic [31:0] data;
     start_block();
     res_ready_mode = 0;
     load_masks(case_mask1(1), case_mask2(1));
@@ -1240,7 +1259,7 @@ module tpmi_sel_tb;
         do go_to_phase(1); while (!(ch_valid && ch_ready));
         $display("[%0d] rst_n falls: one UE in the search, one half received, a beat due", cycle);
         fork
-          core_reset(8);
+          core_reset();
           begin
             wait_core_low_edges(2);
             channel_abort = 1;
@@ -1263,25 +1282,42 @@ module tpmi_sel_tb;
     wait_results();
     read_counters(1, 0, 1, "after the first UE following rst_n");
 
-    // reset with a result on the port and the next UE in the search
+    // reset with a result on the port and the next UE in the search, clk edge 4 on a cfg_clk edge
     res_ready_mode = 2;
     send_ue(4);
     send_ue(5);
     while (!res_valid) @(negedge clk);
     wait_cycles(700);
-    go_to_phase(3);
+    go_to_phase(1);
     $display("[%0d] rst_n falls: result waiting, next UE in the search", cycle);
 
     // result held for two edges, then withdrawn, and a header waiting when the reset ends
     fork
-      core_reset(4);
+      core_reset();
       begin
         wait_core_low_edges(1);
         check(res_valid, "result still offered after the first clk edge with rst_n low");
         wait_core_low_edges(2);
         check(!res_valid, "a waiting result is withdrawn on the second clk edge with rst_n low");
+
+        // Raise res_ready once the port has closed. The result must stay queued until the clear on
+        // edge 4, so a STATUS read taken on that edge still counts it.
         res_ready_mode = 0;
-        send_ue(6);
+        res_ready = 1'b1;
+        fork
+          send_ue(6);
+          begin
+            status_exact = 32'h12;
+            status_care = 32'hFFFF_FFF3;
+            axi_read(REG_STATUS, data);
+            status_exact = -1;
+            status_care = 32'hFFFF_FFFF;
+            check(ar_edge - core_fall_edge == 3,
+                  $sformatf("STATUS read taken on clk edge %0d with rst_n low, expected 4", ar_edge - core_fall_edge + 1));
+            check(data[5:4] == 2'd1,
+                  $sformatf("withdrawn result still queued on clk edge 4 with rst_n low: STATUS = 0x%08h", data));
+          end
+        join
       end
     join
     check(header_edges.size() > 0 && header_edges[0] - core_release_cycle == 4,
@@ -1353,7 +1389,7 @@ module tpmi_sel_tb;
         go_to_phase(2);
         axi_abort = 1;
         fork
-          cfg_reset(4);
+          cfg_reset();
           begin
             wait_cfg_low_edges(1);
             check(s_axil_rvalid, "read response still offered after the first cfg_clk edge with cfg_rst_n low");
@@ -1367,12 +1403,121 @@ module tpmi_sel_tb;
     wait_cycles(20);
     check(!s_axil_rvalid && !s_axil_bvalid, "no response after cfg_rst_n");
     read_check(REG_CTRL, 32'h0, "CTRL reset again");
+
+    // commit on edge 2, with the header one and two clk edges after edge 3
+    for (int delay = 0; delay < 2; delay++) commit_before_clear(22, delay);
+  endtask
+
+  // COMMIT taken on cfg_clk edge 2 of cfg_rst_n alone, then a header before the slave is cleared
+  task automatic commit_before_clear(int ue, int delay);
+    logic [27:0] old_mask = ALL_TPMI & ~(28'd1 << 27);
+    logic [27:0] new_mask1 = case_mask1(ue);
+    logic [27:0] new_mask2 = case_mask2(ue);
+    logic [63:0] word = expected_result(ue, case_tag(ue), new_mask1, new_mask2);
+    longint aw_start;
+    longint w_start;
+    longint r_start;
+    longint edge2 = -1;
+
+    // put the old masks in force and the case's masks in the shadow registers
+    axi_write(REG_CTRL, 32'h1);
+    load_masks(old_mask, old_mask);
+    axi_write(REG_MASK1, {4'b0, new_mask1});
+    axi_write(REG_MASK2, {4'b0, new_mask2});
+    check(word != expected_result(ue, case_tag(ue), old_mask, old_mask) &&
+          word != expected_result(ue, case_tag(ue), ALL_TPMI, ALL_TPMI),
+          $sformatf("case %0d gives another result under the old and the reset masks", ue));
+    aw_start = aw_handshakes;
+    w_start = w_handshakes;
+    r_start = r_handshakes;
+    while (write_busy || read_busy) @(negedge clk);
+    write_busy = 1;
+    read_busy = 1;
+
+    go_to_phase(0);
+    $display("[%0d] cfg_rst_n falls: COMMIT due on cfg_clk edge 2, header %0d clk edges after edge 3", cycle,
+             1 + delay);
+    fork
+      cfg_reset();
+      begin
+        // offer address and data together for edge 2
+        wait_cfg_low_edges(1);
+        s_axil_awaddr = REG_COMMIT;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = 32'h1;
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        wait_cfg_low_edges(2);
+        edge2 = cycle;
+        check(aw_handshakes == aw_start + 1 && w_handshakes == w_start + 1,
+              "COMMIT address and data taken on cfg_clk edge 2 with cfg_rst_n low");
+
+        // A read address waits at the closed port from edge 3 on. It must not hold the write back,
+        // since the slave takes nothing there.
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_araddr = REG_MASK1_ACTIVE;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b1;
+        fork
+          send_ue_at(ue, edge2 + 3 + delay);
+          begin
+            while (r_handshakes == r_start) @(negedge clk);
+            s_axil_arvalid = 1'b0;
+            s_axil_rready = 1'b0;
+            s_axil_bready = 1'b0;
+            check(ar_release_edge == 4, $sformatf("waiting read taken on cfg_clk edge %0d after release",
+                                                  ar_release_edge));
+          end
+        join
+      end
+    join
+    write_busy = 0;
+    read_busy = 0;
+
+    check(header_edges.size() > 0 && header_edges[header_edges.size() - 1] == edge2 + 3 + delay,
+          $sformatf("header taken %0d clk edges after cfg_clk edge 2",
+                    header_edges.size() > 0 ? header_edges[header_edges.size() - 1] - edge2 : -1));
+    wait_results();
+    check(last_result == word, $sformatf("header before the clear uses the committed masks: %016h, expected %016h",
+                                         last_result, word));
+  endtask
+
+  // Both resets together at their minimum length, with a header offered from the moment the ports
+  // close. CTRL resets to 0, so no header may be taken before CTRL.enable is written.
+  task automatic header_through_resets(int ue);
+    $display("[%0d] both resets fall, header offered once the ports close", cycle);
+    fork
+      core_reset();
+      cfg_reset();
+      begin
+        wait_core_low_edges(2);
+        driving_case = ue;
+        ch_valid = 1'b1;
+        ch_data = case_beats[ue * UE_BEATS];
+        ch_last = 1'b0;
+      end
+    join
+    wait_cycles(12);
+    check(header_edges.size() == 0, "no header taken after both resets while CTRL.enable is 0");
+    read_check(REG_CTRL, 32'h0, "CTRL after both resets");
+    fork
+      axi_write(REG_CTRL, 32'h1);
+      send_ue(ue);
+    join
+    check(header_edges.size() > 0 && header_edges[0] > last_bvalid_rise,
+          $sformatf("waiting header taken on clk edge %0d, after the CTRL write on %0d",
+                    header_edges.size() > 0 ? header_edges[0] : -1, last_bvalid_rise));
+    wait_results();
   endtask
 
   // resets at their minimum length, around a commit and a header, from a random start
   task automatic test_min_reset();
-    start_block(4);
     res_ready_mode = 0;
+    #0.05;
+    header_through_resets(0);
+    read_id();
     for (int trial = 0; trial < 12; trial++) begin
       int kind = trial % 3;
       int phase = trial / 3;
@@ -1395,8 +1540,8 @@ module tpmi_sel_tb;
               $display("[%0d] trial %0d: reset %0d (0 rst_n, 1 cfg_rst_n, 2 both) in phase %0d, %0d edges after the commit write",
                        cycle, trial, kind, phase, cycle - both_edge);
               fork
-                if (kind != 1) core_reset(4);
-                if (kind != 0) cfg_reset(4);
+                if (kind != 1) core_reset();
+                if (kind != 0) cfg_reset();
                 begin
                   if (kind != 1) wait_core_low_edges(2);
                   if (kind != 0) wait_cfg_low_edges(2);
@@ -1412,7 +1557,7 @@ module tpmi_sel_tb;
       axi_abort = 0;
       wait_cycles(12);
       if (kind == 1) begin
-        core_reset(4);
+        core_reset();
         wait_cycles(8);
       end
       if (kind != 0) begin
@@ -1436,12 +1581,22 @@ module tpmi_sel_tb;
     check(cfg_falls_in_transfer > 0,
           $sformatf("%0d resets fell between cfg_clk edges with an AXI transfer due", cfg_falls_in_transfer));
 
-    // both resets with the synchronizers bypassed
+    // both resets again from CTRL.enable at 1, with clk edge 1 off and on a cfg_clk edge
+    for (int phase = 0; phase < 4; phase += 2) begin
+      read_check(REG_CTRL, 32'h1, "CTRL before both resets");
+      go_to_phase(phase);
+      header_through_resets(9 + phase / 2);
+    end
+
+    // both resets with the synchronizers bypassed for the units
+    // Nothing is offered, because the units are cleared on edge 2 while the ports are still open.
     scan_mode = 1'b1;
     go_to_phase(1);
+    check(!ch_valid && !s_axil_awvalid && !s_axil_wvalid && !s_axil_arvalid && !res_valid,
+          "no transfer offered or pending before the resets in scan mode");
     fork
-      core_reset(4);
-      cfg_reset(4);
+      core_reset();
+      cfg_reset();
     join
     wait_cycles(10);
     read_check(REG_CTRL, 32'h0, "CTRL after resets with the synchronizers bypassed");
