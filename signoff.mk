@@ -153,7 +153,9 @@ clock-tree-fails:
 	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree"
 
 # whole sign-off from the sources: the layout to GDS, the sign-off command, then the own checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j 4
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-own
