@@ -17,6 +17,8 @@ folder.
  5      final (routed)       2, 119,031*    +5.0        0           +11.7       0           0        24,617     005-routing-and-final.rst
  6      sign-off, whole      2, 119,031*    +5.2        0           +10.9       0           0        24,617     006-first-whole-signoff.rst
  7      sign-off, whole      2, 119,533*    +7.0        0           +6.8        0           0        24,658     007-second-whole-signoff.rst
+ 8      sign-off, partial    2, 102,874     +24.5       0           +3.8        0           --       24,550     008-synchronized-reset.rst
+ 9      sign-off, whole      2, 102,874     +24.5       0           +3.8        0           0        24,550     009-clean-whole-signoff.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.
