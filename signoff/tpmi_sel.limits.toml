@@ -95,3 +95,8 @@ max = 13000
 figure = "lane_cycles_per_ue"
 value = "bench_ue_cycles * bench_lanes"
 max = 26400
+
+# outline at the RTL freeze: a 228.528 x 228.960 um bounding box, whose L-shaped core is sized for 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52324
