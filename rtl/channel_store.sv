@@ -29,8 +29,8 @@ module channel_store
   logic [RAW_BITS-1:0]        head;
   logic signed [ROTATED_BITS-1:0] out_i, out_q;
 
-  logic [ROTATED_BITS-1:0] element_i [NUM_CHANNELS][16];
-  logic [ROTATED_BITS-1:0] element_q [NUM_CHANNELS][16];
+  logic [ROTATED_BITS-1:0] element_i [NUM_CHANNELS][4][4];
+  logic [ROTATED_BITS-1:0] element_q [NUM_CHANNELS][4][4];
 
   // shift in the six words of each channel, word 0 ending lowest
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_raw
@@ -76,24 +76,24 @@ module channel_store
     end
   end
 
-  // element H[r][u] sits at index 4 r + u
+  // element H[r][u] sits at [r][u], taken from slot 4 r + u
   for (genvar element = 0; element < 16; element++) begin : g_element
-    assign element_i[0][element] = ROTATED_BITS'($signed(raw[0][RAW_BITS*element +: SAMPLE_BITS]));
-    assign element_q[0][element] = ROTATED_BITS'($signed(raw[0][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
-    assign element_i[3][element] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element +: SAMPLE_BITS]));
-    assign element_q[3][element] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
-    assign element_i[2][element] = turned[0][ELEMENT_BITS*element +: ROTATED_BITS];
-    assign element_q[2][element] = turned[0][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
-    assign element_i[1][element] = turned[1][ELEMENT_BITS*element +: ROTATED_BITS];
-    assign element_q[1][element] = turned[1][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
+    assign element_i[0][element / 4][element % 4] = ROTATED_BITS'($signed(raw[0][RAW_BITS*element +: SAMPLE_BITS]));
+    assign element_q[0][element / 4][element % 4] = ROTATED_BITS'($signed(raw[0][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
+    assign element_i[3][element / 4][element % 4] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element +: SAMPLE_BITS]));
+    assign element_q[3][element / 4][element % 4] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
+    assign element_i[2][element / 4][element % 4] = turned[0][ELEMENT_BITS*element +: ROTATED_BITS];
+    assign element_q[2][element / 4][element % 4] = turned[0][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
+    assign element_i[1][element / 4][element % 4] = turned[1][ELEMENT_BITS*element +: ROTATED_BITS];
+    assign element_q[1][element / 4][element % 4] = turned[1][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
   end
 
   // select a column of each operand
   for (genvar port = 0; port < 4; port++) begin : g_operand
-    assign x_i[port] = element_i[x_channel][4*port+x_column];
-    assign x_q[port] = element_q[x_channel][4*port+x_column];
-    assign y_i[port] = element_i[y_channel][4*port+y_column];
-    assign y_q[port] = element_q[y_channel][4*port+y_column];
+    assign x_i[port] = element_i[x_channel][port][x_column];
+    assign x_q[port] = element_q[x_channel][port][x_column];
+    assign y_i[port] = element_i[y_channel][port][y_column];
+    assign y_q[port] = element_q[y_channel][port][y_column];
   end
 
 endmodule

@@ -53,6 +53,7 @@ module product_buffer
 );
 
   localparam int J = NUM_TPMI / LANES;
+  localparam int W1_SLOTS = 32;
 
   // matrix ids of the Gram unit's results kept here
   localparam logic [2:0] GRAM_H0 = 3'd0;
@@ -102,6 +103,10 @@ module product_buffer
   logic                       pair_parity, pair_first, pair_last, pair_mask1;
   logic [RECIP_MANT_BITS-1:0] pair_r2_mant, pair_n1_mant, pair_n2_mant;
   logic [RECIP_EXP_BITS-1:0]  pair_r2_exp, pair_n1_exp, pair_n2_exp;
+
+  logic [W1_SLOTS-1:0]                      padded_mask1;
+  logic [W1_SLOTS-1:0][RECIP_MANT_BITS-1:0] padded_r2_mant;
+  logic [W1_SLOTS-1:0][RECIP_EXP_BITS-1:0]  padded_r2_exp;
 
   // fill bank
   always_ff @(posedge clk) begin
@@ -221,6 +226,17 @@ module product_buffer
     .form    (bc_qd1)
   );
 
+  // The issue counter stops at 27, yet it is five bits wide, so the per-pair fields are padded
+  // with zeros to 32 entries to keep every read inside the array.
+  always_comb begin
+    padded_mask1 = '0;
+    padded_r2_mant = '0;
+    padded_r2_exp = '0;
+    padded_mask1[NUM_TPMI-1:0] = active.mask1;
+    padded_r2_mant[NUM_TPMI-1:0] = active.r2_mant;
+    padded_r2_exp[NUM_TPMI-1:0] = active.r2_exp;
+  end
+
   // read the per-pair fields as the pair is issued, since the bank can change behind it
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -235,9 +251,9 @@ module product_buffer
     pair_parity <= active.parity;
     pair_first <= active.first;
     pair_last <= active.last;
-    pair_mask1 <= active.mask1[issue_w1];
-    pair_r2_mant <= active.r2_mant[issue_w1];
-    pair_r2_exp <= active.r2_exp[issue_w1];
+    pair_mask1 <= padded_mask1[issue_w1];
+    pair_r2_mant <= padded_r2_mant[issue_w1];
+    pair_r2_exp <= padded_r2_exp[issue_w1];
     pair_n1_mant <= active.n1_mant;
     pair_n1_exp <= active.n1_exp;
     pair_n2_mant <= active.n2_mant;

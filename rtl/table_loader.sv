@@ -39,8 +39,9 @@ module table_loader
     PANEL1
   } phase_t;
 
-  phase_t     phase;
-  logic [4:0] index;
+  phase_t      phase;
+  logic [4:0]  index;
+  logic [31:0] padded_mask2;
 
   always_ff @(posedge clk) begin
     if (reset || job_start) begin
@@ -61,6 +62,10 @@ module table_loader
   assign r2_write = recip_valid && phase == PANEL2;
   assign r2_index = index;
 
+  // The index stops at 27, yet it is five bits wide, so the mask is padded with zeros to 32
+  // entries to keep every read inside the array.
+  assign padded_mask2 = 32'(mask2);
+
   // local-table entry for w2 = lane + LANES j
   // The lanes may still read this table bank for up to their pipeline depth after the last pair
   // of the subband before last. The job starts only after that pair is issued and writes its
@@ -77,7 +82,7 @@ module table_loader
     lt_r1_mant <= recip_mant;
     lt_r1_exp <= recip_exp;
     lt_qd2 <= desired_form;
-    lt_mask2 <= mask2[index];
+    lt_mask2 <= padded_mask2[index];
   end
 
 endmodule
