@@ -142,14 +142,18 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	env PICTURE_STAGE=$* $(VIEW_RUN) -log $(LOGS)/$*.picture.log flow/picture.tcl
 
-# hand-off views: LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC and GDS
+# hand-off views: LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of each mode and GDS
+SDC_SHIFT := $(abspath constraints/shift.sdc)
+VIEWS_DIR  = $(BUILD_DIR)/views
 views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl
-	env VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl
-	env VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl
-	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/tpmi_sel.spef
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/tpmi_sel.gds
-	echo "LANES $$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/tpmi_sel.sv)" > $(BUILD_DIR)/views/lanes.txt
-	@echo "views: lane count $$(cat $(BUILD_DIR)/views/lanes.txt)"; ls -l $(BUILD_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	env VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
+	env VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
+	env VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/views.tcl
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/tpmi_sel.spef
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/tpmi_sel.gds
+	echo "LANES $$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/tpmi_sel.sv)" > $(VIEWS_DIR)/lanes.txt
+	@echo "views: lane count $$(cat $(VIEWS_DIR)/lanes.txt)"; ls -l $(VIEWS_DIR)
 
 # the README's picture of the final layout, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/final.odb flow/picture.tcl
