@@ -6,13 +6,15 @@ antenna panels that is received at two TRPs, the pair of rank-1 precoders (one
 TPMI per panel) that maximizes the sum rate over both TRPs. It takes the SRS
 channel estimates of one UE from the channel estimator, scores all 784 pairs
 in each of 32 subbands, and hands the best pair and its score to the uplink
-scheduler. The block is hardened flat in ASAP7 at 1474.56 MHz. The SoC
-carries four instances, one for each 100 MHz carrier.
+scheduler. The block is hardened flat in ASAP7 at 1474.56 MHz with two
+hypothesis lanes. The SoC carries four instances, one for each 100 MHz
+carrier.
 
-This document is the plan and the specification. Ports and registers are
-listed in the interface description (doc/interface.rst). Every number format
-below is bit-exact, and the reference model (``model/tpmi_model.py``)
-computes exactly what is written here.
+This document is the specification of the frozen design. Ports and
+registers are listed in the interface description (doc/interface.rst), and
+the integration guide (doc/integration.rst) tells you how to place and
+connect the block. Every number format below is bit-exact, and the reference
+model (``model/tpmi_model.py``) computes exactly what is written here.
 
 Operation
 ---------
@@ -28,8 +30,9 @@ lane keeps its best pair. The result unit compares the lane maxima and sends
 the best pair on the result stream.
 
 While one UE is searched, the next UE is loaded into the other bank, and the
-Gram unit prepares subband s+1 while the lanes score subband s. With four
-lanes a new result is therefore ready every 32 x 196 cycles plus a short gap.
+Gram unit prepares subband s+1 while the lanes score subband s. With the two
+lanes of the frozen design a new result is therefore ready every 32 x 392
+cycles plus a short gap.
 
 Signal model
 ------------
@@ -171,7 +174,7 @@ Each element H = I + jQ becomes, with arithmetic right shifts::
     I' = (I COS[a] - Q SIN[a] + 1024) >> 11
     Q' = (I SIN[a] + Q COS[a] + 1024) >> 11
 
-I' and Q' are 13-bit two's complement and never overflow (|I'| <= 4094).
+I' and Q' are 13-bit two's complement and never overflow (``|I'| <= 4094``).
 The rotator is applied in every subband, also at angle 0, where COS[0] = 2047
 makes it differ from the identity by rounding. The unrotated channels H0 and
 H3 are sign-extended to 13 bits. A common
@@ -213,7 +216,7 @@ Noise scale
 ~~~~~~~~~~~
 
 With w = w'/2 and G in units of 256 LSB^2 (after the shift by 8),
-SINR = (q_d' - |x'|^2 r') / N, with N = sigma2 / 64 in LSB^2 of the channel
+SINR = (q_d' - ``|x'|^2`` r') / N, with N = sigma2 / 64 in LSB^2 of the channel
 estimate per receive port, and r' = 1 / (N + q_i'). The header's noise fields
 carry N directly. A noise field of 0 is taken as N = 1 everywhere, in 1/N and
 in the sums D = N + q_i'.
@@ -364,12 +367,12 @@ description and checked by the bench.
 Clocks, resets and modes
 ------------------------
 
-======================  ===========  ==========================================
- Clock                   Period       Domain
-======================  ===========  ==========================================
- ``clk``                 0.678168 ns  everything but the control interface
- ``cfg_clk``             1.356336 ns  AXI4-Lite slave and registers
-======================  ===========  ==========================================
+======================  ============  ==========================================
+ Clock                   Period        Domain
+======================  ============  ==========================================
+ ``clk``                 0.678168 ns   everything but the control interface
+ ``cfg_clk``             1.356336 ns   AXI4-Lite slave and registers
+======================  ============  ==========================================
 
 ``cfg_clk`` is divided by two from the core clock in the SoC's clock
 controller, and its rising edges coincide with every second rising edge of
@@ -438,33 +441,233 @@ while the broadcast register holds a valid pair for it, while any of its
 stages up to the argmax holds a valid pair, or while the lane is in reset; its
 test enable is ``scan_en``.
 
-Floorplan
----------
+Size and floorplan
+------------------
 
-The outline is L-shaped. The die is the bounding box W by H, and a notch of
+This section gives the sizes of the frozen design and the reasons for them.
+Every figure names the run that made it. The run records are in runs/, and
+runs/runs.rst lists them. Figures that rest on the macros' typical-only
+Liberty views are marked as estimates.
+
+Lane count
+~~~~~~~~~~
+
+The plan sized the block at about 82,000 placed cells. The first synthesis of
+the whole RTL (runs/001) measured both lane counts. A lane costs about 17,000
+cells, and the search engine, which is the same for any lane count, about
+52,000. The whole flat sign-off run fits the machine up to about 110,000
+synthesized cells. Four lanes pass that by a quarter, so ``LANES`` is 2. Two
+lanes take 392 cycles a subband and still meet the goal of 13,000 cycles a
+UE.
+
+==================================  ===========  ===========  ==========
+ Figure                              4 lanes      2 lanes      Run
+==================================  ===========  ===========  ==========
+ Synthesized cells, first RTL        136,822      103,648      runs/001
+ Synthesized cells, frozen RTL                    102,874      runs/009
+ Cycles between results, workload                 12,544       runs/009
+==================================  ===========  ===========  ==========
+
+The frozen netlist stays 6.5% under the size at which the sign-off run fits.
+
+Cells and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist is flat, and only registers and macros keep the
+instance name of their unit. Each logic cell is therefore counted to the unit
+whose registers and macros it feeds, through the logic up to the registers
+before it, as ``flow/lanes.tcl`` does for the lanes. A cell that feeds more
+than one unit, or only output ports, is counted as shared. Cell areas are the
+synthesis library's, and macro areas are the LEF outlines. The figures are
+those of the runs/009 synthesized netlist (``synth.v`` and
+``reports/synth_cells.rpt``).
+
+==================================  ========  ==========  ===========  ===============================
+ Unit (instance)                     Cells     Registers   Area (um2)   Macros
+==================================  ========  ==========  ===========  ===============================
+ Channel input (``u_chan_in``)       2,141     660         327.3        8 x fakeram_256x64, 5,617.9 um2
+ Rotator (``u_rot``)                 2,513     332         356.6
+ Gram unit (``u_gram``)              25,077    5,059       3,719.6
+ Reciprocal (``u_recip``)            3,665     960         536.9
+ Sequencer and table loader          1,203     324         178.6
+ Product buffer (``u_pbuf``)         21,132    5,519       3,142.4
+ Lane 0                              22,050    4,114       3,173.7      2 x fakeregfile_128x64, 561.8 um2
+ Lane 1                              22,055    4,114       3,173.3      2 x fakeregfile_128x64, 561.8 um2
+ Result unit (``u_result``)          697       169         103.5
+ Event counters (``u_counters``)     427       100         62.3
+ AXI4-Lite slave and registers       784       201         117.0
+ Reset synchronizers                 6         4           1.3
+ Shared                              1,124     0           62.1
+ Total                               102,874   21,556      14,954.5     12 macros, 6,741.5 um2
+==================================  ========  ==========  ===========  ===============================
+
+The Gram unit's row leaves out the rotator inside it. The channel buffers are
+listed with the channel input, which writes them. The search engine
+(rotator, Gram unit, reciprocal, sequencer and product buffer) holds 53,590
+cells and 12,194 registers, most of them the two subbands of products in the
+product buffer and the channel registers and accumulators of the Gram unit.
+
+Layout adds the scan flops' extra area, the port and repair buffers, the
+clock trees and about 7,900 hold buffers, which mostly pad the scan shift
+paths (runs/005, runs/008). The routed layout of runs/009 holds 118,546 cells
+of 17,808.1 um2, taps and fill aside.
+
+Outline
+~~~~~~~
+
+The outline is an L. The die is the bounding box W by H, and a notch of
 0.45 W by 0.65 H at the upper right belongs to the PUSCH equalizer. The notch
 has a hard placement blockage and routing blockages on every layer, with no
-rows, no grid and no pins. The core area is 0.7075 W H, sized for 63%
-utilization. A first estimate of 12,000 um2 of cells and 6,742 um2 of macros
-gives about 30,000 um2 of core, so W and H are near 205 um, and the first
-synthesis sets the real figure.
+rows, no grid and no pins. The core over the L is 0.7075 W H, which holds the
+cells and macros at 63% utilization (``UTILIZATION``). The floorplan step
+counted the first two-lane netlist's flops at the size of their scan twins,
+took a square die, and rounded W up to 0.432 um and H up to 2.16 um, where
+the rows and the M4 tracks meet. The notch corner is rounded down to the same
+grids, so the notch is 0.452 W by 0.651 H. With the cells of runs/009 the rule
+gives a side of 228.48 um, which rounds to the frozen outline. The Makefile
+fixes the outline (``DIE_WIDTH`` and ``DIE_HEIGHT``) from the RTL freeze on.
+
+==================================  ===============================================  =====================================
+ Figure                              Value                                            Run
+==================================  ===============================================  =====================================
+ Bounding box, W by H                228.528 by 228.960 um (52,324 um2)               runs/009
+ Notch                               103.248 by 149.040 um, from (125.280, 79.920)    runs/009 (floorplan check)
+ Core over the L                     36,936 um2                                       runs/009 (floorplan check)
+ Cells at the floorplan              16,526 um2 at scan size, macros aside            runs/009 (floorplan log)
+ Utilization after placement         64.2%                                            runs/009 (own checks)
+ Utilization after routing           66.5%, against 63% within 3 points (open)        runs/009 (own checks)
+==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
-upper half of the left edge. The eight channel buffers stand in two rows of
-four across the top of the left column, mirrored in pairs so that their pins
-face a shared channel. The channel input, rotator, Gram unit and product
-buffer fill the left column below them, with the product buffer at the inner
-corner of the L. The lanes stand as columns of equal width W / L side by
-side in the bottom strip. Each takes the broadcast at its top and runs down to
-its accumulator macro near the bottom edge. The argmax and result queue sit
-near x = W / 2 next to the result pins on the bottom edge. The AXI4-Lite slave
-sits at the left edge below the stream pins.
+upper half of the left edge, and the AXI4-Lite pins sit below it. The channel
+buffers stand across the top of the left column, and the channel input,
+rotator, Gram unit and product buffer fill the column below them, with the
+product buffer at the inner corner of the L. The lanes fill the bottom strip
+and end in their accumulators at the bottom edge. The result unit sits near
+x = W / 2 beside the result pins on the bottom edge. The integration guide
+(doc/integration.rst) gives the pin map.
 
-Signals route on M1 to M7, and M8 and M9 carry power. The block's supply pins
-are on M9. Static IR drop is held to 3% per rail, with 1.2 mW for each
-channel buffer and 1.5 mW for each accumulator macro. Cells are LVT, with
-SLVT on at most 28% of cells. After routing, no register in the lane pipeline
-drives more than 24 loads, so the broadcast is a tree of registers.
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The eight channel buffers (16.72 by 42.0 um) stand in two rows of four under
+the top edge. The two banks of a channel face each other across a routing
+channel, bank A mirrored (MY) and bank B unmirrored (R0), so that both pin
+edges open onto it. The four accumulators (8.36 by 33.6 um, R0) stand on the
+bottom edge, two near the middle of each lane's column. Every macro keeps a
+halo of 1.08 um (``MACRO_HALO``) free of cells. The positions below are the
+lower left corners in runs/009 (floorplan log).
+
+==================================  =========================  ==========================
+ Macros                              x (um)                     y (um)
+==================================  =========================  ==========================
+ Channels 0 and 1, banks A and B     22.788, 55.620 and         186.960
+                                     74.628, 107.460
+ Channels 2 and 3, banks A and B     the same                   142.800
+ Lane 0 accumulators                 57.294 and 81.918          0
+ Lane 1 accumulators                 171.342 and 195.966        0
+==================================  =========================  ==========================
+
+==========================================  =========  ==========
+ Gap                                         um         Run
+==========================================  =========  ==========
+ Between the banks of one channel            16.112     runs/009
+ Between two channels in a row               2.288      runs/009
+ Between the two rows                        2.160      runs/009
+ From the channel buffers to the notch       1.100      runs/009
+ Between the two accumulators of a lane      16.264     runs/009
+==========================================  =========  ==========
+
+The bank channel is ``SRAM_CHANNEL`` (16.2 um) snapped to the 0.432 um macro
+grid. The gaps between channels and rows are the two halos, rounded up to the
+grids.
+
+Lane columns
+~~~~~~~~~~~~
+
+The lanes stand in columns of equal width W / 2 (114.264 um), side by side
+in the bottom strip, so lane 1 lies almost wholly under the notch. During placement each
+lane's cells are held in a region at the bottom of its column, as high as
+they need at 55% density (``LANE_UTILIZATION``). The region is dropped before
+the clock tree, because tree and repair buffers join no region (runs/004).
+
+=========================================  ====================  ==========================
+ Figure                                     Value                 Run
+=========================================  ====================  ==========================
+ Lane region height                         62.640 um             runs/009 (floorplan log)
+ Lane cells held in the regions             22,055 and 22,065     runs/009 (floorplan log)
+ Density of the regions after routing       56.4% and 55.8%       runs/009 (floorplan check)
+=========================================  ====================  ==========================
+
+Power grid
+~~~~~~~~~~
+
+The grid (``flow/pdn.tcl``) follows the rows with rails on M1 and M2 and
+rises through straps on M5 to M9. The block's supply pins are its M9 straps,
+and the M9 straps stop at the notch. The macros' M4 supply pins join the M5
+straps above them. Each strap layer carries VDD and VSS at the pitch below,
+offset from each other by half of it.
+
+=======  ===========  ===========
+ Layer    Width (um)   Pitch (um)
+=======  ===========  ===========
+ M1, M2   0.018        rows
+ M5       0.120        5.4
+ M6       0.288        5.4
+ M7       0.544        10.8
+ M8       1.600        10.8
+ M9       1.600        10.8
+=======  ===========  ===========
+
+Static IR drop is held to 3% per rail, with 1.2 mW for each channel buffer
+and 1.5 mW for each accumulator macro. With the M7 to M9 straps at a 21.6 um
+pitch the drop was 4.44% on VDD at lane 1's second accumulator (runs/006),
+because that macro's current reached the M9 pins over long M7 and M8 runs.
+Halving the pitch gave the figures below. The drop rests on the typical-only
+macro views and is an estimate.
+
+======  ==================  =========================================  ==========
+ Rail    Drop (estimate)     Where                                      Run
+======  ==================  =========================================  ==========
+ VDD     2.42% (16.9 mV)     lane 0, second accumulator                 runs/009
+ VSS     2.08% (14.6 mV)     lane 1, second accumulator                 runs/009
+======  ==================  =========================================  ==========
+
+Clock trees
+~~~~~~~~~~~
+
+Transfers between ``clk`` and ``cfg_clk`` are single-cycle paths, so the two
+trees must end at nearly the same time. The ``cfg_clk`` tree's mean insertion
+delay is held within 20 ps of the ``clk`` tree's at SS, TT and FF, which
+keeps the crossings free of hold padding. The ``cfg_clk`` tree is far
+smaller than the ``clk`` tree, so the flow lengthens it by BUFx4 delay
+buffers behind its port until the two means lie within 10 ps
+(``flow/balance.tcl``), and corrects that again on the extracted layout.
+Every port register lies within 5% of the period of its clock's mean
+arrival, because the port budgets count from that mean.
+
+======================================  ===========  =============  ==========================
+ Figure                                  Limit        Measured       Run
+======================================  ===========  =============  ==========================
+ ``clk`` mean insertion delay, SS                     288.0 ps       runs/009 (own check)
+ ``cfg_clk`` mean insertion delay, SS                 284.7 ps       runs/009 (own check)
+ Gap between the trees, SS, TT and FF    20 ps        3.3, 4.8 and   runs/009 (own check)
+                                                      6.6 ps
+ ``cfg_clk`` delay buffers                            7              runs/009 (final netlist)
+ Port register skew, ``clk``, SS         33.9 ps      7.4 ps         runs/009
+ Clock pin slew, TT                      60 ps        22.5 ps        runs/009
+======================================  ===========  =============  ==========================
+
+The integration guide gives both trees at every corner for balancing at the
+SoC.
+
+Routing and cells
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, with M1 for pin access, and M8 and M9 carry power.
+Cells are LVT, and setup repair alone may swap in SLVT cells, on at most 28%
+of cells. After routing, no register in the lane pipeline drives more than 24
+loads, so the broadcast is a tree of registers.
 
 Sign-off
 --------
@@ -478,3 +681,7 @@ orientation, chains and routing layers, clock skew and insertion delay, a
 shift simulation through every chain, and a four-state reset simulation.
 The macros' Liberty views are typical only, so every figure that rests on
 them is an estimate.
+
+The whole sign-off of runs/009 passed, and its figures are in
+runs/signoff.csv. Of the own checks, all but the routed utilization passed,
+and that miss stands in signoff/pending.
