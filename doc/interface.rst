@@ -141,9 +141,23 @@ Reset
 second ``cfg_clk`` edge that samples ``cfg_rst_n`` low and stay 0 until the
 slave leaves reset. Handshakes on the first two such edges complete normally.
 A transaction whose response has not been taken by the second of those edges
-gets none, and the slave is cleared two edges later. The first edge on which ``awready``, ``wready`` or
-``arready`` can be 1 is the fourth ``cfg_clk`` edge after ``cfg_rst_n``
-rises.
+gets none, and the slave is cleared two edges later.
+
+After ``cfg_rst_n`` rises, ``awready``, ``wready`` and ``arready`` rise
+together on the edge that the table gives for each value of ``scan_mode``,
+and stay 1 until the master makes a transfer. Edge 1 is the first
+``cfg_clk`` edge that samples the pin high.
+
+=============  ===============  =====================================
+ Scan mode      Readies rise     First edge that can take a transfer
+=============  ===============  =====================================
+ 0              on edge 3        4
+ 1              on edge 2        3
+=============  ===============  =====================================
+
+With ``scan_mode`` at 1 the slave takes the pin without the synchronizer
+and leaves reset on edge 1, but the port gate still follows the
+synchronizer's second flop, which holds the readies at 0 until edge 2.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
