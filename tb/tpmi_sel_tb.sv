@@ -156,6 +156,8 @@ module tpmi_sel_tb;
 
   task automatic finish_bench();
     $display("%0d changes of ready and valid outputs checked against their clock edges", output_changes);
+    $display("%0d AXI ready releases checked in mission mode, %0d in scan mode", ready_edge_checks[0],
+             ready_edge_checks[1]);
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0 && checks > 0) begin
       $display("BENCH PASS");
@@ -239,6 +241,7 @@ module tpmi_sel_tb;
   int cfg_release_edges = 0;
   int cfg_falls_in_transfer = 0;
   longint axi_ready_first_edge = -1;
+  int ready_edge_checks [2] = '{0, 0};
   bit aw_pending = 0;
   bit w_pending = 0;
   bit write_applied = 0;
@@ -579,6 +582,12 @@ module tpmi_sel_tb;
       if (cfg_release_edges <= 2 && scan_mode)
         check_quiet(!(any_ready || s_axil_bvalid || s_axil_rvalid),
                     "AXI ready and valid 0 on the first two cfg_clk edges after release in scan mode");
+      if (cfg_release_edges == (scan_mode ? 3 : 4)) begin
+        check_quiet(s_axil_awready && s_axil_wready && s_axil_arready,
+                    scan_mode ? "AXI readies all 1 on cfg_clk edge 3 after release in scan mode"
+                              : "AXI readies all 1 on cfg_clk edge 4 after release");
+        ready_edge_checks[scan_mode]++;
+      end
       if (axi_ready_first_edge < 0 && any_ready) begin
         axi_ready_first_edge = cfg_release_edges;
         $display("[%0d] AXI ready first seen on cfg_clk edge %0d after cfg_rst_n release", cycle, cfg_release_edges);
@@ -1402,6 +1411,8 @@ module tpmi_sel_tb;
     join
     wait_cycles(20);
     check(!s_axil_rvalid && !s_axil_bvalid, "no response after cfg_rst_n");
+    check(axi_ready_first_edge == 4 && ready_edge_checks[0] > 0,
+          $sformatf("AXI readies first 1 on cfg_clk edge %0d after release", axi_ready_first_edge));
     read_check(REG_CTRL, 32'h0, "CTRL reset again");
 
     // commit on edge 2, with the header one and two clk edges after edge 3
@@ -1599,6 +1610,9 @@ module tpmi_sel_tb;
       cfg_reset();
     join
     wait_cycles(10);
+    check(axi_ready_first_edge == 3 && ready_edge_checks[1] > 0,
+          $sformatf("AXI readies first 1 on cfg_clk edge %0d after release in scan mode",
+                    axi_ready_first_edge));
     read_check(REG_CTRL, 32'h0, "CTRL after resets with the synchronizers bypassed");
     read_check(REG_MASK1_ACTIVE, 32'h0FFF_FFFF, "working mask after resets with the synchronizers bypassed");
     read_counters(0, 0, 0, "counters after resets with the synchronizers bypassed");
