@@ -89,7 +89,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: views readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: views views-check views-check-fails readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -154,6 +154,53 @@ views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/tpmi_sel.gds
 	echo "LANES $$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/tpmi_sel.sv)" > $(VIEWS_DIR)/lanes.txt
 	@echo "views: lane count $$(cat $(VIEWS_DIR)/lanes.txt)"; ls -l $(VIEWS_DIR)
+
+# read the views back: file checks, the router on the abstract and timing models against the
+# layout's own port timing, and the simulator on the netlist through the reset bench
+VIEWS_CHECK = $(BUILD_DIR)/views_check
+views-check:
+	@mkdir -p $(VIEWS_CHECK)/sim; status=0; \
+	echo "views-check: files"; \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) || status=1; \
+	for corner in slow fast; do for source in views layout; do \
+	  echo "views-check: $$source at the $$corner corner in the router"; \
+	  env VIEW_CORNER=$$corner VIEW_SOURCE=$$source VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef ARCS_DIR=$(VIEWS_CHECK) \
+	    $(PNR_RUN) scripts/read_views.tcl > $(VIEWS_CHECK)/read_$${source}_$$corner.log 2>&1 || status=1; \
+	  grep "^read views: \(PASS\|FAIL\|wrote\)" $(VIEWS_CHECK)/read_$${source}_$$corner.log || status=1; \
+	done; done; \
+	echo "views-check: port timing of the models against the layout"; \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) --arcs $(VIEWS_CHECK) || status=1; \
+	echo "views-check: netlist in the simulator"; \
+	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(VIEWS_DIR)/tpmi_sel.v -o $(VIEWS_CHECK)/sim/cells.v && \
+	python3 scripts/reset_probes.py $(VIEWS_DIR)/tpmi_sel.v -o $(VIEWS_CHECK)/sim/reset_probes.svh && \
+	$(SIM) run --top reset_x_tb -DGATE +incdir+$(VIEWS_CHECK)/sim $(VIEWS_CHECK)/sim/cells.v $(SIM_MACROS) \
+	  $(VIEWS_DIR)/tpmi_sel.v tb/reset_x_tb.sv > $(VIEWS_CHECK)/sim/reset_x.log 2>&1 || status=1; \
+	tail -2 $(VIEWS_CHECK)/sim/reset_x.log; \
+	if [ $$status -eq 0 ]; then echo "views-check: PASSED"; else echo "views-check: FAILED"; fi; \
+	exit $$status
+
+# A pin moved into the notch and the fast model read at SS must both fail.
+views-check-fails:
+	@mkdir -p $(VIEWS_CHECK)/bad; status=0; \
+	sed '/PIN ch_data\[0\]$$/,/END ch_data\[0\]$$/s/RECT .*/RECT  200 200 200.084 200.024 ;/' \
+	  $(VIEWS_DIR)/tpmi_sel.lef > $(VIEWS_CHECK)/bad/notch_pin.lef; \
+	if python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) --lef $(VIEWS_CHECK)/bad/notch_pin.lef \
+	     > $(VIEWS_CHECK)/bad/notch_pin.log 2>&1; then \
+	  echo "views-check-fails: FAILED, the check passed a pin inside the notch"; status=1; \
+	fi; \
+	grep -A1 "FAIL" $(VIEWS_CHECK)/bad/notch_pin.log; \
+	grep -q "FAIL notch" $(VIEWS_CHECK)/bad/notch_pin.log && grep -q "FAIL pins_def" $(VIEWS_CHECK)/bad/notch_pin.log || \
+	  { echo "views-check-fails: FAILED, the moved pin was not named"; status=1; }; \
+	env VIEW_CORNER=slow VIEW_SOURCE=views VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef VIEW_LIB=$(VIEWS_DIR)/tpmi_sel_fast.lib \
+	  ARCS_DIR=$(VIEWS_CHECK)/bad $(PNR_RUN) scripts/read_views.tcl > $(VIEWS_CHECK)/bad/read_fast_as_slow.log 2>&1; \
+	cp $(VIEWS_CHECK)/arcs_layout_slow.txt $(VIEWS_CHECK)/bad/ || status=1; \
+	if python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) --arcs $(VIEWS_CHECK)/bad \
+	     > $(VIEWS_CHECK)/bad/arcs.log 2>&1; then \
+	  echo "views-check-fails: FAILED, the comparison passed the fast model at SS"; status=1; \
+	fi; \
+	grep -A8 "FAIL arcs_slow" $(VIEWS_CHECK)/bad/arcs.log || { echo "views-check-fails: FAILED, no SS figure was off"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "views-check-fails: PASSED, the check rejected the notch pin and the wrong corner"; fi; \
+	exit $$status
 
 # the README's picture of the final layout, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/final.odb flow/picture.tcl
