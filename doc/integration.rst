@@ -1,0 +1,329 @@
+TPMI pair selector integration guide
+====================================
+
+``tpmi_sel`` chooses, for every uplink UE with two antenna panels received at
+two TRPs, the pair of rank-1 precoders that maximizes the sum rate over both
+TRPs. It takes one UE's SRS channel estimates on the channel stream, scores
+all 784 TPMI pairs in 32 subbands, and returns the best pair and its score on
+the result stream. The block is hardened flat in ASAP7 at 1474.56 MHz, and
+the SoC carries four instances, one for each 100 MHz carrier. The frozen
+design has two hypothesis lanes (``LANES`` = 2), which you can read from bits
+7:0 of the ``ID`` register and from ``lanes.txt`` among the hand-off views.
+
+The ports, registers and transfers are in the interface description
+(doc/interface.rst), and the algorithm and the derivation of the sizes are in
+the specification (doc/specification.rst). Every figure below names the run
+that made it. The run records are in runs/, and the figures are kept in
+tables so that a later run can replace them. Figures that rest on the
+macros' typical-only Liberty views are marked as estimates.
+
+Throughput
+----------
+
+With two lanes a subband takes 392 cycles of ``clk``. In the bench's
+sustained workload the block returned one result every 12,544 cycles
+(runs/009), within the 13,000 cycles that two lanes are allowed. A UE that
+arrives at an idle block gives its result a fixed number of cycles after its
+last beat, which the interface description gives (Latency).
+
+Outline and notch
+-----------------
+
+The block is an L. Its bounding box has the notch cut out at the upper
+right, and the notch belongs to the PUSCH equalizer, which you place there.
+The block has no cells, rows, grid, pins or wires in the notch. In the
+abstract LEF the notch carries no obstruction, so your tools see it as free
+space.
+
+===================  ========================================================  ==========
+ Figure               Value                                                     Run
+===================  ========================================================  ==========
+ Bounding box         228.528 by 228.960 um (52,324 um2)                        runs/009
+ Notch                103.248 by 149.040 um, lower left at (125.280, 79.920)    runs/009
+ Block area, the L    36,936 um2                                                runs/009
+===================  ========================================================  ==========
+
+Coordinates are from the lower left corner of the bounding box, in the
+block's own orientation (R0).
+
+Pins
+----
+
+Every signal pin is on the left or the bottom edge. The top edge, the right
+edge and the two edges of the notch carry no pins. Pins on the left edge are
+on M4 and pins on the bottom edge on M5. The table gives the span of each
+group along its edge, from the lower left corner, in runs/009's routed layout
+(``final.def``).
+
+========  =======  ==================================================  =======  ====================
+ Edge      Layer    Pins                                                Count    Span (um)
+========  =======  ==================================================  =======  ====================
+ left      M4       ``clk``, at the height of the notch's lower edge    1        79.932
+ left      M4       ``rst_n``, ``cfg_clk``                              2        86.844 to 86.940
+ left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        92.220 to 92.700
+                    outputs that it gates
+ left      M4       other ``s_axil_*`` pins                             101      93.948 to 114.396
+ left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      121.980 to 187.644
+                    ``ch_data``
+ bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.876 to 79.836
+                    ``scan_mode``
+ bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       96.060 to 130.908
+========  =======  ==================================================  =======  ====================
+
+The bottom edge has no pins where the accumulator macros stand or where the
+block's M5 straps reach the edge. The channel stream's budget (Port budgets)
+assumes that the SRS channel estimator stands next to the upper half of the
+left edge, and the result stream's larger budget allows for a longer way to
+the uplink scheduler.
+
+Supplies and power grid
+-----------------------
+
+The block's supply pins ``VDD`` and ``VSS`` are its vertical M9 straps, 1.6 um
+wide. The two nets alternate every 5.4 um, so each net repeats every 10.8 um,
+from x = 3.2 um (``VSS``) to x = 226.2 um. Straps left of the notch run the
+full height of the block, and straps under the notch stop 1 um below it. The
+straps reach 9 nm past the top and bottom edges of the bounding box.
+
+=====  ===========  =============  =================  ==========
+ Net    M9 straps    Full height    Under the notch    Run
+=====  ===========  =============  =================  ==========
+ VDD    21           11             10                 runs/009
+ VSS    21           12             9                  runs/009
+=====  ===========  =============  =================  ==========
+
+Inside the block the grid runs from the row rails on M1 and M2 through straps
+on M5 to M8 up to the M9 pins (specification, Power grid). Your grid must
+connect to every M9 strap of both nets along its length and hold it at the
+supply, because the block's IR-drop figure takes each M9 pin shape as an
+ideal supply. The drop in your own grid adds to the block's.
+
+======  ==================  =======  ==========
+ Rail    Static drop         Limit    Run
+======  ==================  =======  ==========
+ VDD     2.42% (estimate)    3%       runs/009
+ VSS     2.08% (estimate)    3%       runs/009
+======  ==================  =======  ==========
+
+The worst drop of each rail lies at an accumulator macro on the bottom edge.
+
+Clocks
+------
+
+``clk`` runs at 1474.56 MHz (678.168 ps). ``cfg_clk`` must come from the same
+source, divided by two in the SoC's clock controller, with every rising edge
+of ``cfg_clk`` on a rising edge of ``clk`` at the block's pins. Paths between
+the two clocks are timed as ordinary single-cycle paths, so you must deliver
+both clocks edge-aligned at the pins. The block's timing takes no offset
+between them.
+
+The block balances its two trees against each other (specification, Clock
+trees). To balance the block against its neighbours, take the mean
+insertion delays below as the latency from each clock pin to the block's
+registers. The pin column counts the register clock pins that each mean
+takes in.
+
+=========  ========  ========  ===========  ==========  ==========  ======================
+ Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
+=========  ========  ========  ===========  ==========  ==========  ======================
+ clk        SS        21,365    288.0        281.4       311.0       runs/009 (own check)
+ cfg_clk    SS        203       284.7        283.4       285.3       runs/009 (own check)
+ clk        TT        21,365    213.2        208.7       229.5       runs/009 (own check)
+ cfg_clk    TT        203       208.5        207.5       209.1       runs/009 (own check)
+ clk        FF        21,365    170.3        165.6       182.9       runs/009 (own check)
+ cfg_clk    FF        203       163.8        162.9       164.5       runs/009 (own check)
+=========  ========  ========  ===========  ==========  ==========  ======================
+
+These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
+reads the routed layout's SPEF and writes ``build/own/clocks.rpt``.
+
+The constraints (``constraints/func.sdc``) assume the following for both
+clocks. Your clock network must stay within them.
+
+=====================================  =======
+ Assumption                             Value
+=====================================  =======
+ Setup uncertainty                      20 ps
+ Hold uncertainty                       8 ps
+ On-chip variation, cells and wires     5%
+ On-chip variation, SRAM cell delays    10%
+=====================================  =======
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, ``rst_n`` for ``clk``
+and ``cfg_rst_n`` for ``cfg_clk``. The pins are asynchronous, and each
+enters a two-flop synchronizer that samples it on assertion and on release.
+You can apply either reset alone, or both together, at any time, but both
+clocks must run while a reset is low. No order is required between the two.
+
+===============  ===================================  =====================================================
+ Pin              Minimum low time                     Clears
+===============  ===================================  =====================================================
+ ``rst_n``        8 cycles of ``clk`` (5.43 ns)        channel input, bank states, search, lanes, result
+                                                       queue, and the counters ``RESULT_COUNT``,
+                                                       ``DROP_COUNT`` and ``UE_COUNT``
+ ``cfg_rst_n``    4 cycles of ``cfg_clk`` (5.43 ns)    AXI4-Lite slave, ``CTRL`` (to 0) and the shadow and
+                                                       working masks (to all ones)
+===============  ===================================  =====================================================
+
+``rst_n`` needs eight cycles because, when both resets fall together,
+``CTRL`` and the masks are cleared only on the fourth ``cfg_clk`` edge, and the
+channel input must not leave reset before then.
+
+On each domain the ready and valid outputs close together. If edge 1 is the
+first rising edge of the domain's clock that samples its reset pin low,
+transfers still complete on edges 1 and 2, and the ready and valid outputs
+are 0 from just after edge 2 until the domain leaves reset. They change only
+on a rising edge of their clock, so a neighbour that keeps running sees a
+clean handshake.
+
+===============  =====================================  ================================================
+ Pin              Ports that close                       First edge a ready can be 1 again
+===============  =====================================  ================================================
+ ``rst_n``        ``ch_ready``, ``res_valid``            4th ``clk`` edge after ``rst_n`` rises
+ ``cfg_rst_n``    ``s_axil_awready``, ``wready``,        4th ``cfg_clk`` edge after ``cfg_rst_n`` rises
+                  ``arready``, ``bvalid``, ``rvalid``
+===============  =====================================  ================================================
+
+With ``rst_n`` alone, every UE being received, waiting or searched is lost
+without a result, and a result on the port is withdrawn. The registers keep
+their values, so the stream reopens without software. With ``cfg_rst_n``
+alone, an AXI4-Lite transaction in progress gets no response, and
+``CTRL.enable`` is 0 afterwards, so the channel input takes no new header
+until software sets it again. The UEs already accepted complete with the
+masks they captured, and their results are delivered. After ``cfg_rst_n``,
+with or without ``rst_n``, write the shadow masks and ``COMMIT`` if you need
+other masks than all ones, and then set ``CTRL.enable``.
+
+Port budgets
+------------
+
+Each port group has a budget for the part of the clock period that your side
+uses. A budget counts from the mean arrival of the clock at the block's own
+registers, not from the clock pin. On an input, your launch and wire may
+take up to the budget after the clock edge. On an output, the block leaves
+the budget for your wire and capture register, setup included. The minimum
+input and output delays are 0 on every port.
+
+===================================  =============  =============  ============================================
+ Interface                            Clock          Budget (ps)    Ports
+===================================  =============  =============  ============================================
+ Channel stream                       ``clk``        270            ``ch_valid``, ``ch_data``, ``ch_last``,
+                                                                    ``ch_ready``
+ Result stream                        ``clk``        340            ``res_valid``, ``res_ready``, ``res_data``
+ AXI4-Lite                            ``cfg_clk``    610            ``s_axil_*``
+ Scan, chains 0 to 14 and controls    ``clk``        340            ``scan_en``, ``scan_mode``,
+                                                                    ``scan_in[14:0]``, ``scan_out[14:0]``
+ Scan, chain 15                       ``cfg_clk``    340            ``scan_in[15]``, ``scan_out[15]``
+===================================  =============  =============  ============================================
+
+The budgets assume that a BUFx2_ASAP7_75t_L drives every input and that every
+output drives 4 fF. The reset pins have no budget. Only the wire from each
+reset pin to its synchronizer is bounded, at one ``clk`` period, inside the
+block.
+
+Scan
+----
+
+Every flop is on one of 16 scan chains except the four flops of the two reset
+synchronizers. No chain mixes the two clocks. In shift mode the tester drives
+both clock pins at 100 MHz with rising edges together, holds ``scan_en`` and
+``scan_mode`` at 1, and changes the reset pins only while the clocks are
+stopped. ``scan_mode`` bypasses the reset synchronizers for the units, so the
+units' resets come straight from the pins. The ports stay gated by the
+synchronizers' second flops, which go on sampling the pins, so they close and
+open two edges after a pin changes, as in mission mode. In mission mode
+``scan_en`` and ``scan_mode`` must be 0.
+
+The shift constraints (``constraints/shift.sdc``) give every port a budget of
+2 ns on each side at 100 MHz.
+
+==============================  =============  =======  ===============  ==========
+ Chains                          Clock          Flops    Polarity         Run
+==============================  =============  =======  ===============  ==========
+ 0, 1, 3, 5, 6, 8, 10, 11, 13    ``clk``        1,423    inverting        runs/009
+ 2, 4, 7, 9, 12, 14              ``clk``        1,424    non-inverting    runs/009
+ 15                              ``cfg_clk``    201      inverting        runs/009
+==============================  =============  =======  ===============  ==========
+
+An inverting chain delivers at ``scan_out`` the complement of the bit shifted
+in at ``scan_in``. The chains are stitched by location after placement, so
+their lengths and polarity can change with every layout. Take them from the
+hand-off netlist with::
+
+    python3 scripts/scan_chains.py build/tpmi_sel/views/tpmi_sel.v -o chains.txt
+
+The script prints each chain's length and polarity and fails if a chain
+forks, stops or leaves a scan flop out. ``make scan-shift`` shifts a pattern
+through every chain of the routed netlist in the simulator.
+
+Power
+-----
+
+The power figure comes from the bench's sustained workload (``+test=workload``),
+eight UEs back to back with ``res_ready`` held at 1, so that each channel
+buffer bank is used four times. Both clocks run at full rate, and the
+activity of 68.7 us of that run is applied at TT. The activity comes from a
+run without cell delays, so glitch power is left out. The macro power rests
+on the macros' typical-only Liberty views and the per-macro figures of the
+sign-off limits, so the whole figure is an estimate.
+
+===============  ==================  ==========
+ Part             Power (estimate)    Run
+===============  ==================  ==========
+ Clock network    18.1 mW             runs/009
+ Registers        41.0 mW             runs/009
+ Logic            15.6 mW             runs/009
+ Macros           80.4 mW             runs/009
+ Total            155.1 mW            runs/009
+===============  ==================  ==========
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/tpmi_sel/views`` from the routed
+layout of ``make gds`` (``final.odb``, ``final.spef`` and ``final.gds``). The
+timing models and constraints are written without the driving cell, because
+a driver would count its own delay into every arc.
+
+========================  =================================================================
+ File                      Content and how it is made
+========================  =================================================================
+ ``tpmi_sel.lef``          Abstract with the pins, the M9 supply straps and obstructions,
+                           with the notch free, from the routed layout
+ ``tpmi_sel_slow.lib``     Timing model of the mission mode at SS, from the routed layout,
+                           its SPEF and the SS libraries alone
+ ``tpmi_sel_fast.lib``     The same at FF
+ ``tpmi_sel.v``            Routed netlist with the scan chains stitched
+ ``tpmi_sel.spef``         Parasitics of the routed layout, a copy of ``final.spef``
+ ``tpmi_sel_func.sdc``     Mission-mode constraints, with the port budgets referred to a
+                           register at the mean clock arrival
+ ``tpmi_sel_shift.sdc``    Shift-mode constraints, written the same way
+ ``tpmi_sel.gds``          Layout, a copy of ``final.gds``, with the cells merged in and
+                           the two SRAM macros as empty cells
+ ``lanes.txt``             The lane count, read from ``rtl/tpmi_sel.sv``
+========================  =================================================================
+
+The kit has no layout of the two SRAM macros, so their cells in the GDS are
+empty and the layout check takes them as their LEF pins. The views were not
+rebuilt in the runs/009 sign-off clone, so you should run ``make views`` on
+the layout you take.
+
+Open points
+-----------
+
+The block is not signed off while the first of these points stands.
+
+* The routed utilization is 66.5% of the L against 63% within 3 points
+  (runs/009). It is listed in signoff/pending. The placed design stands at
+  64.2%, and most of the growth is hold buffers on the scan shift paths.
+* The cell count is about a quarter above the plan, because the search
+  engine holds two subbands of products and the channel registers in flops
+  (README).
+* The SRAM views are typical only. The power, the IR drop and the slack of
+  every path through a macro are estimates until real memory views replace
+  them.
+* The M9 supply straps reach 9 nm past the top and bottom edges of the
+  bounding box (runs/005), so your floorplan must leave room for them.
