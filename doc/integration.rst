@@ -179,13 +179,16 @@ are 0 from just after edge 2 until the domain leaves reset. They change only
 on a rising edge of their clock, so a neighbour that keeps running sees a
 clean handshake.
 
-===============  =====================================  ================================================
- Pin              Ports that close                       First edge a ready can be 1 again
-===============  =====================================  ================================================
+===============  =====================================  ==============================================
+ Pin              Ports that close                       First edge that can take a transfer
+===============  =====================================  ==============================================
  ``rst_n``        ``ch_ready``, ``res_valid``            4th ``clk`` edge after ``rst_n`` rises
  ``cfg_rst_n``    ``s_axil_awready``, ``wready``,        4th ``cfg_clk`` edge after ``cfg_rst_n`` rises
                   ``arready``, ``bvalid``, ``rvalid``
-===============  =====================================  ================================================
+===============  =====================================  ==============================================
+
+These edges hold in mission mode. With ``scan_mode`` at 1 the AXI4-Lite slave
+can take a transfer one edge earlier (interface description, Reset).
 
 With ``rst_n`` alone, every UE being received, waiting or searched is lost
 without a result, and a result on the port is withdrawn. The registers keep
