@@ -123,18 +123,27 @@ lane-fanout-fails:
 	  { echo "lane-fanout-fails: FAILED, the loaded valid bit was not named"; exit 1; }; \
 	echo "lane-fanout-fails: PASSED, the check named the overloaded register"
 
-# hypothesis pipeline latency in a gate-level run
+# hypothesis pipeline and end-to-end latency in a gate-level run
 latency:
 	env SIM=$(SIM) scripts/check_latency.sh $(SIGNOFF_NETLIST) $(OWN_DIR)/latency
 
-# A result valid one cycle late must fail.
+# A result valid one cycle late, and a lane that writes its scores one cycle late, must fail.
 latency-fails:
 	@mkdir -p $(BAD)
 	python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) delay_port --port res_valid -o $(BAD)/late_valid.v
-	@if env SIM=$(SIM) scripts/check_latency.sh $(BAD)/late_valid.v $(BAD)/latency; then \
+	python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) delay_flop --instance '\g_lane[1].u_lane.valid_q[16]$$_DFF_P_' \
+	  -o $(BAD)/late_write.v
+	@if env SIM=$(SIM) scripts/check_latency.sh $(BAD)/late_valid.v $(BAD)/latency_valid > $(BAD)/late_valid.log 2>&1; then \
 	  echo "latency-fails: FAILED, the check passed a result valid one cycle late"; exit 1; \
 	fi; \
-	echo "latency-fails: PASSED, the check rejected the late result"
+	grep "FAIL" $(BAD)/late_valid.log; \
+	if env SIM=$(SIM) scripts/check_latency.sh $(BAD)/late_write.v $(BAD)/latency_write > $(BAD)/late_write.log 2>&1; then \
+	  echo "latency-fails: FAILED, the check passed a lane writing its scores one cycle late"; exit 1; \
+	fi; \
+	grep "FAIL\|broadcast register\|  netlist lane" $(BAD)/late_write.log; \
+	grep -q "netlist lane 1 burst 1 first pair 18 cycles" $(BAD)/late_write.log || \
+	  { echo "latency-fails: FAILED, the late lane was not measured at 18 cycles"; exit 1; }; \
+	echo "latency-fails: PASSED, the check rejected the late result and the late score writes"
 
 # clock insertion delay and skew at every corner
 clock-tree:

@@ -36,11 +36,11 @@ def set_pin(text, instance, pin, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("damage", choices=["skip_link", "invert_link", "open_reset", "delay_port"])
+    parser.add_argument("damage", choices=["skip_link", "invert_link", "open_reset", "delay_port", "delay_flop"])
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=700)
-    parser.add_argument("--instance", default="", help="open_reset: flop whose D input is left open")
+    parser.add_argument("--instance", default="", help="open_reset, delay_flop: the flop to damage")
     parser.add_argument("--port", default="", help="delay_port: output port that gets a flop in front of it")
     args = parser.parse_args()
 
@@ -69,6 +69,18 @@ def main():
                  f" INVx1_ASAP7_75t_L damage_port_inverter (.A(damage_late_n), .Y({args.port}));\nendmodule")
         text = text[: text.rindex("endmodule")] + extra + text[text.rindex("endmodule") + len("endmodule") :]
         print(f"damage: {args.port} delayed by a flop behind {driver}")
+    elif args.damage == "delay_flop":
+        # put a second flop and an inverter behind the flop's output, on the flop's own clock
+        body = next((m.group(3) for m in INSTANCE.finditer(text) if m.group(2) == args.instance), None)
+        if body is None:
+            sys.exit(f"damage: no instance {args.instance}")
+        clock = dict(PIN.findall(body))["CLK"]
+        text, old = set_pin(text, args.instance, "QN", "damage_flop_early")
+        extra = (" wire damage_flop_early, damage_flop_late_n;\n"
+                 f" SDFHx1_ASAP7_75t_L damage_delay_flop (.CLK({clock}), .D(damage_flop_early), .SE(scan_en), .SI(damage_flop_early), .QN(damage_flop_late_n));\n"
+                 f" INVx1_ASAP7_75t_L damage_delay_inverter (.A(damage_flop_late_n), .Y({old}));\nendmodule")
+        text = text[: text.rindex("endmodule")] + extra + text[text.rindex("endmodule") + len("endmodule") :]
+        print(f"damage: {args.instance} reaches its loads one cycle late")
     else:
         # Leave a control flop's D input open, so that it captures X on every edge.
         text, old = set_pin(text, args.instance, "D", "")
