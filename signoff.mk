@@ -108,7 +108,7 @@ utilization-fails:
 	fi; \
 	echo "utilization-fails: PASSED, the check rejected the thinned layout"
 
-# loads of the lane pipeline registers
+# loads of the lane pipeline and broadcast registers
 lane-fanout:
 	env CHECK_STAGE=$(SIGNOFF_STAGE) $(OWN_RUN) scripts/check_fanout.tcl
 
@@ -116,12 +116,14 @@ lane-fanout-fails:
 	@mkdir -p $(BAD)
 	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=fanout DAMAGED_DB=$(BAD)/fanout.odb $(OWN_RUN) scripts/damage_database.tcl
 	@if env BUILD_DIR=$(BAD) CHECK_STAGE=fanout $(OWN_RUN) scripts/check_fanout.tcl > $(BAD)/fanout.log 2>&1; then \
-	  echo "lane-fanout-fails: FAILED, the check passed a valid bit with 30 more loads"; exit 1; \
+	  echo "lane-fanout-fails: FAILED, the check passed a valid bit and the broadcast valid with 30 more loads"; exit 1; \
 	fi; \
-	grep "valid_q\|FAIL" $(BAD)/fanout.log; \
-	grep -q "loads on g_lane\[0\].u_lane.valid_q\[5\]" $(BAD)/fanout.log || \
-	  { echo "lane-fanout-fails: FAILED, the loaded valid bit was not named"; exit 1; }; \
-	echo "lane-fanout-fails: PASSED, the check named the overloaded register"
+	grep "fanout: " $(BAD)/fanout.log; \
+	for name in 'g_lane\[0\].u_lane.valid_q\[5\]' 'u_search.u_pbuf.bc_valid'; do \
+	  grep -q "loads on $$name" $(BAD)/fanout.log || \
+	    { echo "lane-fanout-fails: FAILED, $$name was not named"; exit 1; }; \
+	done; \
+	echo "lane-fanout-fails: PASSED, the check named the overloaded lane and broadcast registers"
 
 # hypothesis pipeline and end-to-end latency in a gate-level run
 latency:

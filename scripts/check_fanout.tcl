@@ -1,4 +1,4 @@
-# Load count of the lane pipeline registers
+# Load count of the lane pipeline and broadcast registers
 
 set build $::env(BUILD_DIR)
 set stage $::env(CHECK_STAGE)
@@ -12,7 +12,6 @@ set block [ord::get_db_block]
 
 proc plain_name {name} { string map {\\ ""} $name }
 proc is_register {master} { regexp {^(SDF|DFF|ASYNC_DFF)} $master }
-proc is_repeater {master} { regexp {^(BUF|HB|INV|CKINV)} $master }
 
 # loads on an output net: input pins and output ports
 proc loads {net} {
@@ -21,20 +20,26 @@ proc loads {net} {
   return $count
 }
 
-# whether a net reaches a lane cell, through repeaters
+# Follow a net through logic, never through a register, a macro or a scan pin, and tell whether it
+# reaches a lane cell in the same cycle.
 proc reaches_lane {net} {
+  set seen [dict create $net 1]
   set queue [list $net]
-  for {set depth 0} {[llength $queue] && $depth < 8} {incr depth} {
+  for {set depth 0} {[llength $queue] && $depth < 24} {incr depth} {
     set next {}
     foreach net $queue {
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
         set inst [$iterm getInst]
         if {[string match g_lane* [plain_name [$inst getName]]]} { return 1 }
-        if {[is_repeater [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-          }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_register [$master getName]]} continue
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set fanout [$output getNet]
+          if {[dict exists $seen $fanout]} continue
+          dict set seen $fanout 1
+          lappend next $fanout
         }
       }
     }
@@ -43,41 +48,46 @@ proc reaches_lane {net} {
   return 0
 }
 
-# lane registers, and the product buffer's registers that feed the lanes
-set checked 0
-set broadcast 0
+# lane registers, and the product buffer's registers that drive the lanes
 set over {}
-set worst 0
-set worst_name ""
+foreach kind {lane broadcast} {
+  set count($kind) 0
+  set worst($kind) 0
+  set worst_name($kind) ""
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![is_register $master]} continue
   set name [plain_name [$inst getName]]
-  set in_lane [regexp {^g_lane\[\d+\]\.u_lane\.} $name]
-  set in_buffer [string match u_search.u_pbuf.* $name]
-  if {!$in_lane && !$in_buffer} continue
+  if {[regexp {^g_lane\[\d+\]\.u_lane\.} $name]} {
+    set kind lane
+  } elseif {[string match u_search.u_pbuf.* $name]} {
+    set kind broadcast
+  } else {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
-    if {$in_buffer} {
-      if {![reaches_lane $net]} continue
-      incr broadcast
+    if {$kind eq "broadcast" && ![reaches_lane $net]} continue
+    incr count($kind)
+    set loads [loads $net]
+    if {$loads > $worst($kind)} {
+      set worst($kind) $loads
+      set worst_name($kind) $name
     }
-    incr checked
-    set count [loads $net]
-    if {$count > $worst} {
-      set worst $count
-      set worst_name $name
-    }
-    if {$count > $limit} { lappend over [list $count $name] }
+    if {$loads > $limit} { lappend over [list $loads $name] }
   }
 }
-if {$checked == 0} {
-  puts "fanout: FAIL, no lane register found in the $stage database"
-  exit 1
+
+# report
+foreach kind {lane broadcast} {
+  if {$count($kind) == 0} {
+    puts "fanout: FAIL, no $kind register found in the $stage database"
+    exit 1
+  }
+  puts [format "fanout: %5d %-9s registers, most loads %3d on %s" $count($kind) $kind $worst($kind) $worst_name($kind)]
 }
-puts "fanout: $checked registers, $broadcast of them broadcast registers of the product buffer"
-puts "fanout: most loads $worst on $worst_name, limit $limit"
 foreach entry [lrange [lsort -integer -decreasing -index 0 $over] 0 19] {
   puts [format "fanout:   %4d loads on %s" {*}$entry]
 }
@@ -85,4 +95,4 @@ if {[llength $over]} {
   puts "fanout: FAIL, [llength $over] registers drive more than $limit loads"
   exit 1
 }
-puts "fanout: PASS"
+puts "fanout: PASS, no lane or broadcast register drives more than $limit loads"

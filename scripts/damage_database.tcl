@@ -24,23 +24,27 @@ switch $damage {
     puts "damage: $swapped cells swapped to SLVT"
   }
   fanout {
-    # hang 30 more inverter inputs on one lane register's output
-    set source ""
-    foreach inst [$block getInsts] {
-      if {[string match {g_lane?0?.u_lane.valid_q?5?*} [plain_name [$inst getName]]]} { set source $inst; break }
+    # hang 30 more inverter inputs on a lane register and on a broadcast register
+    set moved {}
+    foreach pattern {g_lane?0?.u_lane.valid_q?5?* u_search.u_pbuf.bc_valid$*} {
+      set source ""
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [plain_name [$inst getName]]]} { set source $inst; break }
+      }
+      set net [[$source findITerm QN] getNet]
+      set count 0
+      foreach inst [$block getInsts] {
+        if {$count == 30} break
+        if {![string match INV* [[$inst getMaster] getName]] || [dict exists $moved $inst]} continue
+        set input [$inst findITerm A]
+        if {[$input getNet] eq $net} continue
+        $input disconnect
+        $input connect $net
+        dict set moved $inst 1
+        incr count
+      }
+      puts "damage: $count more loads on [plain_name [$source getName]]"
     }
-    set net [[$source findITerm QN] getNet]
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {$moved == 30} break
-      if {![string match INV* [[$inst getMaster] getName]]} continue
-      set input [$inst findITerm A]
-      if {[$input getNet] eq $net} continue
-      $input disconnect
-      $input connect $net
-      incr moved
-    }
-    puts "damage: $moved more loads on [plain_name [$source getName]]"
   }
   utilization {
     # remove every fourth logic cell
