@@ -89,7 +89,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: views views-check views-check-fails readme-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -202,9 +202,16 @@ views-check-fails:
 	if [ $$status -eq 0 ]; then echo "views-check-fails: PASSED, the check rejected the notch pin and the wrong corner"; fi; \
 	exit $$status
 
-# the README's picture of the final layout, committed with this rule as its generator
-readme-picture: $(BUILD_DIR)/final.odb flow/picture.tcl
-	env PICTURE_STAGE=final PICTURE_SMALL=runs/layout.png $(VIEW_RUN) -log $(LOGS)/final.picture.log flow/picture.tcl
+# pictures of the final layout coloured by unit, with a legend: the README's small one and a large
+# one for runs/, committed with these rules as their generator
+README_PICTURE ?= runs/layout.png
+UNITS_PICTURE  ?= runs/layout_units.png
+UNIT_PICTURE    = python3 flow/unit_picture.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v \
+                    --lef $(CELL_LEFS) $(MACRO_LEFS)
+readme-picture: $(BUILD_DIR)/final.odb flow/unit_picture.py
+	$(UNIT_PICTURE) --width 720 -o $(README_PICTURE)
+units-picture: $(BUILD_DIR)/final.odb flow/unit_picture.py
+	$(UNIT_PICTURE) --width 2400 -o $(UNITS_PICTURE)
 
 versions:
 	@$(TOOL_VERSIONS)

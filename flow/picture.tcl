@@ -19,13 +19,3 @@ set options {}
 foreach control {Nets/Signal Nets/Clock} { lappend options -display_option [list $control false] }
 save_image -resolution 0.12 {*}$options $build/reports/$stage.grid.png
 puts "picture: wrote $build/reports/$stage.grid.png"
-
-# small copy of the cell picture for the README
-if {[info exists ::env(PICTURE_SMALL)]} {
-  set options {}
-  foreach control {Nets/Power Nets/Ground Nets/Signal} {
-    lappend options -display_option [list $control false]
-  }
-  save_image -resolution 0.2 {*}$options $::env(PICTURE_SMALL)
-  puts "picture: wrote $::env(PICTURE_SMALL)"
-}
