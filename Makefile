@@ -66,8 +66,14 @@ export PLACE_DENSITY ?= 0.70
 
 # hold slack that repair keeps in hand after the tree, in ps
 export HOLD_SLACK_MARGIN ?= 15
+# Hold slack that the ECO keeps in hand on the extracted wires, in ps. At the 200 worst hold
+# endpoints the flow read hold at most 3.5 ps better than sign-off, at SRAM data inputs, and within
+# 1 ps elsewhere (runs/010), so 5 ps covers the difference.
+export ECO_HOLD_MARGIN ?= 5
+# delay cells that hold repair may use
+export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 STAMP   = $(BUILD_DIR)/stamps
 LOGS    = $(BUILD_DIR)/logs
 
@@ -96,6 +102,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 layout: place picture
@@ -113,18 +120,21 @@ $(STAMP)/floorplan: FORCE
 $(STAMP)/place: FORCE
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE
-	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+$(STAMP)/eco: FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(ECO_HOLD_MARGIN) $(HOLD_CELLS))
 $(STAMP)/final: FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb flow/final.tcl flow/balance.tcl $(FLOW_COMMON),)
+	$(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl flow/balance.tcl $(FLOW_COMMON),)
 
 # each stage starts from the database of the one before
 $(BUILD_DIR)/floorplan.odb: $(STAMP)/floorplan $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/place.odb: $(STAMP)/place $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/cts.odb: $(STAMP)/cts $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/route.odb: $(STAMP)/route $(BUILD_DIR)/cts.odb
-$(BUILD_DIR)/final.odb: $(STAMP)/final $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(STAMP)/eco $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(STAMP)/final $(BUILD_DIR)/eco.odb
 $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
 	$(call run_stage,$*,env STAGE=$* $(PNR_RUN) flow/$*.tcl)
 

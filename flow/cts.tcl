@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/save.tcl
+source flow/scan.tcl
 set block [ord::get_db_block]
 
 # clock wires on M5 and above
@@ -99,6 +100,9 @@ dict for {name entries} $sram_pins {
 }
 detailed_placement
 
+# restitch the chains along the clock leaves
+scan_restitch_by_leaf
+
 # propagated clocks, and port budgets from the registers' mean arrival
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -111,7 +115,7 @@ balance_clocks {detailed_placement; estimate_parasitics -placement}
 
 # timing repair at both corners
 repair_setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

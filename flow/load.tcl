@@ -3,7 +3,7 @@
 set stage    $::env(STAGE)
 set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
-set stages   {floorplan place cts route final}
+set stages   {floorplan place cts route eco final}
 puts "flow: $stage started"
 
 # kit views
@@ -34,6 +34,20 @@ set_false_path -from [get_ports scan_en]
 set_max_fanout 24 [current_design]
 source $platform/setRC.tcl
 
+# Give the database the via resistances of the kit's RC settings (kilohms there, ohms here), since
+# the extractor reads them from the database, where the technology leaves them at zero. Sign-off
+# extracts with them, and without them the flow read hold at macro inputs up to 3 ps better.
+proc set_cut_resistance {} {
+  set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set tech [ord::get_db_tech]
+  while {[gets $settings line] >= 0} {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $settings
+}
+
 # cells that repair may not use
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 
@@ -45,6 +59,16 @@ proc repair_setup {args} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   repair_timing -setup {*}$args
+  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
+}
+
+# Hold repair may use the kit's delay cells, which the list above bars with the other thin cells:
+# one delay cell replaces a string of buffers on a link that lacks a few tens of ps.
+# The weakest of them can't drive a macro's pins, so electrical repair follows.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  repair_design
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 }
 

@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -36,7 +36,8 @@ check_wiring
 
 save_stage route
 
-# extracted parasitics for the final stage, once the database is written
+# extracted parasitics for the ECO stage, once the database is written
+set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/route.spef
 foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/route.spef }

@@ -143,3 +143,147 @@ proc scan_stitch_chains {} {
     }
   }
 }
+
+# first net of a chain: the scan_in port's net, or the output of its port buffer
+# Repair buffers further on are left without loads by the restitch and removed.
+proc scan_head_net {port} {
+  set net [$port getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] == 1} {
+    set buffer [[lindex $sinks 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} { set net [[$buffer findITerm Y] getNet] }
+  }
+  return $net
+}
+
+# last link of a chain: the input of the scan_out port's buffer, or the port itself
+proc scan_tail_pin {port} {
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $port
+}
+
+# Restitch the chains after the clock tree, so that each link joins two flops on one clock leaf
+# wherever the order allows. Links between leaves carry the skew of the tree and need hold
+# buffers; links within a leaf do not.
+proc scan_restitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set chains $::env(SCAN_CHAINS)
+  set band [ord::microns_to_dbu 10.8]
+
+  # flops by clock port and leaf net
+  set leaves [dict create clk [dict create] cfg_clk [dict create]]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    set port [scan_clock_port $clock]
+    if {![dict exists $leaves $port]} { error "scan: [$inst getName] is clocked from '$port'" }
+    dict with leaves { dict lappend $port [[$clock getNet] getName] $inst }
+  }
+
+  set plan [list clk [expr {$chains - 1}] 0 cfg_clk 1 [expr {$chains - 1}]]
+  set heads {}
+  set tails {}
+  foreach {port count first} $plan {
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set index [expr {$first + $chain}]
+      dict set heads $index [scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+      dict set tails $index [scan_tail_pin [$block findBTerm "scan_out\[$index\]"]]
+    }
+  }
+
+  # unhook every SI pin
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
+  }
+
+  foreach {port count first} $plan {
+    # leaves in serpentine order of their centres, bands from the bottom
+    set order {}
+    dict for {leaf members} [dict get $leaves $port] {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set row [expr {$y / $band}]
+      lappend order [list $row [expr {$row % 2 ? -$x : $x}] $members]
+    }
+    set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+
+    # flops of each leaf nearest first, starting beside the last flop of the leaf before
+    set sequence {}
+    set last_x 0
+    set last_y 0
+    foreach entry $order {
+      set left [lindex $entry 2]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [[lindex $left $i] getLocation] x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} { set best $i; set best_distance $distance }
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lassign [$inst getLocation] last_x last_y
+        lappend sequence $inst
+      }
+    }
+
+    # cut the sequence into chains of equal length and link them
+    set total [llength $sequence]
+    set crossings 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set index [expr {$first + $chain}]
+      set from [expr {$chain * $total / $count}]
+      set to [expr {($chain + 1) * $total / $count - 1}]
+      set net [dict get $heads $index]
+      set previous ""
+      foreach inst [lrange $sequence $from $to] {
+        [$inst findITerm SI] connect $net
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr crossings }
+        set previous $leaf
+        set net [scan_output_net $block $inst]
+      }
+      set tail [dict get $tails $index]
+      $tail disconnect
+      $tail connect $net
+    }
+    puts "scan: $port chains restitched, $total flops on [dict size [dict get $leaves $port]] leaves, $crossings links between leaves"
+  }
+
+  # remove the buffers and nets left driving nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|HB|INV)} $master] || [string match clk* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set again 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_* [$net getName]] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $removed buffers left without loads removed"
+}
