@@ -10,7 +10,7 @@ export CELL_KIT := $(PLATFORM_DIR)/verilog/stdcell
 export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 
 SIM_MACROS  := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
-OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree
+OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree views-check
 OWN_FAILS   := $(addsuffix -fails,$(OWN_CHECKS))
 BAD         := $(OWN_DIR)/bad
 
@@ -163,10 +163,11 @@ clock-tree-fails:
 	grep "tree gap" $(BAD)/clocks.log; \
 	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree"
 
-# whole sign-off from the sources: the layout to GDS, the sign-off command, then the own checks
+# whole sign-off from the sources: the layout to GDS and the hand-off views, the sign-off command,
+# then the own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-own
