@@ -33,6 +33,11 @@ top = "rotator_tb"
 files = ["tb/rotator_tb.sv"]
 plusargs = ["+test=rotator"]
 
+[[extra_bench]]
+top = "reciprocal_tb"
+files = ["tb/reciprocal_tb.sv"]
+plusargs = ["+test=reciprocal"]
+
 # scan chains and their ports are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
