@@ -38,6 +38,11 @@ top = "reciprocal_tb"
 files = ["tb/reciprocal_tb.sv"]
 plusargs = ["+test=reciprocal"]
 
+[[extra_bench]]
+top = "shift_saturate_tb"
+files = ["tb/shift_saturate_tb.sv"]
+plusargs = ["+test=shift_saturate"]
+
 # scan chains and their ports are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
