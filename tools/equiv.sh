@@ -19,7 +19,6 @@ mkdir -p "$work/in" "$work/out"
 
 quoted() { local item out=""; for item in "$@"; do out="$out${out:+, }'$item'"; done; echo "$out"; }
 mapping() { local pair out=""; for pair in "$@"; do out="$out${out:+, }${pair%%=*}: ${pair#*=}"; done; echo "$out"; }
-golden_x=free
 against="the RTL"
 
 if [ "$kind" = rtl ]; then
@@ -47,10 +46,9 @@ if [ "$kind" = rtl ]; then
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES > "$work/out/ref.log" 2>&1 \
     || { tail -20 "$work/out/ref.log"; exit 5; }
 
-  # An x in the reference (an index past the end of an array) may match any value in the netlist.
+  # X stays free, so an x that reaches a compared point fails the proof rather than passing
   if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-    golden_x=dont_care
-    echo "equiv: the reference holds x: $(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | paste -sd ';')"
+    echo "equiv: note: the reference holds $(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | paste -sd ';')"
   fi
 else
   against=$(basename "$golden")
@@ -59,7 +57,7 @@ fi
 cp "$netlist" "$work/in/netlist.v"
 
 # fill in the job
-sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBERTY@|$(quoted $SLOW_LIBS)|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBERTY@|$(quoted $SLOW_LIBS)|" \
     -e "s|@CLOCKS@|$(quoted ${EQUIV_CLOCKS:-clk})|" -e "s|@CONSTANTS@|$(mapping ${EQUIV_HOLD:-})|" \
     -e "s|@RESET@|$(mapping ${EQUIV_RESET:-})|" -e "s|@RESET_CYCLES@|${EQUIV_RESET_CYCLES:-4}|" \
     -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" "$root/tools/equiv_$kind.yaml.in" > "$work/job.yaml"
