@@ -23,7 +23,7 @@ export EQUIV_WALL         ?= 1800
 
 CHECK_RUN = $(PNR_RUN)
 
-.PHONY: ci $(CI_STEPS) netlist equiv-direct
+.PHONY: ci $(CI_STEPS) netlist equiv-steps
 
 # Run every step even after a failure, so that one run reports all of them, and fail at the end.
 ci:
@@ -69,15 +69,15 @@ netlist:
 	env NETLIST_INPUT=$(BUILD_DIR)/synth.v NETLIST_OUTPUT=$(CI_DIR)/netlist/synth $(CHECK_RUN) scripts/write_netlist.tcl
 	env NETLIST_INPUT=$(BUILD_DIR)/$(CI_STAGE).odb NETLIST_OUTPUT=$(CI_DIR)/netlist/$(CI_STAGE) $(CHECK_RUN) scripts/write_netlist.tcl
 
-# Prove the layout equal to the RTL in two steps, the synthesized netlist against the RTL and the
-# layout against that netlist register by register: the direct proof ran out of 30 minutes.
+# prove the layout equal to the RTL
 equiv: netlist
+	env FLOW_NETLIST=$(BUILD_DIR)/synth.v $(EQUIV_RUN) rtl $(CI_DIR)/netlist/$(CI_STAGE)_noscan.v $(CI_DIR)/equiv/direct
+
+# The same in two steps, the synthesized netlist against the RTL and the layout against that netlist
+# register by register, which tells whether synthesis or the layout lost the function.
+equiv-steps: netlist
 	env FLOW_NETLIST=$(BUILD_DIR)/synth.v $(EQUIV_RUN) rtl $(CI_DIR)/netlist/synth_noscan.v $(CI_DIR)/equiv/rtl
 	$(EQUIV_RUN) gates $(CI_DIR)/netlist/synth_noscan.v $(CI_DIR)/netlist/$(CI_STAGE)_noscan.v $(CI_DIR)/equiv/layout
-
-# the direct proof of the layout against the RTL, outside CI
-equiv-direct: netlist
-	env FLOW_NETLIST=$(BUILD_DIR)/synth.v $(EQUIV_RUN) rtl $(CI_DIR)/netlist/$(CI_STAGE)_noscan.v $(CI_DIR)/equiv/direct
 
 # constraints and taps on the last stage's DEF
 ci-early:

@@ -89,14 +89,15 @@ commit 575196e took 15 minutes on 15 cores, beside a whole sign-off run.
 | Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage | 5 min |
 | Layout | `ci-flow` | The flow at full size through routing and GDS | 3 min |
 | Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners unless signoff/pending lists it | 6 s |
-| Equivalence | `equiv` | The synthesized netlist against the RTL, then the routed netlist against it register by register, in mission mode | 1 min |
+| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 1 min |
 | Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.5 min |
 | Floorplan | `check-floorplan` | Utilization over the L-shaped core, the notch, pin sides, macros, keep-outs, scan chains, routing layers and lane density | 1 s |
 | Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 2 s |
 
-The direct proof of the layout against the RTL ran out of 30 minutes, so CI
-proves it in the two steps above (`make equiv-direct` repeats the direct
-proof).
+`make equiv-steps` proves the same in two steps, the synthesized netlist
+against the RTL and the routed netlist against the synthesized one register
+by register, so that you can tell whether synthesis or the layout lost the
+function.
 
 ## Own sign-off checks
 
