@@ -41,5 +41,7 @@ matched to ``clk`` by a chain of about ten BUFx4 behind its port.
 The port registers of ``clk`` in the first tree were the ends of scan chains
 inside the lanes, which drive ``scan_out`` directly.
 
+The flow's path reports of these runs were not kept, so no path is quoted.
+
 Hold was repaired with a margin of 5 ps here. The routed run (005) raised it to
 15 ps.

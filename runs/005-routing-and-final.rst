@@ -107,6 +107,9 @@ the layout of the run before, with the older RTL, the placement, routing and
 clocks groups passed too (4, 6 and 16 items): no router marker, 4.8 ps of port
 skew, and ``clk`` within 2 ps of ``cfg_clk`` at every corner.
 
+The flow's path reports of these runs were not kept. The sign-off column has
+the slacks of runs/006, which quotes the worst paths.
+
 Stage times of the last run: synthesis 6 s, floorplan 6 s, placement 39 s,
 clock tree 67 s, routing 31 s, final ECO and views 29 s, GDS 10 s.
 

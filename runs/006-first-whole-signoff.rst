@@ -52,3 +52,47 @@ Main figures of the run:
 The power figure rests on the macros' typical-only Liberty (80.4 mW of it
 is macro power) and is an estimate, as are the slacks of paths that touch
 the macros.
+
+Worst paths
+-----------
+
+The worst setup path at SS in ``func`` is the reset bound from ``cfg_rst_n``
+to ``s_axil_arready`` (a ``set_max_delay``), so the report has no clock
+uncertainty or reconvergence for it::
+
+    Startpoint: cfg_rst_n (input port)
+    Endpoint: s_axil_arready (output port clocked by cfg_clk)
+         1    1.3314    0.0118    0.0037    0.0037 v cfg_rst_n (in)
+         6    7.6778    0.0154    0.0208    0.0245 v input7222/Y (BUFx6f_ASAP7_75t_SL)
+         1    1.2703    0.0261    0.0085    0.0409 v _164254_/Y (NOR2x2_ASAP7_75t_SL)
+         1    4.0612    0.0119    0.0219    0.0627 v output7539/Y (BUFx6f_ASAP7_75t_SL)
+                        0.0119    0.0003    0.0630 v s_axil_arready (out)
+                                  0.6782    0.6782   max_delay
+                                 -0.6100    0.0682   output external delay
+                                            0.0052   slack (MET)
+
+In ``shift`` it is ``rst_n`` into lane 1's reset flop, under the same bound::
+
+    Startpoint: rst_n (input port)
+    Endpoint: g_lane[1].u_lane.reset_q$_DFF_P_
+         1    0.7509    0.0095    0.0021    0.0021 v rst_n (in)
+         6   14.7330    0.1005    0.0703    0.1247 ^ _125258_/Y (AO32x2_ASAP7_75t_L)
+         2    7.5329    0.1025    0.0767    0.2323 ^ rebuffer1768/Y (INVx1_ASAP7_75t_L)
+                        0.1029    0.0040    0.2363 ^ g_lane[1].u_lane.reset_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                  0.6782    0.6782   max_delay
+                                 -0.0357    0.6424   library setup time
+                                            0.4061   slack (MET)
+
+The worst hold path at FF is the same in both modes, into a channel buffer's
+data input::
+
+    Startpoint: u_chan_in.wr_data_q[46]$_DFFE_PP_
+    Endpoint: g_chan_buf[2].g_bank[1].u_buf.u_macro
+         1    0.4977    0.0098    0.0285    0.1863 ^ u_chan_in.wr_data_q[46]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         4   10.0065    0.0318    0.0197    0.2060 ^ rebuffer1135/Y (BUFx2_ASAP7_75t_L)
+         4   28.6501    0.0457    0.0155    0.2215 v rebuffer1136/Y (INVx4_ASAP7_75t_L)
+                        0.0517    0.0160    0.2375 v g_chan_buf[2].g_bank[1].u_buf.u_macro/wd_in[46] (fakeram_256x64)
+                                  0.0080    0.1913   clock uncertainty
+                                 -0.0147    0.1766   clock reconvergence pessimism
+                                  0.0500    0.2266   library hold time
+                                            0.0109   slack (MET)

@@ -34,3 +34,44 @@ committed sources has not been made yet, so the block is not signed off.
  placed cells               119,031         119,533
  DRC and router markers     0 and 0         0 and 0
 =========================  ==============  ==============
+
+Worst paths
+-----------
+
+As in run 6, the worst setup path at SS in ``func`` is a reset bound, here
+from ``cfg_rst_n`` to ``s_axil_rvalid``::
+
+    Startpoint: cfg_rst_n (input port)
+    Endpoint: s_axil_rvalid (output port clocked by cfg_clk)
+         1    1.3781    0.0120    0.0038    0.0038 v cfg_rst_n (in)
+         6    4.2632    0.0112    0.0184    0.0222 v input7222/Y (BUFx6f_ASAP7_75t_SL)
+         1    1.3501    0.0118    0.0204    0.0426 v _164248_/Y (AND2x2_ASAP7_75t_SL)
+         1    4.0456    0.0109    0.0183    0.0609 v output7578/Y (BUFx6f_ASAP7_75t_SL)
+                        0.0110    0.0003    0.0612 v s_axil_rvalid (out)
+                                  0.6782    0.6782   max_delay
+                                 -0.6100    0.0682   output external delay
+                                            0.0070   slack (MET)
+
+In ``shift`` it is ``rst_n`` into lane 1's reset flop::
+
+    Startpoint: rst_n (input port)
+    Endpoint: g_lane[1].u_lane.reset_q$_DFF_P_
+         1    0.5537    0.0088    0.0015    0.0015 v rst_n (in)
+         6   17.9010    0.1202    0.0775    0.1261 ^ _125258_/Y (AO32x2_ASAP7_75t_L)
+         2    6.3128    0.0867    0.0676    0.2217 ^ rebuffer1768/Y (INVx1_ASAP7_75t_L)
+                        0.0871    0.0033    0.2250 ^ g_lane[1].u_lane.reset_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                  0.6782    0.6782   max_delay
+                                 -0.0347    0.6435   library setup time
+                                            0.4185   slack (MET)
+
+The worst hold path at FF is the same in both modes::
+
+    Startpoint: u_chan_in.wr_data_q[13]$_DFFE_PP_
+    Endpoint: g_chan_buf[3].g_bank[0].u_buf.u_macro
+         3    4.3574    0.0313    0.0398    0.2181 ^ u_chan_in.wr_data_q[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         8   58.5943    0.0585    0.0121    0.2302 v _137018_/Y (INVx6_ASAP7_75t_L)
+                        0.0778    0.0266    0.2568 v g_chan_buf[3].g_bank[0].u_buf.u_macro/wd_in[13] (fakeram_256x64)
+                                  0.0080    0.2144   clock uncertainty
+                                 -0.0144    0.2000   clock reconvergence pessimism
+                                  0.0500    0.2500   library hold time
+                                            0.0068   slack (MET)

@@ -45,6 +45,47 @@ the block is not signed off while it stands.
  utilization, routed            65.9%           66.5%
 =============================  ==============  ==============
 
+The rebuilt layout has the same DEF as the befa3c2 layout of runs/008, and
+its timing reports are the same as that run's. The worst setup path at SS in
+``func`` runs through the full adders of lane 0::
+
+    Startpoint: g_lane[0].u_lane.v_controls_q[11]$_DFF_P_
+    Endpoint: g_lane[0].u_lane.x1_re_q[22]$_DFF_P_
+        22   13.8237    0.1005    0.1104    0.4286 ^ g_lane[0].u_lane.v_controls_q[11]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+         2    3.2175    0.1169    0.1061    0.6067 v _160564_/SN (FAx1_ASAP7_75t_L)
+         3    2.6745    0.1028    0.1172    0.7240 v _160570_/SN (FAx1_ASAP7_75t_L)
+         1    1.4322    0.0191    0.0314    0.9163 ^ _190662_/Y (MAJx2_ASAP7_75t_L)
+                        0.0191    0.0003    0.9167 ^ g_lane[0].u_lane.x1_re_q[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                 -0.0200    0.9324   clock uncertainty
+                                  0.0325    0.9649   clock reconvergence pessimism
+                                 -0.0237    0.9412   library setup time
+                                            0.0245   slack (MET)
+
+In ``shift`` it is the bound from ``rst_n`` to the channel input's
+``ready_q``::
+
+    Startpoint: rst_n (input port)
+    Endpoint: u_chan_in.ready_q$_DFF_P_
+         1    0.7398    0.0098    0.0023    0.0023 ^ rst_n (in)
+         2   14.3644    0.0954    0.0814    0.1331 ^ _176390_/Y (AO22x2_ASAP7_75t_L)
+         1    0.6196    0.0140    0.0242    0.2504 ^ _190915_/Y (AO21x1_ASAP7_75t_L)
+                        0.0140    0.0000    0.2505 ^ u_chan_in.ready_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                  0.6782    0.6782   max_delay
+                                 -0.0229    0.6552   library setup time
+                                            0.4048   slack (MET)
+
+The worst hold path at FF is the same in both modes::
+
+    Startpoint: u_chan_in.wr_data_q[14]$_DFFE_PP_
+    Endpoint: g_chan_buf[0].g_bank[1].u_buf.u_macro
+         3    5.4979    0.0367    0.0427    0.1999 ^ u_chan_in.wr_data_q[14]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         8   66.4063    0.0544    0.0107    0.2106 v rebuffer996/Y (INVx8_ASAP7_75t_L)
+                        0.0821    0.0295    0.2401 v g_chan_buf[0].g_bank[1].u_buf.u_macro/wd_in[14] (fakeram_256x64)
+                                  0.0080    0.1955   clock uncertainty
+                                 -0.0092    0.1863   clock reconvergence pessimism
+                                  0.0500    0.2363   library hold time
+                                            0.0038   slack (MET)
+
 Not checked by this run: the hand-off views (``make views``) were not rebuilt
 in the clone. The power figure rests on the typical-only SRAM models and is
 an estimate.

@@ -1,5 +1,5 @@
 Hold correlation, leaf-ordered chains and the ECO stage
-======================================================
+=======================================================
 
 The layout of runs/009 carried 7,945 hold buffers and reached 66.5% routed
 utilization, over the 66% that the floorplan target allows. The flow
@@ -98,12 +98,42 @@ whose synthesized netlist is identical to the frozen one's) and timed with
  ECO edits                              --                  137 cells added, 1 removed
 =====================================  ==================  ==================
 
+The worst setup path at SS in ``func`` is in lane 0, from
+``u_trp1.num_q[9]`` to ``u_trp1.u_scale.sum_q[26]``::
+
+    Startpoint: g_lane[0].u_lane.u_trp1.num_q[9]$_DFF_P_
+    Endpoint: g_lane[0].u_lane.u_trp1.u_scale.sum_q[26]$_DFF_P_
+         3    2.9319    0.0488    0.0782    0.3976 ^ g_lane[0].u_lane.u_trp1.num_q[9]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        19   12.0692    0.0566    0.0336    0.4312 v _116753_/Y (INVx2_ASAP7_75t_SL)
+         1    1.4773    0.0579    0.0660    0.5916 v _152169_/SN (FAx1_ASAP7_75t_L)
+         1    1.4957    0.0587    0.0678    0.7598 v _188474_/SN (FAx1_ASAP7_75t_L)
+         1    0.5855    0.0118    0.0246    0.9149 v _190980_/Y (AO21x1_ASAP7_75t_L)
+                        0.0118    0.0000    0.9150 v g_lane[0].u_lane.u_trp1.u_scale.sum_q[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                 -0.0200    0.9314   clock uncertainty
+                                  0.0317    0.9630   clock reconvergence pessimism
+                                 -0.0164    0.9466   library setup time
+                                            0.0317   slack (MET)
+
+In ``shift`` it is the bound from ``rst_n`` into lane 1's reset flop::
+
+    Startpoint: rst_n (input port)
+    Endpoint: g_lane[1].u_lane.reset_q$_DFF_P_
+         1    0.7325    0.0094    0.0020    0.0020 v rst_n (in)
+         3    8.9253    0.0553    0.0625    0.0875 v _174426_/Y (AO32x2_ASAP7_75t_L)
+         2   10.9898    0.1392    0.0672    0.2298 ^ rebuffer6801/Y (INVx1_ASAP7_75t_L)
+                        0.1406    0.0082    0.2381 ^ g_lane[1].u_lane.reset_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                  0.6782    0.6782   max_delay
+                                 -0.0385    0.6397   library setup time
+                                            0.4016   slack (MET)
+
 The worst hold path is still a channel buffer's data input, in both modes::
 
     Startpoint: u_chan_in.wr_data_q[61]$_DFFE_PP_
     Endpoint: g_chan_buf[1].g_bank[1].u_buf.u_macro
          4    9.9133    0.0627    0.0512    0.2131 ^ u_chan_in.wr_data_q[61]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
                         0.0449    0.0094    0.2518 v g_chan_buf[1].g_bank[1].u_buf.u_macro/wd_in[61] (fakeram_256x64)
+                                  0.0080    0.2015   clock uncertainty
+                                 -0.0100    0.1915   clock reconvergence pessimism
                                   0.0500    0.2415   library hold time
                                             0.0103   slack (MET)
 
