@@ -43,6 +43,13 @@ top = "shift_saturate_tb"
 files = ["tb/shift_saturate_tb.sv"]
 plusargs = ["+test=shift_saturate"]
 
+# The lane assertions are bound into the RTL's lanes, which the design's own bench may not reach and
+# a flat netlist does not have, so they run with the top bench here.
+[[extra_bench]]
+top = "tpmi_sel_tb"
+files = ["tb/tpmi_sel_tb.sv", "tb/lane_checks.sv"]
+plusargs = ["+test=directed", "+test=core_reset", "+test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
+
 # scan chains and their ports are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
