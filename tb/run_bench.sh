@@ -12,6 +12,9 @@ if [ -z "$FILES" ]; then
   FILES="rtl/tpmi_pkg.sv $(ls rtl/generated/*.sv rtl/*.sv tb/models/*.sv | grep -v tpmi_pkg.sv)"
 fi
 
+# unit benches
+UNITS=${UNITS:-rotator reciprocal shift_saturate}
+
 # runs, one plusargs entry a line
 if [ -z "$RUNS" ]; then
   RUNS="+test=directed
@@ -28,15 +31,17 @@ if [ -z "$RUNS" ]; then
 +test=ties"
 fi
 
-# build both benches
+# build the top bench, with the lane assertions bound in, and the unit benches
 mkdir -p "$build"
 echo "building in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-  --top-module tpmi_sel_tb --Mdir "$build/top" -o tpmi_sel_tb $FILES tb/tpmi_sel_tb.sv \
+  --top-module tpmi_sel_tb --Mdir "$build/top" -o tpmi_sel_tb $FILES tb/tpmi_sel_tb.sv tb/lane_checks.sv \
   > "$build/build_top.log" 2>&1 || { grep -A4 %Error "$build/build_top.log" | head -40; exit 1; }
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-  --top-module rotator_tb --Mdir "$build/rotator" -o rotator_tb $FILES tb/rotator_tb.sv \
-  > "$build/build_rotator.log" 2>&1 || { grep -A4 %Error "$build/build_rotator.log" | head -40; exit 1; }
+for unit in $UNITS; do
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+    --top-module "${unit}_tb" --Mdir "$build/$unit" -o "${unit}_tb" $FILES "tb/${unit}_tb.sv" \
+    > "$build/build_$unit.log" 2>&1 || { grep -A4 %Error "$build/build_$unit.log" | head -40; exit 1; }
+done
 
 # judge a run by its last line of its own, after the simulator's closing report
 judge() {
@@ -61,8 +66,10 @@ echo "$RUNS" | while read -r args; do
 done
 printf 'top bench, all runs %.2f s\n' "$(echo "$(date +%s.%N) - $start_all" | bc)"
 
-"$build/rotator/rotator_tb" +period_ns=$period > "$build/rotator.log" 2>&1 || true
-if judge "$build/rotator.log"; then echo "rotator pass"; else echo "rotator FAIL  $build/rotator.log"; touch "$build/failed"; fi
+for unit in $UNITS; do
+  "$build/$unit/${unit}_tb" "+test=$unit" +period_ns=$period > "$build/$unit.log" 2>&1 || true
+  if judge "$build/$unit.log"; then echo "$unit pass"; else echo "$unit FAIL  $build/$unit.log"; touch "$build/failed"; fi
+done
 
 if [ -e "$build/failed" ]; then
   rm -f "$build/failed"
