@@ -464,11 +464,11 @@ UE.
  Figure                              4 lanes      2 lanes      Run
 ==================================  ===========  ===========  ==========
  Synthesized cells, first RTL        136,822      103,648      runs/001
- Synthesized cells, frozen RTL                    102,874      runs/009
- Cycles between results, workload                 12,544       runs/009
+ Synthesized cells, frozen RTL                    102,758      runs/012
+ Cycles between results, workload                 12,544       runs/012
 ==================================  ===========  ===========  ==========
 
-The frozen netlist stays 6.5% under the size at which the sign-off run fits.
+The frozen netlist stays 6.6% under the size at which the sign-off run fits.
 
 Cells and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -479,38 +479,49 @@ whose registers and macros it feeds, through the logic up to the registers
 before it, as ``flow/lanes.tcl`` does for the lanes. A cell that feeds more
 than one unit, or only output ports, is counted as shared. Cell areas are the
 synthesis library's, and macro areas are the LEF outlines. The figures are
-those of the runs/009 synthesized netlist (``synth.v`` and
-``reports/synth_cells.rpt``).
+those of the runs/012 synthesized netlist (``synth.v`` and
+``reports/synth_cells.rpt``), and ``scripts/cells_by_unit.py`` writes the
+table from them::
+
+    python3 scripts/cells_by_unit.py build/tpmi_sel/synth.v \
+        --cells build/tpmi_sel/reports/synth_cells.rpt \
+        --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef \
+              $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef
+
+The script fails if a register or macro belongs to no unit.
 
 ==================================  ========  ==========  ===========  ===============================
  Unit (instance)                     Cells     Registers   Area (um2)   Macros
 ==================================  ========  ==========  ===========  ===============================
- Channel input (``u_chan_in``)       2,141     660         327.3        8 x fakeram_256x64, 5,617.9 um2
- Rotator (``u_rot``)                 2,513     332         356.6
- Gram unit (``u_gram``)              25,077    5,059       3,719.6
- Reciprocal (``u_recip``)            3,665     960         536.9
- Sequencer and table loader          1,203     324         178.6
- Product buffer (``u_pbuf``)         21,132    5,519       3,142.4
- Lane 0                              22,050    4,114       3,173.7      2 x fakeregfile_128x64, 561.8 um2
- Lane 1                              22,055    4,114       3,173.3      2 x fakeregfile_128x64, 561.8 um2
- Result unit (``u_result``)          697       169         103.5
+ Channel input (``u_chan_in``)       2,138     660         327.1        8 x fakeram_256x64, 5,617.9 um2
+ Rotator (``u_rot``)                 2,512     332         359.5
+ Gram unit (``u_gram``)              25,002    5,059       3,718.5
+ Reciprocal (``u_recip``)            3,688     960         539.3
+ Sequencer and table loader          1,191     324         177.5
+ Product buffer (``u_pbuf``)         21,080    5,519       3,135.7
+ Lane 0                              22,063    4,114       3,168.6      2 x fakeregfile_128x64, 561.8 um2
+ Lane 1                              22,027    4,114       3,165.9      2 x fakeregfile_128x64, 561.8 um2
+ Result unit (``u_result``)          715       169         104.7
  Event counters (``u_counters``)     427       100         62.3
- AXI4-Lite slave and registers       784       201         117.0
+ AXI4-Lite slave and registers       786       201         117.1
  Reset synchronizers                 6         4           1.3
- Shared                              1,124     0           62.1
- Total                               102,874   21,556      14,954.5     12 macros, 6,741.5 um2
+ Shared                              1,123     0           61.3
+ Total                               102,758   21,556      14,938.8     12 macros, 6,741.5 um2
 ==================================  ========  ==========  ===========  ===============================
 
 The Gram unit's row leaves out the rotator inside it. The channel buffers are
-listed with the channel input, which writes them. The search engine
-(rotator, Gram unit, reciprocal, sequencer and product buffer) holds 53,590
-cells and 12,194 registers, most of them the two subbands of products in the
-product buffer and the channel registers and accumulators of the Gram unit.
+listed with the channel input, which writes them, together with the logic
+that feeds only them. The search engine (rotator, Gram unit, reciprocal,
+sequencer and product buffer) holds 53,473 cells and 12,194 registers, most
+of them the two subbands of products in the product buffer and the channel
+registers and accumulators of the Gram unit.
 
 Layout adds the scan flops' extra area, the port and repair buffers, the
-clock trees and about 7,900 hold buffers, which mostly pad the scan shift
-paths (runs/005, runs/008). The routed layout of runs/009 holds 118,546 cells
-of 17,808.1 um2, taps and fill aside.
+clock trees and about 2,000 hold cells, most of them the kit's delay cells.
+The scan chains are stitched along the clock leaves after the tree, so only
+about 880 of the hold cells pad shift links (runs/010). The routed layout of
+runs/012 holds 112,376 cells of 17,315.1 um2, taps and fill aside, with 2,036
+hold cells among them.
 
 Outline
 ~~~~~~~
@@ -523,19 +534,19 @@ cells and macros at 63% utilization (``UTILIZATION``). The floorplan step
 counted the first two-lane netlist's flops at the size of their scan twins,
 took a square die, and rounded W up to 0.432 um and H up to 2.16 um, where
 the rows and the M4 tracks meet. The notch corner is rounded down to the same
-grids, so the notch is 0.452 W by 0.651 H. With the cells of runs/009 the rule
-gives a side of 228.48 um, which rounds to the frozen outline. The Makefile
+grids, so the notch is 0.452 W by 0.651 H. With the cells of runs/012 the rule
+gives a side of 228.40 um, which rounds to the frozen outline. The Makefile
 fixes the outline (``DIE_WIDTH`` and ``DIE_HEIGHT``) from the RTL freeze on.
 
 ==================================  ===============================================  =====================================
  Figure                              Value                                            Run
 ==================================  ===============================================  =====================================
- Bounding box, W by H                228.528 by 228.960 um (52,324 um2)               runs/009
- Notch                               103.248 by 149.040 um, from (125.280, 79.920)    runs/009 (floorplan check)
- Core over the L                     36,936 um2                                       runs/009 (floorplan check)
- Cells at the floorplan              16,526 um2 at scan size, macros aside            runs/009 (floorplan log)
- Utilization after placement         64.2%                                            runs/009 (own checks)
- Utilization after routing           66.5%, against 63% within 3 points (open)        runs/009 (own checks)
+ Bounding box, W by H                228.528 by 228.960 um (52,324 um2)               runs/012
+ Notch                               103.248 by 149.040 um, from (125.280, 79.920)    runs/012 (floorplan check)
+ Core over the L                     36,936 um2                                       runs/012 (floorplan check)
+ Cells at the floorplan              16,510 um2 at scan size, macros aside            runs/012 (floorplan log)
+ Utilization after placement         64.2%                                            runs/012 (floorplan check)
+ Utilization after routing           65.1%, against 63% within 3 points               runs/012 (own checks)
 ==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
@@ -556,7 +567,7 @@ channel, bank A mirrored (MY) and bank B unmirrored (R0), so that both pin
 edges open onto it. The four accumulators (8.36 by 33.6 um, R0) stand on the
 bottom edge, two near the middle of each lane's column. Every macro keeps a
 halo of 1.08 um (``MACRO_HALO``) free of cells. The positions below are the
-lower left corners in runs/009 (floorplan log).
+lower left corners in runs/012 (floorplan log).
 
 ==================================  =========================  ==========================
  Macros                              x (um)                     y (um)
@@ -571,11 +582,11 @@ lower left corners in runs/009 (floorplan log).
 ==========================================  =========  ==========
  Gap                                         um         Run
 ==========================================  =========  ==========
- Between the banks of one channel            16.112     runs/009
- Between two channels in a row               2.288      runs/009
- Between the two rows                        2.160      runs/009
- From the channel buffers to the notch       1.100      runs/009
- Between the two accumulators of a lane      16.264     runs/009
+ Between the banks of one channel            16.112     runs/012
+ Between two channels in a row               2.288      runs/012
+ Between the two rows                        2.160      runs/012
+ From the channel buffers to the notch       1.100      runs/012
+ Between the two accumulators of a lane      16.264     runs/012
 ==========================================  =========  ==========
 
 The bank channel is ``SRAM_CHANNEL`` (16.2 um) snapped to the 0.432 um macro
@@ -594,9 +605,9 @@ the clock tree, because tree and repair buffers join no region (runs/004).
 =========================================  ====================  ==========================
  Figure                                     Value                 Run
 =========================================  ====================  ==========================
- Lane region height                         62.640 um             runs/009 (floorplan log)
- Lane cells held in the regions             22,055 and 22,065     runs/009 (floorplan log)
- Density of the regions after routing       56.4% and 55.8%       runs/009 (floorplan check)
+ Lane region height                         62.640 um             runs/012 (floorplan log)
+ Lane cells held in the regions             22,072 and 22,038     runs/012 (floorplan log)
+ Density of the regions after routing       54.8% and 54.7%       runs/012 (floorplan check)
 =========================================  ====================  ==========================
 
 Power grid
@@ -629,8 +640,8 @@ macro views and is an estimate.
 ======  ==================  =========================================  ==========
  Rail    Drop (estimate)     Where                                      Run
 ======  ==================  =========================================  ==========
- VDD     2.42% (16.9 mV)     lane 0, second accumulator                 runs/009
- VSS     2.08% (14.6 mV)     lane 1, second accumulator                 runs/009
+ VDD     2.42% (16.9 mV)     lane 0, second accumulator                 runs/012
+ VSS     2.07% (14.5 mV)     lane 1, second accumulator                 runs/012
 ======  ==================  =========================================  ==========
 
 Clock trees
@@ -649,13 +660,13 @@ arrival, because the port budgets count from that mean.
 ======================================  ===========  =============  ==========================
  Figure                                  Limit        Measured       Run
 ======================================  ===========  =============  ==========================
- ``clk`` mean insertion delay, SS                     288.0 ps       runs/009 (own check)
- ``cfg_clk`` mean insertion delay, SS                 284.7 ps       runs/009 (own check)
- Gap between the trees, SS, TT and FF    20 ps        3.3, 4.8 and   runs/009 (own check)
-                                                      6.6 ps
- ``cfg_clk`` delay buffers                            7              runs/009 (final netlist)
- Port register skew, ``clk``, SS         33.9 ps      7.4 ps         runs/009
- Clock pin slew, TT                      60 ps        22.5 ps        runs/009
+ ``clk`` mean insertion delay, SS                     295.2 ps       runs/012 (own check)
+ ``cfg_clk`` mean insertion delay, SS                 303.8 ps       runs/012 (own check)
+ Gap between the trees, SS, TT and FF    20 ps        8.5, 5.9 and   runs/012 (own check)
+                                                      2.7 ps
+ ``cfg_clk`` delay buffers                            9              runs/012 (final netlist)
+ Port register skew, ``clk``, SS         33.9 ps      7.5 ps         runs/012
+ Clock pin slew, TT                      60 ps        22.2 ps        runs/012
 ======================================  ===========  =============  ==========================
 
 The integration guide gives both trees at every corner for balancing at the
@@ -678,10 +689,10 @@ scripts cover what the sign-off command does not measure: utilization over
 the L-shaped core, SLVT share, lane-register fanout after routing, the
 18-cycle latency in a gate-level run, pin sides, keep-outs, macro
 orientation, chains and routing layers, clock skew and insertion delay, a
-shift simulation through every chain, and a four-state reset simulation.
-The macros' Liberty views are typical only, so every figure that rests on
-them is an estimate.
+shift simulation through every chain, a four-state reset simulation and a
+read-back of the hand-off views. The macros' Liberty views are typical only,
+so every figure that rests on them is an estimate.
 
-The whole sign-off of runs/009 passed, and its figures are in
-runs/signoff.csv. Of the own checks, all but the routed utilization passed,
-and that miss stands in signoff/pending.
+The closing sign-off is recorded in runs/012, on the layout with the scan
+chains restitched by clock leaf, the delay cells for hold and the ECO stage
+after routing (runs/010).
