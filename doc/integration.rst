@@ -22,7 +22,7 @@ Throughput
 
 With two lanes a subband takes 392 cycles of ``clk``. In the bench's
 sustained workload the block returned one result every 12,544 cycles
-(runs/009), within the 13,000 cycles that two lanes are allowed. A UE that
+(runs/012), within the 13,000 cycles that two lanes are allowed. A UE that
 arrives at an idle block gives its result a fixed number of cycles after its
 last beat, which the interface description gives (Latency).
 
@@ -38,9 +38,9 @@ space.
 ===================  ========================================================  ==========
  Figure               Value                                                     Run
 ===================  ========================================================  ==========
- Bounding box         228.528 by 228.960 um (52,324 um2)                        runs/009
- Notch                103.248 by 149.040 um, lower left at (125.280, 79.920)    runs/009
- Block area, the L    36,936 um2                                                runs/009
+ Bounding box         228.528 by 228.960 um (52,324 um2)                        runs/012
+ Notch                103.248 by 149.040 um, lower left at (125.280, 79.920)    runs/012
+ Block area, the L    36,936 um2                                                runs/012
 ===================  ========================================================  ==========
 
 Coordinates are from the lower left corner of the bounding box, in the
@@ -52,22 +52,22 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in runs/009's routed layout
+group along its edge, from the lower left corner, in runs/012's routed layout
 (``final.def``).
 
 ========  =======  ==================================================  =======  ====================
  Edge      Layer    Pins                                                Count    Span (um)
 ========  =======  ==================================================  =======  ====================
  left      M4       ``clk``, at the height of the notch's lower edge    1        79.932
- left      M4       ``rst_n``, ``cfg_clk``                              2        86.844 to 86.940
+ left      M4       ``rst_n``, ``cfg_clk``                              2        85.212 to 86.940
  left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        92.220 to 92.700
                     outputs that it gates
  left      M4       other ``s_axil_*`` pins                             101      93.948 to 114.396
- left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      121.980 to 187.644
+ left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      119.100 to 195.228
                     ``ch_data``
  bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.876 to 79.836
                     ``scan_mode``
- bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       96.060 to 130.908
+ bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       96.060 to 130.332
 ========  =======  ==================================================  =======  ====================
 
 The bottom edge has no pins where the accumulator macros stand or where the
@@ -83,13 +83,14 @@ The block's supply pins ``VDD`` and ``VSS`` are its vertical M9 straps, 1.6 um
 wide. The two nets alternate every 5.4 um, so each net repeats every 10.8 um,
 from x = 3.2 um (``VSS``) to x = 226.2 um. Straps left of the notch run the
 full height of the block, and straps under the notch stop 1 um below it. The
-straps reach 9 nm past the top and bottom edges of the bounding box.
+straps reach 9 nm past the top and bottom edges of the bounding box
+(runs/005), so your floorplan must leave room for them.
 
 =====  ===========  =============  =================  ==========
  Net    M9 straps    Full height    Under the notch    Run
 =====  ===========  =============  =================  ==========
- VDD    21           11             10                 runs/009
- VSS    21           12             9                  runs/009
+ VDD    21           11             10                 runs/012
+ VSS    21           12             9                  runs/012
 =====  ===========  =============  =================  ==========
 
 Inside the block the grid runs from the row rails on M1 and M2 through straps
@@ -101,8 +102,8 @@ ideal supply. The drop in your own grid adds to the block's.
 ======  ==================  =======  ==========
  Rail    Static drop         Limit    Run
 ======  ==================  =======  ==========
- VDD     2.42% (estimate)    3%       runs/009
- VSS     2.08% (estimate)    3%       runs/009
+ VDD     2.42% (estimate)    3%       runs/012
+ VSS     2.07% (estimate)    3%       runs/012
 ======  ==================  =======  ==========
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
@@ -126,12 +127,12 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        21,365    288.0        281.4       311.0       runs/009 (own check)
- cfg_clk    SS        203       284.7        283.4       285.3       runs/009 (own check)
- clk        TT        21,365    213.2        208.7       229.5       runs/009 (own check)
- cfg_clk    TT        203       208.5        207.5       209.1       runs/009 (own check)
- clk        FF        21,365    170.3        165.6       182.9       runs/009 (own check)
- cfg_clk    FF        203       163.8        162.9       164.5       runs/009 (own check)
+ clk        SS        21,365    295.2        287.4       317.8       runs/012 (own check)
+ cfg_clk    SS        203       303.8        302.9       304.5       runs/012 (own check)
+ clk        TT        21,365    217.2        210.5       233.1       runs/012 (own check)
+ cfg_clk    TT        203       223.1        222.3       223.8       runs/012 (own check)
+ clk        FF        21,365    172.5        166.0       185.3       runs/012 (own check)
+ cfg_clk    FF        203       175.1        174.4       175.9       runs/012 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -246,15 +247,15 @@ The shift constraints (``constraints/shift.sdc``) give every port a budget of
 ==============================  =============  =======  ===============  ==========
  Chains                          Clock          Flops    Polarity         Run
 ==============================  =============  =======  ===============  ==========
- 0, 1, 3, 5, 6, 8, 10, 11, 13    ``clk``        1,423    inverting        runs/009
- 2, 4, 7, 9, 12, 14              ``clk``        1,424    non-inverting    runs/009
- 15                              ``cfg_clk``    201      inverting        runs/009
+ 0, 1, 3, 5, 6, 8, 10, 11, 13    ``clk``        1,423    inverting        runs/012
+ 2, 4, 7, 9, 12, 14              ``clk``        1,424    non-inverting    runs/012
+ 15                              ``cfg_clk``    201      inverting        runs/012
 ==============================  =============  =======  ===============  ==========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
-in at ``scan_in``. The chains are stitched by location after placement, so
-their lengths and polarity can change with every layout. Take them from the
-hand-off netlist with::
+in at ``scan_in``. The chains are stitched along the clock leaves after the
+clock tree, so their lengths and polarity can change with every layout. Take
+them from the hand-off netlist with::
 
     python3 scripts/scan_chains.py build/tpmi_sel/views/tpmi_sel.v -o chains.txt
 
@@ -276,20 +277,21 @@ sign-off limits, so the whole figure is an estimate.
 ===============  ==================  ==========
  Part             Power (estimate)    Run
 ===============  ==================  ==========
- Clock network    18.1 mW             runs/009
- Registers        41.0 mW             runs/009
- Logic            15.6 mW             runs/009
- Macros           80.4 mW             runs/009
- Total            155.1 mW            runs/009
+ Clock network    18.5 mW             runs/012
+ Registers        41.0 mW             runs/012
+ Logic            15.0 mW             runs/012
+ Macros           80.3 mW             runs/012
+ Total            154.8 mW            runs/012
 ===============  ==================  ==========
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/tpmi_sel/views`` from the routed
-layout of ``make gds`` (``final.odb``, ``final.spef`` and ``final.gds``). The
-timing models and constraints are written without the driving cell, because
-a driver would count its own delay into every arc.
+``make views`` writes the views into ``build/tpmi_sel/views`` from the final
+database of ``make gds`` (``final.odb``, ``final.spef`` and ``final.gds``),
+which the ECO stage after routing leaves. The timing models and constraints
+are written without the driving cell, because a driver would count its own
+delay into every arc.
 
 ========================  =================================================================
  File                      Content and how it is made
@@ -309,24 +311,52 @@ a driver would count its own delay into every arc.
  ``lanes.txt``             The lane count, read from ``rtl/tpmi_sel.sv``
 ========================  =================================================================
 
+``make views-check`` reads the views back. It checks every file against the
+layout, links the abstract and each timing model as the only instance of a
+top in the router, compares the models' port timing with the routed database
+at SS and FF, and runs the netlist through reset in the simulator (runs/011).
+Run it after every new layout. The closing sign-off builds the views and
+reads them back among its own checks (runs/012).
+
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
-empty and the layout check takes them as their LEF pins. The views were not
-rebuilt in the runs/009 sign-off clone, so you should run ``make views`` on
-the layout you take.
+empty and the layout check takes them as their LEF pins.
 
-Open points
------------
+On-chip variation
+~~~~~~~~~~~~~~~~~
 
-The block is not signed off while the first of these points stands.
+The block is timed with 5% on-chip variation, a derate of 0.95 early and
+1.05 late on cells and nets, and 0.90 early and 1.10 late on the SRAMs' cells
+(``constraints/func.sdc``). The Liberty models carry no on-chip variation.
+As read, their clock-to-output arcs are 5% short at SS and 5% long at FF,
+which makes both the setup and the hold check at the top optimistic
+(runs/011). You must therefore apply the same derate, 0.95 early
+and 1.05 late, to the block's cell at the top. No port arc passes through an
+SRAM, so the SRAMs' derate needs nothing further, and the models' setup and
+hold times at the inputs already match the layout.
 
-* The routed utilization is 66.5% of the L against 63% within 3 points
-  (runs/009). It is listed in signoff/pending. The placed design stands at
-  64.2%, and most of the growth is hold buffers on the scan shift paths.
-* The cell count is about a quarter above the plan, because the search
-  engine holds two subbands of products and the channel registers in flops
-  (README).
+===================  ===========  ==========  ==========  ==========  ==========
+ Arc                  Corner       Model       Derated     Layout      Run
+===================  ===========  ==========  ==========  ==========  ==========
+ clk to res_valid     SS, late     480.7 ps    504.7 ps    504.6 ps    runs/012
+ clk to res_valid     FF, early    258.9 ps    246.0 ps    246.2 ps    runs/012
+===================  ===========  ==========  ==========  ==========  ==========
+
+``make views-check`` compares seven port figures at each corner in this way.
+With the derate, all 14 came within 0.5 ps of the layout's, against a limit
+of 2 ps (runs/012).
+
+What is open
+------------
+
+The closing sign-off is recorded in runs/012. The routed utilization is met
+at 65.1% of the L, against 63% within 3 points (runs/012). These points
+remain open:
+
+* The sign-off's mutant check still counts three mutants as survivors,
+  although a unit or lane test now fails on each of them (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
   them.
-* The M9 supply straps reach 9 nm past the top and bottom edges of the
-  bounding box (runs/005), so your floorplan must leave room for them.
+* The block holds 112,376 placed cells (102,758 synthesized) against the
+  plan's 82,000, because the search engine holds two subbands of products
+  and the channel registers in flops (README).
