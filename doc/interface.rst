@@ -88,9 +88,9 @@ Registers are 32 bits wide, on ``cfg_clk``, at byte addresses aligned to four.
 ``wstrb`` selects the bytes written to a read-write register. Unused bits read
 as 0.
 
-==========  ===================  ======  ============  =========================================
+==========  ===================  =======  ============  ========================================
  Address     Name                 Access  Reset         Fields
-==========  ===================  ======  ============  =========================================
+==========  ===================  =======  ============  ========================================
  0x000       ``ID``               RO      see field     31:16 0x5450, 15:8 version 0x01, 7:0 lane count
  0x004       ``CTRL``             RW      0x00000000    0 enable: accept new UEs
  0x008       ``STATUS``           RO      --            see below
@@ -102,7 +102,7 @@ as 0.
  0x020       ``RESULT_COUNT``     RO      0             results transferred on the result stream
  0x024       ``DROP_COUNT``       RO      0             malformed UEs dropped
  0x028       ``UE_COUNT``         RO      0             headers accepted
-==========  ===================  ======  ============  =========================================
+==========  ===================  =======  ============  ========================================
 
 ``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
 A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
