@@ -21,6 +21,7 @@ folder.
  9      sign-off, whole      2, 102,874     +24.5       0           +3.8        0           0        24,550     009-clean-whole-signoff.rst
  10     sign-off, partial    2, 112,376*    +31.7       0           +10.3       0           0        24,220     010-hold-correlation-and-eco.rst
  11     hand-off views       2, 118,546*    --          --          --          --          --       --         011-hand-off-views.rst
+ 12     sign-off, whole      2, 102,758     +31.7       0           +10.3       0           0        24,057     012-closing-signoff-and-release.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.

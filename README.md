@@ -8,50 +8,69 @@ scheduler. It is hardened flat in ASAP7 at 1474.56 MHz with two hypothesis
 lanes, eight 256x64 channel buffers and four 128x64 score accumulator
 macros (two per lane), and the SoC carries four instances, one per carrier.
 
-<img src="runs/layout.png" alt="Placed and routed layout" width="360">
+<img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The block is **not signed off**. The whole sign-off run on a clean checkout
-(runs/009) gave SIGNOFF PASS, and six of the seven own checks passed. The
-utilization check failed at 66.5% of the L-shaped core after routing, against
-63% within 3 points, and stands in signoff/pending. The figures below come
-from the runs named in the last column (runs/runs.rst).
+The picture shows the routed layout with its cells coloured by unit: the
+channel buffers and front end in the left column, the product buffer at the
+inner corner of the L, and the two lanes with their accumulators along the
+bottom edge. runs/layout_units.png is a larger copy.
+
+Release 1.0 is commit fb03e12. The whole sign-off of that commit on a clean
+checkout (runs/012) gave SIGNOFF PASS, every own check passed, and
+signoff/pending is empty, so the block is signed off. The sign-off command's
+release bars (`signoff run signoff/tpmi_sel.toml --release`) have not been
+run yet, so the release is not confirmed by them. The figures below come from that run unless the
+last column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +24.5 ps at SS, hold +3.8 ps at FF | runs/009 |
-| Config clock | 737.28 MHz, in phase with `clk` | trees 288.0 ps and 284.7 ps at SS, gap 3.3 ps | runs/009 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 7.4 ps | runs/009 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/009 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +31.7 ps at SS, hold +10.3 ps at FF, in both modes | runs/012 |
+| Config clock | 737.28 MHz, in phase with `clk` | trees 295.2 ps and 303.8 ps at SS, gap 8.5 ps (limit 20) | runs/012 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 7.5 ps | runs/012 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/012 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 stages to the score write, unchanged on the routed netlist (12,692 cycles end to end) | runs/009 (own check) |
-| Cells | about 82,000 placed | 102,874 synthesized, 119,533 placed in runs/007 | runs/009 |
-| Utilization | 63% at RTL freeze | 64.2% after placement, 66.5% routed (open) | runs/009 (own checks) |
-| SLVT share | at most 28% of cells | 7.38% | runs/009 (own check) |
-| Static IR drop | at most 3% per rail | 2.42% on VDD, 2.08% on VSS | runs/009 |
-| Lane register fanout | at most 24 loads after routing | 24 | runs/009 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/009 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes (12,692 cycles end to end on both) | runs/012 (own check) |
+| Cells | about 82,000 placed | 102,758 synthesized, 112,376 placed | runs/012 |
+| Utilization | 63% at RTL freeze | 65.1% routed | runs/012 (own check) |
+| Die area | at most 52,324 um2 | 52,324 um2 (228.528 x 228.960 um) | runs/012 |
+| SLVT share | at most 28% of cells | 7.87% | runs/012 (own check) |
+| Static IR drop | at most 3% per rail | 2.42% on VDD, 2.07% on VSS (estimate) | runs/012 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/012 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/012 |
+| Power | -- | 154.8 mW over the sustained workload (estimate) | runs/012 |
 
-What is open: the routed utilization, and the cell count, which is about a
-quarter above the plan because the search engine holds two subbands of
-products and the channel registers in flops. `make views` builds the
-hand-off views (LEF with the notch free, Liberty at SS and FF, netlist, SPEF,
-SDC, GDS, lane count) into build/tpmi_sel/views.
+Figures that rest on the typical-only SRAM views (the IR drop, power and
+every path through an SRAM) are estimates.
+
+What is open: the cell count is about a quarter above the plan, because the
+search engine holds two subbands of products and the channel registers in
+flops. Three mutants of the sign-off's draw still count as survivors there,
+although a unit or lane testbench now fails on each (tb/README.rst).
+
+## Hand-off
+
+`make views` builds the hand-off views from the final database into
+build/tpmi_sel/views, and `make views-check` reads each one back
+(runs/011). doc/integration.rst is the integrator's guide.
+
+| View | File |
+|---|---|
+| Layout | `tpmi_sel.gds` (merged with the cells' layouts) |
+| Abstract | `tpmi_sel.lef`, the notch free, supply pins on M9 |
+| Timing models | `tpmi_sel_slow.lib` (SS) and `tpmi_sel_fast.lib` (FF), without OCV |
+| Netlist | `tpmi_sel.v` |
+| Parasitics | `tpmi_sel.spef` |
+| Constraints | `tpmi_sel_func.sdc`, `tpmi_sel_shift.sdc` |
+| Lane count | `lanes.txt` (`LANES 2`) |
 
 ## RTL freeze
 
-The RTL is frozen at commit befa3c2. Later RTL changes need a reason from a
-report, a review or a failing test. The outline at the freeze, from which
-the die area goal is to be set, is:
-
-| Figure | Value |
-|---|---|
-| Bounding box | 228.528 x 228.960 um (52,324 um2) |
-| Notch, upper right | 103.248 x 149.040 um |
-| Core area over the L | 36,936 um2 |
-| Utilization at freeze | 64.2% after placement, 66.5% routed (floorplan check and `make utilization`, runs/009) |
-
-The Makefile fixes the outline (`DIE_WIDTH`, `DIE_HEIGHT`), so later
-netlists keep it.
+The RTL was frozen at commit befa3c2 with a 228.528 x 228.960 um outline
+(52,324 um2 bounding box, 103.248 x 149.040 um notch, 36,936 um2 of core over
+the L), which the Makefile fixes (`DIE_WIDTH`, `DIE_HEIGHT`). Since then one
+RTL change landed, with its reason from the equivalence report: commit
+5dde102 keeps every array read inside its array, so that equivalence runs
+with X in the RTL free.
 
 ## Using it
 
@@ -66,10 +85,14 @@ Verilator, Python 3 and the team's synthesis, place-and-route, simulation
 and equivalence tools. tools/README.rst names them and the step each one
 runs.
 
-Build the layout from the sources with `make gds` (about three minutes on
-eight threads), and run the whole sign-off and the own checks with
-`make signoff` (about an hour; `SIGNOFF_ARGS=--record` writes the figures to
-runs/signoff.csv).
+Build the layout from the sources with `make gds` (about five minutes on
+eight threads). The flow's stages are synthesis, floorplan, placement, clock
+tree (which also restitches the scan chains by clock leaf), routing, an ECO
+on the extracted routed layout (flow/eco.tcl, which reports each edit and
+makes none when nothing is left to fix) and the final database, each saved
+in build/tpmi_sel. Run the whole sign-off, the hand-off views and the own
+checks with `make signoff` (about an hour; `SIGNOFF_ARGS=--record` writes the
+figures to runs/signoff.csv).
 
 ## Tests
 
@@ -113,8 +136,9 @@ or database and passes only if every check rejects it.
 | `slvt-share` | SLVT logic cells over all logic cells, taps, fill, decap and macros aside | 28% |
 | `utilization` | Cells and macros over the core area without the notch | 63% within 3 points |
 | `lane-fanout` | Loads of every register in the lanes and of the broadcast registers that feed them | 24 |
-| `latency` | The directed test's latency from the last beat to `res_valid` on the RTL and on the routed netlist | equal |
+| `latency` | Cycles from a subband's broadcast to its score write at the accumulator macros, and from the last beat to `res_valid`, in the directed test on the RTL and on the routed netlist | 18, and equal |
 | `clock-tree` | Insertion delay and skew of `clk` and `cfg_clk` at SS, TT and FF, and the gap between the two trees | 20 ps |
+| `views-check` | The hand-off views read back: the abstract against the layout's pins and the notch, the models in the router against the layout's port timing, the netlist through the reset bench | 2 ps |
 
 The block is flat, so flat timing across a hierarchy does not apply and has
 no check.
