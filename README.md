@@ -104,7 +104,7 @@ CI runs the same command through `.ci/run` in a fresh clone. The script
 installs any missing Debian package, checks that the tools are on the path
 and calls `make ci`. Every step runs even after one fails, the target fails
 at the end, and the summary goes to build/ci/summary.txt. A clean run of
-commit 575196e took 15 minutes on 15 cores, beside a whole sign-off run.
+commit f232438 took 12 minutes on 15 cores.
 
 | Step | Target | What it checks | Time |
 |---|---|---|---|
