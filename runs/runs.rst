@@ -13,7 +13,7 @@ folder.
  1      synthesis            2, 103,648     -110 est.   --          --          --          --       21,643     001-first-synthesis.rst
  2      placement            2, 103,648     -72.0       -604.2      --          --          --       23,369     002-first-placement.rst
  3      placement            2, 119,031*    +3.6        0           -9.5        --          --       24,617     003-reset-ports-and-lanes.rst
- 4      clock tree           2, 119,031*    +4.7        0           +14.8       --          --       24,617     004-clock-trees.rst
+ 4      clock tree           2, 119,031*    +5.9        0           +5.5        --          --       24,617     004-clock-trees.rst
  5      final (routed)       2, 119,031*    +5.0        0           +11.7       0           0        24,617     005-routing-and-final.rst
  6      sign-off, whole      2, 119,031*    +5.2        0           +10.9       0           0        24,617     006-first-whole-signoff.rst
  7      sign-off, whole      2, 119,533*    +7.0        0           +6.8        0           0        24,658     007-second-whole-signoff.rst
