@@ -1,5 +1,5 @@
-Closing sign-off and release 1.0
-================================
+Closing sign-off
+================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
 fb03e12, with the leaf-ordered scan chains, the delay cells for hold and the
@@ -33,12 +33,9 @@ were drawn from that trial layout.
 Release
 -------
 
-The release run (``signoff run signoff/tpmi_sel.toml --release`` on the
-same clone) was not run: the closing run ended too late in the session to
-fit another whole pass of about an hour before landing. Release 1.0 is
-therefore named by the commit of this run, fb03e12, whose layout passed every
-check with nothing pending, and the release bars stay unchecked. The release
-run is the first step of the next session.
+The release run (``signoff run signoff/tpmi_sel.toml --release``) did not
+fit into the session that made this run, so it was made later on a clone of
+commit 74571aa, which carries this run's design and figures (run 013).
 
 Worst paths
 -----------

@@ -22,6 +22,7 @@ folder.
  10     sign-off, partial    2, 112,376*    +31.7       0           +10.3       0           0        24,220     010-hold-correlation-and-eco.rst
  11     hand-off views       2, 118,546*    --          --          --          --          --       --         011-hand-off-views.rst
  12     sign-off, whole      2, 102,758     +31.7       0           +10.3       0           0        24,057     012-closing-signoff-and-release.rst
+ 13     sign-off, release    2, 102,758     +31.7       0           +10.3       0           0        24,057     013-release-signoff.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.

@@ -15,43 +15,48 @@ channel buffers and front end in the left column, the product buffer at the
 inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
-Release 1.0 is commit fb03e12. The whole sign-off of that commit on a clean
-checkout (runs/012) gave SIGNOFF PASS, every own check passed, and
-signoff/pending is empty, so the block is signed off. The sign-off command's
-release bars (`signoff run signoff/tpmi_sel.toml --release`) have not been
-run yet, so the release is not confirmed by them. The figures below come from that run unless the
-last column names another.
+Release 1.0 is commit 74571aa. On a fresh clone of that commit,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the layout and the hand-off
+views, gave SIGNOFF PASS with the sign-off command's release bars, and every
+own check passed (runs/013). signoff/pending is empty, so the block is
+signed off. The figures below come from that run unless the last column
+names another. They equal those of the closing run of fb03e12 (runs/012),
+which has the same design, constraints and flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +31.7 ps at SS, hold +10.3 ps at FF, in both modes | runs/012 |
-| Config clock | 737.28 MHz, in phase with `clk` | trees 295.2 ps and 303.8 ps at SS, gap 8.5 ps (limit 20) | runs/012 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 7.5 ps | runs/012 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/012 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +31.7 ps at SS, hold +10.3 ps at FF, in both modes | runs/013 |
+| Config clock | 737.28 MHz, in phase with `clk` | trees 295.2 ps and 303.8 ps at SS, gap 8.5 ps (limit 20) | runs/013 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 7.5 ps | runs/013 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/013 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes (12,692 cycles end to end on both) | runs/012 (own check) |
-| Cells | about 82,000 placed | 102,758 synthesized, 112,376 placed | runs/012 |
-| Utilization | 63% at RTL freeze | 65.1% routed | runs/012 (own check) |
-| Die area | at most 52,324 um2 | 52,324 um2 (228.528 x 228.960 um) | runs/012 |
-| SLVT share | at most 28% of cells | 7.87% | runs/012 (own check) |
-| Static IR drop | at most 3% per rail | 2.42% on VDD, 2.07% on VSS (estimate) | runs/012 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/012 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/012 |
-| Power | -- | 154.8 mW over the sustained workload (estimate) | runs/012 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes (12,692 cycles end to end on both) | runs/013 (own check) |
+| Cells | about 82,000 placed | 102,758 synthesized, 112,376 placed | runs/013 |
+| Utilization | 63% at RTL freeze | 65.1% routed | runs/013 (own check) |
+| Die area | at most 52,324 um2 | 52,324 um2 (228.528 x 228.960 um) | runs/013 |
+| SLVT share | at most 28% of cells | 7.87% | runs/013 (own check) |
+| Static IR drop | at most 3% per rail | 2.42% on VDD, 2.07% on VSS (estimate) | runs/013 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/013 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/013 |
+| Power | -- | 154.8 mW over the sustained workload (estimate) | runs/013 |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
 
 What is open: the cell count is about a quarter above the plan, because the
 search engine holds two subbands of products and the channel registers in
-flops. Three mutants of the sign-off's draw still count as survivors there,
-although a unit or lane testbench now fails on each (tb/README.rst).
+flops. Three mutants of the sign-off's draw (28 of 30 caught, bar 85%) still
+count as survivors there, although a unit or lane testbench now fails on
+each (tb/README.rst). The top testbench alone reaches 99.84% of the lines
+and 99.70% of the branches, and the further benches reach the rest. The timing models
+carry no OCV, so doc/integration.rst asks you to derate the block at the top.
 
 ## Hand-off
 
 `make views` builds the hand-off views from the final database into
 build/tpmi_sel/views, and `make views-check` reads each one back
-(runs/011). doc/integration.rst is the integrator's guide.
+(runs/011). doc/integration.rst is the integrator's guide, and runs/013
+gives the checksums of the views of release 1.0.
 
 | View | File |
 |---|---|
@@ -92,7 +97,8 @@ on the extracted routed layout (flow/eco.tcl, which reports each edit and
 makes none when nothing is left to fix) and the final database, each saved
 in build/tpmi_sel. Run the whole sign-off, the hand-off views and the own
 checks with `make signoff` (about an hour; `SIGNOFF_ARGS=--record` writes the
-figures to runs/signoff.csv).
+figures to runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release
+bars).
 
 ## Tests
 
