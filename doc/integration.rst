@@ -316,7 +316,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/012).
+reads them back among its own checks (runs/012). runs/013 lists the
+checksums of the views of release 1.0, so that you can check a rebuild or a
+copy against them.
 
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
 empty and the layout check takes them as their LEF pins.
@@ -348,9 +350,11 @@ of 2 ps (runs/012).
 What is open
 ------------
 
-The closing sign-off is recorded in runs/012. The routed utilization is met
-at 65.1% of the L, against 63% within 3 points (runs/012). These points
-remain open:
+The closing sign-off is recorded in runs/012. Release 1.0 is commit 74571aa,
+which passed the sign-off command with its release bars and every own check
+on a fresh clone, with the same figures (runs/013). The routed utilization
+is met at 65.1% of the L, against 63% within 3 points (runs/012). These
+points remain open:
 
 * The sign-off's mutant check still counts three mutants as survivors,
   although a unit or lane test now fails on each of them (tb/README.rst).
