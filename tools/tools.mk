@@ -7,6 +7,9 @@ VIEW_TOOL   := openroad
 # synthesis: the script reads its settings from the environment
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# synthesis with every module kept, for cells by module
+SYNTH_UNITS_RUN = $(SYNTH_TOOL) tools/synth_units.tcl
+
 # place and route: one session a stage, started from the previous stage's database
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
