@@ -95,7 +95,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -108,6 +108,12 @@ gds: $(BUILD_DIR)/final.gds
 layout: place picture
 picture: $(BUILD_DIR)/reports/place.png
 floorplan-picture: $(BUILD_DIR)/reports/floorplan.png
+
+# cells and registers by module, from a synthesis that keeps every module
+synth-units:
+	@mkdir -p $(BUILD_DIR)/units/reports
+	SYNTH_NETLIST=$(BUILD_DIR)/units/synth.v SYNTH_REPORT_DIR=$(BUILD_DIR)/units/reports $(SYNTH_UNITS_RUN) 2>&1 | tee $(BUILD_DIR)/units/synth.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/cells_by_module.py $(BUILD_DIR)/units/reports/synth_cells_by_module.rpt --depth 3
 
 $(STAMP)/synth: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
