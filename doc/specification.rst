@@ -523,6 +523,127 @@ about 880 of the hold cells pad shift links (runs/010). The routed layout of
 runs/012 holds 112,376 cells of 17,315.1 um2, taps and fill aside, with 2,036
 hold cells among them.
 
+Area by unit and its recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 holds 102,758 synthesized and 112,376 placed cells against the
+plan's 82,000 placed cells for four lanes. Two lanes should take about a
+third less, near 55,000 placed cells. The figures below come from the release
+1.0 RTL synthesized with every module kept (runs/014). The target of the
+recovery is at most 95,000 placed cells at the same function, clock,
+throughput and targets.
+
+Where the cells go
+^^^^^^^^^^^^^^^^^^
+
+A register bit costs two cells, since the kit's flip-flops have an inverted
+output only and synthesis keeps each register with its RTL polarity. A bit
+with an enable costs a third cell, the multiplexer that holds it. Of 21,556
+register bits, 11,137 hold through such a multiplexer (runs/014), and 15,596
+inverters sit behind flip-flops.
+
+==========================  ========  ==========  =========  =========  ==============================================
+ Unit                        Cells     Registers   Storage    Pipeline   Arithmetic
+==========================  ========  ==========  =========  =========  ==============================================
+ Gram unit                   25,053    5,059       2,769      2,290      16 Booth multipliers 13 x 13, two 9-row
+                                                                         trees and adders of 28 bits, two 11-row form
+                                                                         trees of 23 bits
+ Rotator                     2,512     332         0          332        four Booth multipliers 12 x 12, 24-bit adds
+ Reciprocal                  3,688     960         0          960        15 subtractors of 24 bits
+ Product buffer              21,080    5,519       4,207      1,312      16 four-term sums of 21 bits, one form tree
+ Each lane                   22,062    4,114       1,496      2,618      per TRP a 23-bit sum of squares, 24 x 16,
+                                                                         22 x 16 and 13 x 11 multipliers, two shifts,
+                                                                         a 64-entry table; two 4-term bilinear sums,
+                                                                         two 22-bit score adders
+ Channel input and control   5,069     1,452       1,168      284
+==========================  ========  ==========  =========  =========  ==============================================
+
+Storage counts the bits that hold through a multiplexer, pipeline the
+others, control registers among them. No register exists only for scan. The
+last row holds the channel input, sequencer, table loader, result unit, event
+counters and AXI4-Lite registers. The rows come
+from the kept-module synthesis, so they differ from the flat table above by a
+few cells.
+
+Rates
+^^^^^
+
+Two lanes score a subband in 392 cycles. The Gram unit's job for a subband
+takes 120 cycles: six cycles of channel reads, 72 Gram entries at one a cycle
+on 16 real multipliers, 32 rotations, 56 interferer forms and 58
+reciprocals. The Gram unit, the rotator and the reciprocal are therefore
+built for a subband rate about three times that of two lanes.
+
+Their rate is kept all the same. The first job of a UE that arrives at an
+idle block lies on the latency to its result, 12,692 cycles, of which 148 are
+fixed (see the interface description), and the testbench checks that
+latency exactly. Sharing the multipliers over four cycles an entry would
+stretch the job to about 300 cycles. Sharing over two would still take 144
+cycles for the entries alone. The rotator's 32 rotations and the 56
+back-to-back reciprocals sit on the same chain from the channel reads to the
+end of the job. The schedule of the job is therefore left as it is, and the
+throughput stays at 12,544 cycles a UE.
+
+Product buffer
+^^^^^^^^^^^^^^
+
+The two banks must stay whole. The column terms need every entry of C_1 and
+C_2 at every change of w1, up to the last w1 of the subband, and w1 = 27 uses
+all four ports, so no entry of the active bank is free before the last 14
+cycles of a subband. The Gram unit writes the next subband's 42 entries at
+one a cycle, which does not fit into those 14 cycles, and the lanes need the
+whole of r_2 and q_d1 from their first pair on. The banks' cost is the hold
+multiplexer on each of their 4,202 bits, which a clock gate per written entry
+and one on the copy remove.
+
+Lanes
+^^^^^
+
+Each register is as wide as its format needs. The column terms take 21 bits
+because four 18-bit terms with a sign change reach 2^19, the bilinear sums 23
+bits because four such terms reach 2^21, the sum of squares 46 bits, and the
+SINR 16 bits after saturation. Every multiplier and both log2 tables work on
+a new pair each cycle, so none can be shared within a lane. The local tables
+need two banks, because one loader port fills the next subband's 28 entries
+while the lanes read theirs every cycle, and their 2,520 entry bits hold
+through multiplexers. Each of the 17 stages holds logic, and the worst setup
+paths of runs/012 end within 32 ps of the clock, so no stage is spare.
+
+The worst setup path of runs/012 runs from ``u_trp1.num_q`` through its
+polarity inverter, which drives 19 loads, into two rows of full adders of the
+noise scale's multiplier. The 22-bit difference is the multiplicand and the
+per-UE noise reciprocal is the recoded operand, so each bit of the difference
+feeds all nine Booth rows. Recoding the difference instead would give twelve
+rows, so the structure is the smaller one, and the path is bound by fanout
+rather than by depth.
+
+Plan
+^^^^
+
+#. Clock gates on storage. The product buffer's fill bank (a gate per entry
+   that the Gram unit or the reciprocal writes) and active bank (one gate),
+   the channel registers and stored Gram matrices of the Gram unit, the
+   lanes' local tables (a gate per entry) and the header and result
+   registers of the control units get clock gates through the ``clock_gate``
+   wrapper, with ``scan_en`` on the test enable. About 9,500 hold
+   multiplexers go for about 200 gates. Port registers and registers with a
+   reset keep their multiplexers.
+#. The Gram MAC compresses the Booth partial products of all its products of
+   one part in one carry-save tree and registers it once, instead of 16
+   multipliers that each register their own tree (1,232 bits). Its latency
+   stays five cycles.
+#. The interferer channels are rotated in place, if the entry order lets
+   every entry read a channel only when its rotation is complete, which
+   removes 832 bits of rotated copies.
+#. The column terms lose their carry-save register (672 bits), if the copy of
+   the active bank can move one cycle later together with every read of it,
+   with the broadcast bus unchanged in every cycle.
+
+The plan keeps every port's behaviour, cycle by cycle. It should remove about
+14,000 synthesized cells, which by the ratio of release 1.0 gives about
+96,000 placed cells, near the target. The clock tree gains a subtree behind
+each gate, and each gate's enable is timed as a clock-gating check.
+
 Outline
 ~~~~~~~
 
