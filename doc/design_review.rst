@@ -159,3 +159,64 @@ as it was written.
      - The lane tables are clocked by the free-running clock, not through
        the lane clock gate.
      - The backpressure run's last UE, sent after the lanes have drained.
+
+Review of the area recovery
+---------------------------
+
+The plan in the specification's section on area by unit and its recovery
+was given, with the requirements and the release 1.0 RTL, to one reviewer
+who had no part in it, before the RTL was changed. The reviewer worked the
+hand-over of the product buffer between subbands and UEs, the accumulator's
+read-modify-write, the clock gates, resets and scan through the changed
+units cycle by cycle. Four faults came back, and the plan was changed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Item 4 moves the active bank's copy one cycle later, but the q_d1
+       form reads the same bank at issue. On the hand-over edge of every
+       subband the form adds the old subband's G(H0), so pairs (0,0) and
+       (0,1) go out with the previous q_d1, and with X after reset. Moving
+       the form's read too would put its 23-bit adder into a stage with
+       28.6 ps of slack.
+     - high
+     - Item 4 is dropped. The fault goes with a copy of C_1 and C_2 one
+       cycle after the rest of the bank, but the merged column-term stage
+       is estimated at 666 ps of the 678 ps period, which leaves no margin
+       for the broadcast. The carry-save register stays.
+     - The bench's twelve runs on the unchanged broadcast timing.
+   * - A2
+     - One carry-save tree over all 56 Booth rows of a part has a column
+       65 bits high at bit 12, ten levels of full adders, about 900 ps with
+       the recoding against 678 ps.
+     - medium
+     - The tree is split over two stages, with the recoding and four adder
+       levels in the first. The MAC keeps its five cycles, and it keeps
+       about 400 register bits instead of 1,628.
+     - The synthesis estimate and the routed timing of the MAC's paths at
+       SS; the bench's twelve runs for the values.
+   * - A3
+     - Rotated elements are 13 bits a part (I = Q = 2047 at angle 32 gives
+       Q' = 2893), so in-place rotation into the 24-bit slots of the raw
+       channel overflows, and the 64-bit capture shift no longer lines up
+       with the elements.
+     - low
+     - The interferer channels get 26-bit slots, and the captured words are
+       written to their slots. The rotated copies go for 768 bits, not 832.
+     - The rotator and top-level runs, whose cases carry full-scale
+       elements in rotated subbands.
+   * - A4
+     - On the first job after an idle block the loader writes the local
+       tables while the lane clock gate is closed, so a table gate behind
+       the lane's gated clock would lose those writes.
+     - low
+     - The table's gates take the free-running clock, as the table does.
+     - The directed run's latency case into an idle block.

@@ -627,22 +627,28 @@ Plan
    registers of the control units get clock gates through the ``clock_gate``
    wrapper, with ``scan_en`` on the test enable. About 9,500 hold
    multiplexers go for about 200 gates. Port registers and registers with a
-   reset keep their multiplexers.
+   reset keep their multiplexers. The table gates take the free-running
+   clock, because the loader writes the tables while the lane's own gate can
+   be closed.
 #. The Gram MAC compresses the Booth partial products of all its products of
-   one part in one carry-save tree and registers it once, instead of 16
-   multipliers that each register their own tree (1,232 bits). Its latency
-   stays five cycles.
-#. The interferer channels are rotated in place, if the entry order lets
-   every entry read a channel only when its rotation is complete, which
-   removes 832 bits of rotated copies.
-#. The column terms lose their carry-save register (672 bits), if the copy of
-   the active bank can move one cycle later together with every read of it,
-   with the broadcast bus unchanged in every cycle.
+   one part in a carry-save tree split over two stages, instead of 16
+   multipliers that each register their own tree. One tree in one stage
+   would be ten adder levels deep, too slow for the clock. The MAC keeps its
+   five cycles and about 400 of its 1,628 register bits.
+#. The interferer channels are rotated in place, in slots of 26 bits that
+   the captured words are written to, which removes 768 bits of rotated
+   copies. Every entry reads a channel only after its rotation is complete.
 
-The plan keeps every port's behaviour, cycle by cycle. It should remove about
-14,000 synthesized cells, which by the ratio of release 1.0 gives about
-96,000 placed cells, near the target. The clock tree gains a subtree behind
-each gate, and each gate's enable is timed as a clock-gating check.
+The review of this plan (doc/design_review.rst) also dropped a fourth item,
+the column terms' carry-save register, because its merged stage would leave
+no margin at the clock. The plan keeps every port's behaviour, cycle by
+cycle. A synthesis of release 1.0 with a clock gate on every enable removed
+14,072 cells, more than its 11,137 multiplexers, since the inverters that
+fed only those multiplexers go with them (runs/014). The plan should
+therefore remove about 15,000 synthesized cells, which by the ratio of
+release 1.0 gives about 95,000 placed cells, at the target. The clock tree
+gains a subtree behind each gate, and each gate's enable is timed as a
+clock-gating check.
 
 Outline
 ~~~~~~~

@@ -53,6 +53,14 @@ Below the unit level the held registers are the product buffer's two banks
 (4,207), the lanes' local tables (1,260 each), the channel registers
 (1,905) and the stored Gram matrices (864).
 
+A third synthesis of the same RTL let synthesis put a clock gate on every
+register enable (the kit's ICGx1, at least eight bits a gate), only to
+measure what the hold multiplexers cost. It gave 88,698 cells, 14,072 fewer,
+with 1,515 gates for 11,453 bits. The inverters fell from 23,283 to 18,413,
+since many of them fed only the multiplexers. That netlist is not used: its
+gates have no test enable, and the design's gates stay behind the project's
+wrapper.
+
 Diagnosis
 ---------
 
