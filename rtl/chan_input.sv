@@ -4,6 +4,7 @@ module chan_input
 (
   input  logic                              clk,
   input  logic                              rst_sync_n,
+  input  logic                              scan_en,
   input  logic                              ports_open,
 
   input  logic                              ch_valid,

@@ -3,6 +3,7 @@ module gram_unit
   import tpmi_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          reset,
 
   input  logic                          capture,

@@ -5,6 +5,7 @@ module product_buffer
   parameter int LANES = 4
 ) (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic                                reset,
 
   input  logic                                job_start,

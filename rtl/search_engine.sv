@@ -6,6 +6,7 @@ module search_engine
 ) (
   input  logic                               clk,
   input  logic                               rst_sync_n,
+  input  logic                               scan_en,
 
   input  logic [1:0]                         bank_full,
   input  logic [1:0][15:0]                   bank_tag,
@@ -147,6 +148,7 @@ module search_engine
 
   gram_unit u_gram (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (reset_q),
     .capture           (capture),
     .rd_data           (buf_rd_data),
@@ -213,6 +215,7 @@ module search_engine
 
   product_buffer #(.LANES(LANES)) u_pbuf (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset          (reset_q),
     .job_start      (job_start),
     .job_done       (job_done),

@@ -126,6 +126,7 @@ module tpmi_sel
   chan_input u_chan_in (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .ports_open   (ports_open),
     .ch_valid     (ch_valid),
     .ch_ready     (ch_ready),
@@ -230,6 +231,7 @@ module tpmi_sel
   ) u_search (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .scan_en       (scan_en),
     .bank_full     (bank_full),
     .bank_tag      (bank_tag),
     .bank_noise1   (bank_noise1),
