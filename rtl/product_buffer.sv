@@ -85,10 +85,12 @@ module product_buffer
   bank_t fill;
   bank_t active;
 
-  // storage slot of the upper-triangle entry (row, column)
-  function automatic logic [2:0] pair_index(input logic [1:0] row, input logic [1:0] column);
-    return row == 2'd0 ? 3'(column) - 3'd1 : row == 2'd1 ? 3'(column) + 3'd1 : 3'd5;
-  endfunction
+  logic                       flags_clk, noise1_clk, noise2_clk, active_clk;
+  logic                       fill_first, fill_last, fill_parity;
+  logic [NUM_TPMI-1:0]        fill_mask1;
+  logic [RECIP_MANT_BITS-1:0] fill_n1_mant, fill_n2_mant;
+  logic [RECIP_EXP_BITS-1:0]  fill_n1_exp, fill_n2_exp;
+
   logic  active_valid;
 
   logic       issue_last;
@@ -109,51 +111,160 @@ module product_buffer
   logic [W1_SLOTS-1:0][RECIP_MANT_BITS-1:0] padded_r2_mant;
   logic [W1_SLOTS-1:0][RECIP_EXP_BITS-1:0]  padded_r2_exp;
 
-  // fill bank
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      fill.first <= first_subband;
-      fill.last <= last_subband;
-      fill.parity <= write_bank;
-      fill.mask1 <= mask1;
+  // fill bank flags, on their own clock gate opened by the job start
+  clock_gate u_flags_gate (
+    .clk        (clk),
+    .enable     (job_start),
+    .test_enable(scan_en),
+    .gated_clk  (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
+    fill_first <= first_subband;
+    fill_last <= last_subband;
+    fill_parity <= write_bank;
+    fill_mask1 <= mask1;
+  end
+
+  // noise reciprocals
+  clock_gate u_noise1_gate (
+    .clk        (clk),
+    .enable     (noise1_write),
+    .test_enable(scan_en),
+    .gated_clk  (noise1_clk)
+  );
+
+  always_ff @(posedge noise1_clk) begin
+    fill_n1_mant <= recip_mant;
+    fill_n1_exp <= recip_exp;
+  end
+
+  clock_gate u_noise2_gate (
+    .clk        (clk),
+    .enable     (noise2_write),
+    .test_enable(scan_en),
+    .gated_clk  (noise2_clk)
+  );
+
+  always_ff @(posedge noise2_clk) begin
+    fill_n2_mant <= recip_mant;
+    fill_n2_exp <= recip_exp;
+  end
+
+  // r_2 reciprocals, a clock gate per entry
+  for (genvar entry = 0; entry < NUM_TPMI; entry++) begin : g_r2
+    logic                       entry_clk;
+    logic [RECIP_MANT_BITS-1:0] mant;
+    logic [RECIP_EXP_BITS-1:0]  exp;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (r2_write && r2_index == 5'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mant <= recip_mant;
+      exp <= recip_exp;
     end
-    if (noise1_write) begin
-      fill.n1_mant <= recip_mant;
-      fill.n1_exp <= recip_exp;
+
+    assign fill.r2_mant[entry] = mant;
+    assign fill.r2_exp[entry] = exp;
+  end
+
+  // cross products C_1 and C_2, a clock gate per entry
+  for (genvar entry = 0; entry < 16; entry++) begin : g_cross
+    logic                 c1_clk, c2_clk;
+    logic [GRAM_BITS-1:0] c1_re, c1_im, c2_re, c2_im;
+
+    clock_gate u_c1_gate (
+      .clk        (clk),
+      .enable     (result_valid && result_matrix == CROSS_1 && {result_row, result_column} == 4'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (c1_clk)
+    );
+
+    always_ff @(posedge c1_clk) begin
+      c1_re <= result_re;
+      c1_im <= result_im;
     end
-    if (noise2_write) begin
-      fill.n2_mant <= recip_mant;
-      fill.n2_exp <= recip_exp;
+
+    clock_gate u_c2_gate (
+      .clk        (clk),
+      .enable     (result_valid && result_matrix == CROSS_2 && {result_row, result_column} == 4'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (c2_clk)
+    );
+
+    always_ff @(posedge c2_clk) begin
+      c2_re <= result_re;
+      c2_im <= result_im;
     end
-    if (r2_write) begin
-      fill.r2_mant[r2_index] <= recip_mant;
-      fill.r2_exp[r2_index] <= recip_exp;
-    end
-    if (result_valid && result_matrix == CROSS_1) begin
-      fill.c1_re[{result_row, result_column}] <= result_re;
-      fill.c1_im[{result_row, result_column}] <= result_im;
-    end
-    if (result_valid && result_matrix == CROSS_2) begin
-      fill.c2_re[{result_row, result_column}] <= result_re;
-      fill.c2_im[{result_row, result_column}] <= result_im;
-    end
-    if (result_valid && result_matrix == GRAM_H0 && result_row == result_column) begin
-      fill.g0_diag[result_row] <= result_re;
-    end
-    if (result_valid && result_matrix == GRAM_H0 && result_row < result_column) begin
-      fill.g0_off_re[pair_index(result_row, result_column)] <= result_re;
-      fill.g0_off_im[pair_index(result_row, result_column)] <= result_im;
+
+    assign fill.c1_re[entry] = c1_re;
+    assign fill.c1_im[entry] = c1_im;
+    assign fill.c2_re[entry] = c2_re;
+    assign fill.c2_im[entry] = c2_im;
+  end
+
+  // upper triangle of G(H0), a clock gate per entry
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    for (genvar column = row; column < 4; column++) begin : g_column
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (result_valid && result_matrix == GRAM_H0 && result_row == row && result_column == column),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      if (row == column) begin : g_diag
+        logic [GRAM_BITS-1:0] diag;
+
+        always_ff @(posedge entry_clk) begin
+          diag <= result_re;
+        end
+
+        assign fill.g0_diag[row] = diag;
+      end else begin : g_off
+        localparam int PAIR = row == 0 ? column - 1 : row == 1 ? column + 1 : 5;
+        logic [GRAM_BITS-1:0] off_re, off_im;
+
+        always_ff @(posedge entry_clk) begin
+          off_re <= result_re;
+          off_im <= result_im;
+        end
+
+        assign fill.g0_off_re[PAIR] = off_re;
+        assign fill.g0_off_im[PAIR] = off_im;
+      end
     end
   end
+
+  assign fill.first = fill_first;
+  assign fill.last = fill_last;
+  assign fill.parity = fill_parity;
+  assign fill.mask1 = fill_mask1;
+  assign fill.n1_mant = fill_n1_mant;
+  assign fill.n1_exp = fill_n1_exp;
+  assign fill.n2_mant = fill_n2_mant;
+  assign fill.n2_exp = fill_n2_exp;
 
   // copy a complete fill bank into the active bank on the edge that issues the last pair
   assign issue_last = active_valid && issue_w1 == 5'(NUM_TPMI - 1) && issue_j == 4'(J - 1);
   assign take_fill = fill_ready && (!active_valid || issue_last);
 
-  always_ff @(posedge clk) begin
-    if (take_fill) begin
-      active <= fill;
-    end
+  clock_gate u_active_gate (
+    .clk        (clk),
+    .enable     (take_fill),
+    .test_enable(scan_en),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active <= fill;
   end
 
   always_ff @(posedge clk) begin
