@@ -6,6 +6,7 @@ module local_table #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  load_valid,
   input  logic                  load_bank,
   input  logic [INDEX_BITS-1:0] load_index,
@@ -24,6 +25,7 @@ module local_table #(
     logic                  copy_valid_q;
     logic [INDEX_BITS-1:0] copy_index_q;
     logic [DATA_BITS-1:0]  copy_data_q;
+    logic                  copy_clk;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -33,20 +35,36 @@ module local_table #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_valid && (load_bank == 1'(b))) begin
-        copy_index_q <= load_index;
-        copy_data_q <= load_data;
-      end
+    // load the copy registers
+    clock_gate u_copy_gate (
+      .clk        (clk),
+      .enable     (load_valid && (load_bank == 1'(b))),
+      .test_enable(scan_en),
+      .gated_clk  (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_index_q <= load_index;
+      copy_data_q <= load_data;
     end
 
     // write the entry
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (copy_valid_q && (copy_index_q == INDEX_BITS'(e))) begin
-          entry[b][e] <= copy_data_q;
-        end
+      logic                 entry_clk;
+      logic [DATA_BITS-1:0] data_q;
+
+      clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (copy_valid_q && (copy_index_q == INDEX_BITS'(e))),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data_q <= copy_data_q;
       end
+
+      assign entry[b][e] = data_q;
     end
 
     // select the entry

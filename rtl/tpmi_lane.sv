@@ -287,6 +287,7 @@ module tpmi_lane
   ) u_table (
     .clk       (clk),
     .reset     (reset_q),
+    .scan_en   (scan_en),
     .load_valid(lt_valid && (lt_lane == 2'(LANE_INDEX))),
     .load_bank (lt_bank),
     .load_index(lt_j),
