@@ -6,6 +6,7 @@ module axil_regs
 ) (
   input  logic                 cfg_clk,
   input  logic                 rst_sync_n,
+  input  logic                 scan_en,
   input  logic                 ports_open,
 
   input  logic [11:0]          s_axil_awaddr,
@@ -162,32 +163,61 @@ module axil_regs
   always_ff @(posedge cfg_clk) begin
     if (reset_q) begin
       ctrl_enable_q <= 1'b0;
+    end else if (do_write && aw_addr_q == ADDR_CTRL && w_strb_q[0]) begin
+      ctrl_enable_q <= w_data_q[0];
+    end
+  end
+
+  // gate the masks with their writes
+  // The gates also open for the reset, which loads all ones.
+  logic mask1_clk;
+  logic mask2_clk;
+  logic active_clk;
+
+  clock_gate u_mask1_gate (
+    .clk        (cfg_clk),
+    .enable     (reset_q || (do_write && aw_addr_q == ADDR_MASK1)),
+    .test_enable(scan_en),
+    .gated_clk  (mask1_clk)
+  );
+
+  clock_gate u_mask2_gate (
+    .clk        (cfg_clk),
+    .enable     (reset_q || (do_write && aw_addr_q == ADDR_MASK2)),
+    .test_enable(scan_en),
+    .gated_clk  (mask2_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk        (cfg_clk),
+    .enable     (reset_q || (do_write && aw_addr_q == ADDR_COMMIT && w_strb_q[0] && w_data_q[0])),
+    .test_enable(scan_en),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge mask1_clk) begin
+    if (reset_q) begin
       mask1_shadow_q <= ALL_TPMI;
+    end else begin
+      mask1_shadow_q <= (mask1_shadow_q & ~write_mask) | (w_data_q & write_mask);
+    end
+  end
+
+  always_ff @(posedge mask2_clk) begin
+    if (reset_q) begin
       mask2_shadow_q <= ALL_TPMI;
+    end else begin
+      mask2_shadow_q <= (mask2_shadow_q & ~write_mask) | (w_data_q & write_mask);
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (reset_q) begin
       mask1_active_q <= ALL_TPMI;
       mask2_active_q <= ALL_TPMI;
-    end else if (do_write) begin
-      case (aw_addr_q)
-        ADDR_CTRL: begin
-          if (w_strb_q[0]) begin
-            ctrl_enable_q <= w_data_q[0];
-          end
-        end
-        ADDR_COMMIT: begin
-          if (w_strb_q[0] && w_data_q[0]) begin
-            mask1_active_q <= mask1_shadow_q;
-            mask2_active_q <= mask2_shadow_q;
-          end
-        end
-        ADDR_MASK1: begin
-          mask1_shadow_q <= (mask1_shadow_q & ~write_mask) | (w_data_q & write_mask);
-        end
-        ADDR_MASK2: begin
-          mask2_shadow_q <= (mask2_shadow_q & ~write_mask) | (w_data_q & write_mask);
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      mask1_active_q <= mask1_shadow_q;
+      mask2_active_q <= mask2_shadow_q;
     end
   end
 

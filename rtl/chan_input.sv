@@ -88,9 +88,22 @@ module chan_input
     if (ready_int) begin
       beat_data_q <= ch_data;
       beat_last_q <= ch_last;
-      mask1_q <= mask1;
-      mask2_q <= mask2;
     end
+  end
+
+  // gate the mask copies with the same load
+  logic mask_clk;
+
+  clock_gate u_mask_gate (
+    .clk        (clk),
+    .enable     (ready_int),
+    .test_enable(scan_en),
+    .gated_clk  (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask1_q <= mask1;
+    mask2_q <= mask2;
   end
 
   always_ff @(posedge clk) begin
@@ -227,19 +240,41 @@ module chan_input
     end
   end
 
-  // header fields and working masks
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (take_header_q && load_bank_q == 1'(bank)) begin
-        bank_tag[bank] <= beat_data_q[15:0];
-        bank_noise1[bank] <= beat_data_q[32 +: NOISE_BITS];
-        bank_noise2[bank] <= beat_data_q[64 +: NOISE_BITS];
-        bank_dphi1[bank] <= beat_data_q[111:96];
-        bank_dphi2[bank] <= beat_data_q[127:112];
-        bank_mask1[bank] <= mask1_q;
-        bank_mask2[bank] <= mask2_q;
-      end
+  // header fields and working masks, one gate per bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_header
+    logic                  header_clk;
+    logic [15:0]           tag_q;
+    logic [NOISE_BITS-1:0] noise1_q;
+    logic [NOISE_BITS-1:0] noise2_q;
+    logic [15:0]           dphi1_q;
+    logic [15:0]           dphi2_q;
+    logic [NUM_TPMI-1:0]   header_mask1_q;
+    logic [NUM_TPMI-1:0]   header_mask2_q;
+
+    clock_gate u_header_gate (
+      .clk        (clk),
+      .enable     (take_header_q && load_bank_q == 1'(bank)),
+      .test_enable(scan_en),
+      .gated_clk  (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      tag_q <= beat_data_q[15:0];
+      noise1_q <= beat_data_q[32 +: NOISE_BITS];
+      noise2_q <= beat_data_q[64 +: NOISE_BITS];
+      dphi1_q <= beat_data_q[111:96];
+      dphi2_q <= beat_data_q[127:112];
+      header_mask1_q <= mask1_q;
+      header_mask2_q <= mask2_q;
     end
+
+    assign bank_tag[bank] = tag_q;
+    assign bank_noise1[bank] = noise1_q;
+    assign bank_noise2[bank] = noise2_q;
+    assign bank_dphi1[bank] = dphi1_q;
+    assign bank_dphi2[bank] = dphi2_q;
+    assign bank_mask1[bank] = header_mask1_q;
+    assign bank_mask2[bank] = header_mask2_q;
   end
 
   // buffer writes
@@ -265,14 +300,24 @@ module chan_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the address and data with the three writes of a beat
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (take_beat_q || write_step_q == 2'd1 || write_step_q == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (take_beat_q) begin
       wr_addr_q <= subband_base_q + {6'd0, beat_q[0], beat_q[0]};
       wr_data_q <= beat_data_q[63:0];
     end else if (write_step_q == 2'd1) begin
       wr_addr_q <= wr_addr_q + 8'd1;
       wr_data_q <= beat_data_q[127:64];
-    end else if (write_step_q == 2'd2) begin
+    end else begin
       wr_addr_q <= wr_addr_q + 8'd1;
       wr_data_q <= beat_data_q[191:128];
     end

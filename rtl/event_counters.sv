@@ -2,6 +2,7 @@
 module event_counters (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
 
   input  logic        result_event,
   input  logic        drop_event,
@@ -35,21 +36,53 @@ module event_counters (
   end
 
   // count one edge after the event, wrapping at 2^32
-  always_ff @(posedge clk) begin
+  // Each counter has a gate of its own, which also opens for the reset.
+  logic result_clk;
+  logic drop_clk;
+  logic ue_clk;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (reset_q || result_seen_q),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  clock_gate u_drop_gate (
+    .clk        (clk),
+    .enable     (reset_q || drop_seen_q),
+    .test_enable(scan_en),
+    .gated_clk  (drop_clk)
+  );
+
+  clock_gate u_ue_gate (
+    .clk        (clk),
+    .enable     (reset_q || header_seen_q),
+    .test_enable(scan_en),
+    .gated_clk  (ue_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (reset_q) begin
       result_count <= '0;
+    end else begin
+      result_count <= result_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drop_clk) begin
+    if (reset_q) begin
       drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge ue_clk) begin
+    if (reset_q) begin
       ue_count <= '0;
     end else begin
-      if (result_seen_q) begin
-        result_count <= result_count + 32'd1;
-      end
-      if (drop_seen_q) begin
-        drop_count <= drop_count + 32'd1;
-      end
-      if (header_seen_q) begin
-        ue_count <= ue_count + 32'd1;
-      end
+      ue_count <= ue_count + 32'd1;
     end
   end
 

@@ -6,6 +6,7 @@ module result_unit
 ) (
   input  logic                               clk,
   input  logic                               rst_sync_n,
+  input  logic                               scan_en,
   input  logic                               ports_open,
 
   input  logic [LANES-1:0]                   lane_done,
@@ -63,17 +64,25 @@ module result_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done) begin
-      for (int pair = 0; pair < LANES / 2; pair++) begin
-        pair_key_q[pair] <= (lane_key[2 * pair] > lane_key[2 * pair + 1]) ? lane_key[2 * pair] : lane_key[2 * pair + 1];
-      end
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (done),
+    .test_enable(scan_en),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int pair = 0; pair < LANES / 2; pair++) begin
+      pair_key_q[pair] <= (lane_key[2 * pair] > lane_key[2 * pair + 1]) ? lane_key[2 * pair] : lane_key[2 * pair + 1];
     end
   end
 
   if (LANES == 4) begin : g_final
     key_t final_key_q;
     logic final_valid_q;
+    logic final_clk;
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
@@ -83,10 +92,15 @@ module result_unit
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pair_valid_q) begin
-        final_key_q <= (pair_key_q[0] > pair_key_q[1]) ? pair_key_q[0] : pair_key_q[1];
-      end
+    clock_gate u_final_gate (
+      .clk        (clk),
+      .enable     (pair_valid_q),
+      .test_enable(scan_en),
+      .gated_clk  (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+      final_key_q <= (pair_key_q[0] > pair_key_q[1]) ? pair_key_q[0] : pair_key_q[1];
     end
 
     assign winner_key = final_key_q;
@@ -97,9 +111,12 @@ module result_unit
   end
 
   // tag FIFO, filled at search start and emptied when the result is queued
-  logic [15:0] tag_q [2];
+  logic [15:0] head_tag_q;
+  logic [15:0] next_tag_q;
   logic [1:0]  tag_count_q;
   logic        tag_pop;
+  logic        head_tag_clk;
+  logic        next_tag_clk;
 
   assign tag_pop = winner_valid;
 
@@ -111,19 +128,31 @@ module result_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_pop) begin
-      tag_q[0] <= (ue_start && tag_count_q == 2'd1) ? ue_start_tag : tag_q[1];
-      if (ue_start && tag_count_q == 2'd2) begin
-        tag_q[1] <= ue_start_tag;
-      end
-    end else if (ue_start) begin
-      if (tag_count_q == 2'd0) begin
-        tag_q[0] <= ue_start_tag;
-      end else begin
-        tag_q[1] <= ue_start_tag;
-      end
+  // gate each tag with its own load
+  clock_gate u_head_tag_gate (
+    .clk        (clk),
+    .enable     (tag_pop || (ue_start && tag_count_q == 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (head_tag_clk)
+  );
+
+  clock_gate u_next_tag_gate (
+    .clk        (clk),
+    .enable     (ue_start && (tag_pop ? tag_count_q == 2'd2 : tag_count_q != 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (next_tag_clk)
+  );
+
+  always_ff @(posedge head_tag_clk) begin
+    if (tag_pop && !(ue_start && tag_count_q == 2'd1)) begin
+      head_tag_q <= next_tag_q;
+    end else begin
+      head_tag_q <= ue_start_tag;
     end
+  end
+
+  always_ff @(posedge next_tag_clk) begin
+    next_tag_q <= ue_start_tag;
   end
 
   // result fields
@@ -139,7 +168,7 @@ module result_unit
 
   always_comb begin
     new_result = '0;
-    new_result[15:0] = tag_q[0];
+    new_result[15:0] = head_tag_q;
     new_result[26] = !winner_found;
     if (winner_found) begin
       new_result[20:16] = ~winner_key[9:5];
@@ -155,6 +184,7 @@ module result_unit
   logic    tail_valid_q;
   logic    push;
   logic    pop;
+  logic    tail_clk;
 
   assign push = winner_valid;
 
@@ -190,9 +220,18 @@ module result_unit
     if (pop || !head_valid_q) begin
       head_q <= tail_valid_q ? tail_q : new_result;
     end
-    if (push && head_valid_q) begin
-      tail_q <= new_result;
-    end
+  end
+
+  // The head drives the result port and keeps its enable, only the tail is gated.
+  clock_gate u_tail_gate (
+    .clk        (clk),
+    .enable     (push && head_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_q <= new_result;
   end
 
   assign queue_count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};

@@ -102,6 +102,7 @@ module search_engine
   search_sequencer u_seq (
     .clk               (clk),
     .reset             (reset_q),
+    .scan_en           (scan_en),
     .bank_full         (bank_full),
     .bank_tag          (bank_tag),
     .bank_noise1       (bank_noise1),

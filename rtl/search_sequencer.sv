@@ -4,6 +4,7 @@ module search_sequencer
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   input  logic [1:0]                   bank_full,
   input  logic [1:0][15:0]             bank_tag,
@@ -73,6 +74,7 @@ module search_sequencer
   logic [ROTATOR_LATENCY-1:0] rotate_pipe;
   logic [7:0] angle_h1, angle_h2;
   logic       entry_cross;
+  logic       header_clk;
 
   assign start_ue = !ue_active && bank_full[ue_bank] && result_credit;
   assign start_job = ue_active && !job_busy && !fill_ready;
@@ -96,16 +98,21 @@ module search_sequencer
   end
 
   // capture the UE's header fields, as the bank can refill after its release
-  always_ff @(posedge clk) begin
-    if (start_ue) begin
-      ue_start_tag <= bank_tag[ue_bank];
-      noise1 <= bank_noise1[ue_bank];
-      noise2 <= bank_noise2[ue_bank];
-      dphi1 <= bank_dphi1[ue_bank];
-      dphi2 <= bank_dphi2[ue_bank];
-      mask1 <= bank_mask1[ue_bank];
-      mask2 <= bank_mask2[ue_bank];
-    end
+  clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (start_ue),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    ue_start_tag <= bank_tag[ue_bank];
+    noise1 <= bank_noise1[ue_bank];
+    noise2 <= bank_noise2[ue_bank];
+    dphi1 <= bank_dphi1[ue_bank];
+    dphi2 <= bank_dphi2[ue_bank];
+    mask1 <= bank_mask1[ue_bank];
+    mask2 <= bank_mask2[ue_bank];
   end
 
   // H1 turns with the ramp of panel 2, H2 with that of panel 1

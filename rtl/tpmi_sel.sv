@@ -78,6 +78,7 @@ module tpmi_sel
   ) u_axil (
     .cfg_clk        (cfg_clk),
     .rst_sync_n     (cfg_rst_sync_n),
+    .scan_en        (scan_en),
     .ports_open     (cfg_ports_open),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -337,6 +338,7 @@ module tpmi_sel
   ) u_result (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
     .ports_open      (ports_open),
     .lane_done       (lane_done),
     .lane_best_score (lane_best_score),
@@ -357,6 +359,7 @@ module tpmi_sel
   event_counters u_counters (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .result_event (result_event),
     .drop_event   (drop_event),
     .header_event (header_event),
