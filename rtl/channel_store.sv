@@ -3,6 +3,7 @@ module channel_store
   import tpmi_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic                                capture,
   input  logic [NUM_CHANNELS-1:0][63:0]       rd_data,
   input  logic                                rotate_feed,
@@ -34,19 +35,36 @@ module channel_store
 
   // shift in the six words of each channel, word 0 ending lowest
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_raw
+    logic raw_clk;
+
     if (channel == 1 || channel == 2) begin : g_rotated
-      always_ff @(posedge clk) begin
+      logic feed;
+      assign feed = rotate_feed && rotate_second == (channel == 1);
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (capture || feed),
+        .test_enable(scan_en),
+        .gated_clk  (raw_clk)
+      );
+
+      always_ff @(posedge raw_clk) begin
         if (capture) begin
           raw[channel] <= {rd_data[channel], raw[channel][SUBBAND_BITS-1:64]};
-        end else if (rotate_feed && rotate_second == (channel == 1)) begin
+        end else begin
           raw[channel] <= {raw[channel][RAW_BITS-1:0], raw[channel][SUBBAND_BITS-1:RAW_BITS]};
         end
       end
     end else begin : g_plain
-      always_ff @(posedge clk) begin
-        if (capture) begin
-          raw[channel] <= {rd_data[channel], raw[channel][SUBBAND_BITS-1:64]};
-        end
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (capture),
+        .test_enable(scan_en),
+        .gated_clk  (raw_clk)
+      );
+
+      always_ff @(posedge raw_clk) begin
+        raw[channel] <= {rd_data[channel], raw[channel][SUBBAND_BITS-1:64]};
       end
     end
   end
@@ -69,10 +87,17 @@ module channel_store
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_turned
-    always_ff @(posedge clk) begin
-      if (rotate_store && second_pipe[ROTATOR_LATENCY-1] == index[0]) begin
-        turned[index] <= {out_q, out_i, turned[index][16*ELEMENT_BITS-1:ELEMENT_BITS]};
-      end
+    logic turned_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (rotate_store && second_pipe[ROTATOR_LATENCY-1] == index[0]),
+      .test_enable(scan_en),
+      .gated_clk  (turned_clk)
+    );
+
+    always_ff @(posedge turned_clk) begin
+      turned[index] <= {out_q, out_i, turned[index][16*ELEMENT_BITS-1:ELEMENT_BITS]};
     end
   end
 

@@ -79,6 +79,7 @@ module gram_unit
 
   channel_store u_store (
     .clk          (clk),
+    .scan_en      (scan_en),
     .capture      (capture),
     .rd_data      (rd_data),
     .rotate_feed   (rotate_feed),
@@ -112,26 +113,32 @@ module gram_unit
 
   assign {result_matrix, result_row, result_column} = result_tag;
 
-  // keep G(H3), G(H2) and G(H1) for the forms
+  // keep G(H3), G(H2) and G(H1) for the forms, each entry on a clock of its own
   for (genvar index = 0; index < 3; index++) begin : g_gram
     localparam logic [2:0] MATRIX = index == 0 ? GRAM_H3 : index == 1 ? GRAM_H2 : GRAM_H1;
     for (genvar row = 0; row < 4; row++) begin : g_row
       for (genvar column = row; column < 4; column++) begin : g_column
         logic write;
+        logic entry_clk;
+
         assign write = result_valid && result_matrix == MATRIX && result_row == row && result_column == column;
+
+        clock_gate u_gate (
+          .clk        (clk),
+          .enable     (write),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+        );
+
         if (row == column) begin : g_diag
-          always_ff @(posedge clk) begin
-            if (write) begin
-              gram_diag[index][row] <= result_re;
-            end
+          always_ff @(posedge entry_clk) begin
+            gram_diag[index][row] <= result_re;
           end
         end else begin : g_off
           localparam int PAIR = row == 0 ? column - 1 : row == 1 ? column + 1 : 5;
-          always_ff @(posedge clk) begin
-            if (write) begin
-              gram_off_re[index][PAIR] <= result_re;
-              gram_off_im[index][PAIR] <= result_im;
-            end
+          always_ff @(posedge entry_clk) begin
+            gram_off_re[index][PAIR] <= result_re;
+            gram_off_im[index][PAIR] <= result_im;
           end
         end
       end
