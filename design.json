@@ -26,6 +26,7 @@
     "rtl/precoder_codebook.sv",
     "rtl/prefix_adder.sv",
     "rtl/product_buffer.sv",
+    "rtl/product_sum.sv",
     "rtl/quadratic_form.sv",
     "rtl/reciprocal.sv",
     "rtl/reset_sync.sv",

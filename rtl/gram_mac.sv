@@ -18,32 +18,18 @@ module gram_mac
   output logic [GRAM_BITS-1:0]            out_im
 );
 
-  localparam int PRODUCT_BITS = 2 * ROTATED_BITS;
-  localparam int SUM_BITS = 28;
+  localparam int DIGITS = (ROTATED_BITS + 1) / 2;
   localparam int STAGES = 5;
 
   logic [3:0][ROTATED_BITS-1:0] x_i_q, x_q_q, y_i_q, y_q_q;
-  logic [PRODUCT_BITS-1:0]      ii [4];
-  logic [PRODUCT_BITS-1:0]      qq [4];
-  logic [PRODUCT_BITS-1:0]      iq [4];
-  logic [PRODUCT_BITS-1:0]      qi [4];
-  logic [8:0][SUM_BITS-1:0]     re_rows, im_rows;
-  logic [SUM_BITS-1:0]          re_sum, re_carry, im_sum, im_carry;
-  logic [SUM_BITS-1:0]          re_sum_q, re_carry_q, im_sum_q, im_carry_q;
-  logic [SUM_BITS-9:0]          re_total, im_total;
+  logic [3:0][DIGITS-1:0]       one_i, two_i, negate_i;
+  logic [3:0][DIGITS-1:0]       one_q, two_q, negate_q;
+  logic [7:0][ROTATED_BITS-1:0] re_a, im_a;
+  logic [7:0][DIGITS-1:0]       re_one, re_two, re_negate;
+  logic [7:0][DIGITS-1:0]       im_one, im_two, im_negate;
 
   logic [STAGES-1:0]            valid_pipe;
   logic [TAG_BITS-1:0]          tag_pipe [STAGES];
-
-  // saturate a rounded sum to 18 bits
-  function automatic logic [GRAM_BITS-1:0] saturate(input logic [SUM_BITS-9:0] shifted);
-    if (!shifted[SUM_BITS-9] && shifted[SUM_BITS-9:GRAM_BITS-1] != '0) begin
-      return {1'b0, {(GRAM_BITS-1){1'b1}}};
-    end else if (shifted[SUM_BITS-9] && shifted[SUM_BITS-9:GRAM_BITS-1] != '1) begin
-      return {1'b1, {(GRAM_BITS-1){1'b0}}};
-    end
-    return shifted[GRAM_BITS-1:0];
-  endfunction
 
   // register the operands
   always_ff @(posedge clk) begin
@@ -53,41 +39,69 @@ module gram_mac
     y_q_q <= y_q;
   end
 
-  // conj(x) y = (xi yi + xq yq) + j (xi yq - xq yi)
+  // recode y_i and y_q, each shared by a real and an imaginary product
+  for (genvar port = 0; port < 4; port++) begin : g_recode
+    booth_recode #(.B_WIDTH(ROTATED_BITS)) u_recode_i (
+      .b     (y_i_q[port]),
+      .one   (one_i[port]),
+      .two   (two_i[port]),
+      .negate(negate_i[port])
+    );
+
+    booth_recode #(.B_WIDTH(ROTATED_BITS)) u_recode_q (
+      .b     (y_q_q[port]),
+      .one   (one_q[port]),
+      .two   (two_q[port]),
+      .negate(negate_q[port])
+    );
+  end
+
+  // conj(x) y = (xi yi + xq yq) + j (xi yq - xq yi), with xq yi negated through its digits
   for (genvar port = 0; port < 4; port++) begin : g_port
-    booth_mul #(.A_WIDTH(ROTATED_BITS), .B_WIDTH(ROTATED_BITS)) u_ii (.clk(clk), .a(x_i_q[port]), .b(y_i_q[port]), .product(ii[port]));
-    booth_mul #(.A_WIDTH(ROTATED_BITS), .B_WIDTH(ROTATED_BITS)) u_qq (.clk(clk), .a(x_q_q[port]), .b(y_q_q[port]), .product(qq[port]));
-    booth_mul #(.A_WIDTH(ROTATED_BITS), .B_WIDTH(ROTATED_BITS)) u_iq (.clk(clk), .a(x_i_q[port]), .b(y_q_q[port]), .product(iq[port]));
-    booth_mul #(.A_WIDTH(ROTATED_BITS), .B_WIDTH(ROTATED_BITS)) u_qi (.clk(clk), .a(x_q_q[port]), .b(y_i_q[port]), .product(qi[port]));
+    assign re_a[2*port] = x_i_q[port];
+    assign re_one[2*port] = one_i[port];
+    assign re_two[2*port] = two_i[port];
+    assign re_negate[2*port] = negate_i[port];
+    assign re_a[2*port+1] = x_q_q[port];
+    assign re_one[2*port+1] = one_q[port];
+    assign re_two[2*port+1] = two_q[port];
+    assign re_negate[2*port+1] = negate_q[port];
 
-    assign re_rows[2*port] = SUM_BITS'($signed(ii[port]));
-    assign re_rows[2*port+1] = SUM_BITS'($signed(qq[port]));
-    assign im_rows[2*port] = SUM_BITS'($signed(iq[port]));
-    assign im_rows[2*port+1] = ~SUM_BITS'($signed(qi[port]));
+    assign im_a[2*port] = x_i_q[port];
+    assign im_one[2*port] = one_q[port];
+    assign im_two[2*port] = two_q[port];
+    assign im_negate[2*port] = negate_q[port];
+    assign im_a[2*port+1] = x_q_q[port];
+    assign im_one[2*port+1] = one_i[port];
+    assign im_two[2*port+1] = two_i[port];
+    assign im_negate[2*port+1] = ~negate_i[port];
   end
 
-  // rounding constant, and 4 to complete the inverted products
-  assign re_rows[8] = SUM_BITS'(128);
-  assign im_rows[8] = SUM_BITS'(132);
+  product_sum #(
+    .A_WIDTH (ROTATED_BITS),
+    .DIGITS  (DIGITS),
+    .OUT_BITS(GRAM_BITS)
+  ) u_re (
+    .clk   (clk),
+    .a     (re_a),
+    .one   (re_one),
+    .two   (re_two),
+    .negate(re_negate),
+    .result(out_re)
+  );
 
-  csa_tree #(.ROWS(9), .WIDTH(SUM_BITS)) u_re_tree (.rows(re_rows), .sum(re_sum), .carry(re_carry));
-  csa_tree #(.ROWS(9), .WIDTH(SUM_BITS)) u_im_tree (.rows(im_rows), .sum(im_sum), .carry(im_carry));
-
-  always_ff @(posedge clk) begin
-    re_sum_q <= re_sum;
-    re_carry_q <= re_carry;
-    im_sum_q <= im_sum;
-    im_carry_q <= im_carry;
-  end
-
-  // final add, shift by 8 and saturate
-  assign re_total = (SUM_BITS-8)'((re_sum_q + re_carry_q) >> 8);
-  assign im_total = (SUM_BITS-8)'((im_sum_q + im_carry_q) >> 8);
-
-  always_ff @(posedge clk) begin
-    out_re <= saturate(re_total);
-    out_im <= saturate(im_total);
-  end
+  product_sum #(
+    .A_WIDTH (ROTATED_BITS),
+    .DIGITS  (DIGITS),
+    .OUT_BITS(GRAM_BITS)
+  ) u_im (
+    .clk   (clk),
+    .a     (im_a),
+    .one   (im_one),
+    .two   (im_two),
+    .negate(im_negate),
+    .result(out_im)
+  );
 
   // entry tag alongside the data
   always_ff @(posedge clk) begin
