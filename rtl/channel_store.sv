@@ -21,11 +21,11 @@ module channel_store
 );
 
   localparam int RAW_BITS = 2 * SAMPLE_BITS;
-  localparam int ELEMENT_BITS = 2 * ROTATED_BITS;
   localparam int SUBBAND_BITS = WORDS_PER_SUBBAND * 64;
 
-  logic [SUBBAND_BITS-1:0]  raw [NUM_CHANNELS];
-  logic [16*ELEMENT_BITS-1:0] turned [2];
+  logic [SUBBAND_BITS-1:0]    raw [NUM_CHANNELS];
+  logic [15:0]                sign_i [1:2];
+  logic [15:0]                sign_q [1:2];
   logic [ROTATOR_LATENCY-1:0] second_pipe;
   logic [RAW_BITS-1:0]        head;
   logic signed [ROTATED_BITS-1:0] out_i, out_q;
@@ -38,22 +38,32 @@ module channel_store
     logic raw_clk;
 
     if (channel == 1 || channel == 2) begin : g_rotated
-      logic feed;
-      assign feed = rotate_feed && rotate_second == (channel == 1);
+      logic turn;
+
+      // H2 turns while the ramp of panel 1 is fed or stored, H1 while that of panel 2 is
+      assign turn = (rotate_feed && rotate_second == (channel == 1))
+                 || (rotate_store && second_pipe[ROTATOR_LATENCY-1] == (channel == 1));
 
       clock_gate u_gate (
         .clk        (clk),
-        .enable     (capture || feed),
+        .enable     (capture || turn),
         .test_enable(scan_en),
         .gated_clk  (raw_clk)
       );
 
+      // Each turn sends the head to the rotator and takes the rotator's output in at the tail. The
+      // 16 feeds and 16 stores of a channel take 19 turns, after which every rotated element is
+      // back in its own slot. No Gram entry may read the channel during those turns; in the
+      // sequencer's schedule H2 turns on steps 7 to 25 and is first read on step 27, H1 turns on
+      // 23 to 41 and is first read on 53. The sign bits of the 13-bit results sit beside the slots.
       always_ff @(posedge raw_clk) begin
         if (capture) begin
           raw[channel] <= {rd_data[channel], raw[channel][SUBBAND_BITS-1:64]};
         end else begin
-          raw[channel] <= {raw[channel][RAW_BITS-1:0], raw[channel][SUBBAND_BITS-1:RAW_BITS]};
+          raw[channel] <= {out_q[SAMPLE_BITS-1:0], out_i[SAMPLE_BITS-1:0], raw[channel][SUBBAND_BITS-1:RAW_BITS]};
         end
+        sign_i[channel] <= {out_i[ROTATED_BITS-1], sign_i[channel][15:1]};
+        sign_q[channel] <= {out_q[ROTATED_BITS-1], sign_q[channel][15:1]};
       end
     end else begin : g_plain
       clock_gate u_gate (
@@ -81,24 +91,9 @@ module channel_store
     .out_q  (out_q)
   );
 
-  // H2 results go to turned[0], H1 results to turned[1]
+  // channel of each rotator result
   always_ff @(posedge clk) begin
     second_pipe <= {second_pipe[ROTATOR_LATENCY-2:0], rotate_second};
-  end
-
-  for (genvar index = 0; index < 2; index++) begin : g_turned
-    logic turned_clk;
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (rotate_store && second_pipe[ROTATOR_LATENCY-1] == index[0]),
-      .test_enable(scan_en),
-      .gated_clk  (turned_clk)
-    );
-
-    always_ff @(posedge turned_clk) begin
-      turned[index] <= {out_q, out_i, turned[index][16*ELEMENT_BITS-1:ELEMENT_BITS]};
-    end
   end
 
   // element H[r][u] sits at [r][u], taken from slot 4 r + u
@@ -107,10 +102,10 @@ module channel_store
     assign element_q[0][element / 4][element % 4] = ROTATED_BITS'($signed(raw[0][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
     assign element_i[3][element / 4][element % 4] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element +: SAMPLE_BITS]));
     assign element_q[3][element / 4][element % 4] = ROTATED_BITS'($signed(raw[3][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]));
-    assign element_i[2][element / 4][element % 4] = turned[0][ELEMENT_BITS*element +: ROTATED_BITS];
-    assign element_q[2][element / 4][element % 4] = turned[0][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
-    assign element_i[1][element / 4][element % 4] = turned[1][ELEMENT_BITS*element +: ROTATED_BITS];
-    assign element_q[1][element / 4][element % 4] = turned[1][ELEMENT_BITS*element+ROTATED_BITS +: ROTATED_BITS];
+    assign element_i[2][element / 4][element % 4] = {sign_i[2][element], raw[2][RAW_BITS*element +: SAMPLE_BITS]};
+    assign element_q[2][element / 4][element % 4] = {sign_q[2][element], raw[2][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]};
+    assign element_i[1][element / 4][element % 4] = {sign_i[1][element], raw[1][RAW_BITS*element +: SAMPLE_BITS]};
+    assign element_q[1][element / 4][element % 4] = {sign_q[1][element], raw[1][RAW_BITS*element+SAMPLE_BITS +: SAMPLE_BITS]};
   end
 
   // select a column of each operand
