@@ -48,11 +48,12 @@ export SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
 
 # floorplan
 # UTILIZATION sizes the L-shaped core from the netlist when DIE_WIDTH and DIE_HEIGHT are empty.
-# The outline is fixed at the RTL freeze, where UTILIZATION 63 gave this die.
+# The outline is fixed at the RTL freeze of release 1.1, where UTILIZATION 63 gave this die.
+# Release 1.0 used 228.528 by 228.96.
 export UTILIZATION ?= 63
 export ASPECT      ?= 1.0
-export DIE_WIDTH   ?= 228.528
-export DIE_HEIGHT  ?= 228.96
+export DIE_WIDTH   ?= 216.864
+export DIE_HEIGHT  ?= 218.16
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
 export SCAN_CHAINS ?= 16
