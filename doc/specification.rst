@@ -441,6 +441,20 @@ while the broadcast register holds a valid pair for it, while any of its
 stages up to the argmax holds a valid pair, or while the lane is in reset; its
 test enable is ``scan_en``.
 
+Storage registers take their clock through gates of their own instead of
+holding their value through a multiplexer. These are the product buffer's
+banks, the channel registers and stored Gram matrices of the Gram unit, the
+lanes' local tables, and the header, result and counter registers of the
+control units, 183 gates in all besides the two lane gates. Each gate opens
+on the cycle in which its registers are written, with the same write decode
+that the registers had as an enable, and its test enable is ``scan_en``, so
+that every gate is open in shift mode. Registers with a reset that sit behind
+such a gate (the event counters and the AXI4-Lite masks) have the reset in
+the gate's enable. The local tables' gates run from the free-running clock,
+not from the lane gate, because the table loader writes them while a lane is
+idle. Registers that take an input port or drive an output port keep their
+enables, so that their clocks arrive at the mean arrival of the tree.
+
 Size and floorplan
 ------------------
 

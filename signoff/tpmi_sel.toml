@@ -76,11 +76,6 @@ module = "log2_rom"
 text = ["6'd1: begin", "6'd2: begin", "6'd3: begin", "6'd5: begin", "6'd7: begin"]
 reason = "SINR 1 reads entry 0 and SINR 2 and 3 read entries 4 and 6, so no SINR addresses entries 1, 2, 3, 5 and 7"
 
-[[coverage.exclude]]
-module = "result_unit"
-text = ["if (ue_start && tag_count_q == 2'd2) begin"]
-reason = "a UE starts only while fewer than two started UEs wait for the queue, so a start never finds two tags held"
-
 # reserved bits
 [[allow]]
 what = "constant_output"
