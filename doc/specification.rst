@@ -478,11 +478,16 @@ UE.
  Figure                              4 lanes      2 lanes      Run
 ==================================  ===========  ===========  ==========
  Synthesized cells, first RTL        136,822      103,648      runs/001
- Synthesized cells, frozen RTL                    102,758      runs/012
- Cycles between results, workload                 12,544       runs/012
+ Synthesized cells, release 1.0      135,853      102,758      runs/014
+ Synthesized cells, release 1.1      116,528      82,537       runs/015
+ Cycles between results, workload                 12,544       runs/016
 ==================================  ===========  ===========  ==========
 
-The frozen netlist stays 6.6% under the size at which the sign-off run fits.
+The release 1.1 netlist stays 25% under the size at which the sign-off run
+fits. With four lanes it would still pass that size by 6%, and at 63%
+utilization its cells and macros would need about 42,100 um2 of L-shaped
+core, 14% more than the release 1.0 outline holds (36,936 um2). Four lanes
+therefore do not fit the release 1.0 outline at the planned utilization.
 
 Cells and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -493,49 +498,52 @@ whose registers and macros it feeds, through the logic up to the registers
 before it, as ``flow/lanes.tcl`` does for the lanes. A cell that feeds more
 than one unit, or only output ports, is counted as shared. Cell areas are the
 synthesis library's, and macro areas are the LEF outlines. The figures are
-those of the runs/012 synthesized netlist (``synth.v`` and
-``reports/synth_cells.rpt``), and ``scripts/cells_by_unit.py`` writes the
-table from them::
+those of the release 1.1 synthesized netlist (runs/015), and
+``scripts/cells_by_unit.py`` writes the table from it::
 
     python3 scripts/cells_by_unit.py build/tpmi_sel/synth.v \
         --cells build/tpmi_sel/reports/synth_cells.rpt \
         --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef \
               $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef
 
-The script fails if a register or macro belongs to no unit.
+The script fails if a register or macro belongs to no unit. The last column
+gives release 1.0's cells from the same script (runs/012).
 
-==================================  ========  ==========  ===========  ===============================
- Unit (instance)                     Cells     Registers   Area (um2)   Macros
-==================================  ========  ==========  ===========  ===============================
- Channel input (``u_chan_in``)       2,138     660         327.1        8 x fakeram_256x64, 5,617.9 um2
- Rotator (``u_rot``)                 2,512     332         359.5
- Gram unit (``u_gram``)              25,002    5,059       3,718.5
- Reciprocal (``u_recip``)            3,688     960         539.3
- Sequencer and table loader          1,191     324         177.5
- Product buffer (``u_pbuf``)         21,080    5,519       3,135.7
- Lane 0                              22,063    4,114       3,168.6      2 x fakeregfile_128x64, 561.8 um2
- Lane 1                              22,027    4,114       3,165.9      2 x fakeregfile_128x64, 561.8 um2
- Result unit (``u_result``)          715       169         104.7
- Event counters (``u_counters``)     427       100         62.3
- AXI4-Lite slave and registers       786       201         117.1
- Reset synchronizers                 6         4           1.3
- Shared                              1,123     0           61.3
- Total                               102,758   21,556      14,938.8     12 macros, 6,741.5 um2
-==================================  ========  ==========  ===========  ===============================
+==================================  ========  ==========  ===========  ===================================  ===========
+ Unit (instance)                     Cells     Registers   Area (um2)   Macros                               Cells, 1.0
+==================================  ========  ==========  ===========  ===================================  ===========
+ Channel input (``u_chan_in``)       1,361     660         259.4        8 x fakeram_256x64, 5,617.9 um2      2,138
+ Rotator (``u_rot``)                 2,528     332         359.4                                             2,512
+ Gram unit (``u_gram``)              16,672    3,571       2,605.0                                           25,002
+ Reciprocal (``u_recip``)            3,570     960         528.2                                             3,688
+ Sequencer and table loader          910       324         158.3                                             1,191
+ Product buffer (``u_pbuf``)         15,830    5,519       2,598.7                                           21,080
+ Lane 0                              19,415    4,114       2,957.9      2 x fakeregfile_128x64, 561.8 um2    22,063
+ Lane 1                              19,404    4,114       2,957.6      2 x fakeregfile_128x64, 561.8 um2    22,027
+ Result unit (``u_result``)          652       169         95.2                                              715
+ Event counters (``u_counters``)     378       100         55.2                                              427
+ AXI4-Lite slave and registers       759       201         111.3                                             786
+ Reset synchronizers                 6         4           1.3                                               6
+ Shared                              1,052     0           57.6                                              1,123
+ Total                               82,537    20,068      12,745.1     12 macros, 6,741.5 um2               102,758
+==================================  ========  ==========  ===========  ===================================  ===========
 
 The Gram unit's row leaves out the rotator inside it. The channel buffers are
 listed with the channel input, which writes them, together with the logic
-that feeds only them. The search engine (rotator, Gram unit, reciprocal,
-sequencer and product buffer) holds 53,473 cells and 12,194 registers, most
-of them the two subbands of products in the product buffer and the channel
-registers and accumulators of the Gram unit.
+that feeds only them. The plan's 82,000 placed cells for four lanes give a
+lane a share of about 12,500 cells and the rest of the block about 25,000.
+Each lane now holds about 19,400 cells, 55% over its share, and the rest of
+the block 43,718, 75% over. Most of the rest is still the two subbands of
+products in the product buffer (5,519 registers) and the Gram unit's channel
+registers and stored matrices, which the recovery kept at full width and
+rate (see below).
 
 Layout adds the scan flops' extra area, the port and repair buffers, the
-clock trees and about 2,000 hold cells, most of them the kit's delay cells.
-The scan chains are stitched along the clock leaves after the tree, so only
-about 880 of the hold cells pad shift links (runs/010). The routed layout of
-runs/012 holds 112,376 cells of 17,315.1 um2, taps and fill aside, with 2,036
-hold cells among them.
+clock trees and the hold cells, most of them the kit's delay cells. The
+routed layout of runs/016 holds 94,819 cells, macros, taps and fill aside,
+with 5,472 hold cells among them. The copy of the product buffer's fill bank
+into its active bank accounts for 2,037 of these, because it is a plain
+register-to-register path between two gated subtrees (runs/015).
 
 Area by unit and its recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -664,6 +672,22 @@ release 1.0 gives about 95,000 placed cells, at the target. The clock tree
 gains a subtree behind each gate, and each gate's enable is timed as a
 clock-gating check.
 
+Result
+^^^^^^
+
+The recovered RTL synthesizes to 82,537 cells, 19.7% below release 1.0, and
+the routed layout holds 94,819 cells, 15.6% below (runs/015). By the
+synthesis figure of each step, which its commit message gives, the clock
+gates took about 15,900 cells out of the product buffer, the Gram unit, the
+lanes' tables and the control units, more than the multiplexers alone, since
+inverters that fed only those multiplexers went with them. The Gram MAC's
+split tree took about 3,700 cells and the in-place rotation about 1,900. The
+steps add up to a little more than the whole, because synthesis moves a few
+hundred cells between runs. The layout gave back part of the gain as hold
+cells on the copy into the active bank (runs/015). The
+throughput stays at 12,544 cycles a UE and the latency at 12,692 cycles,
+because no schedule changed.
+
 Outline
 ~~~~~~~
 
@@ -672,22 +696,23 @@ The outline is an L. The die is the bounding box W by H, and a notch of
 has a hard placement blockage and routing blockages on every layer, with no
 rows, no grid and no pins. The core over the L is 0.7075 W H, which holds the
 cells and macros at 63% utilization (``UTILIZATION``). The floorplan step
-counted the first two-lane netlist's flops at the size of their scan twins,
-took a square die, and rounded W up to 0.432 um and H up to 2.16 um, where
-the rows and the M4 tracks meet. The notch corner is rounded down to the same
-grids, so the notch is 0.452 W by 0.651 H. With the cells of runs/012 the rule
-gives a side of 228.40 um, which rounds to the frozen outline. The Makefile
-fixes the outline (``DIE_WIDTH`` and ``DIE_HEIGHT``) from the RTL freeze on.
+counts the netlist's flops at the size of their scan twins, takes a square
+die, and rounds W up to 0.432 um and H up to 2.16 um, where the rows and the
+M4 tracks meet. The notch corner is rounded down to the same
+grids, so the notch is 0.450 W by 0.653 H. The outline was set at each RTL
+freeze. Release 1.0 had a 228.528 by 228.960 um die. For release 1.1 the rule
+gives 216.864 by 218.160 um from the recovered netlist's cells, and the
+Makefile fixes it (``DIE_WIDTH`` and ``DIE_HEIGHT``).
 
 ==================================  ===============================================  =====================================
  Figure                              Value                                            Run
 ==================================  ===============================================  =====================================
- Bounding box, W by H                228.528 by 228.960 um (52,324 um2)               runs/012
- Notch                               103.248 by 149.040 um, from (125.280, 79.920)    runs/012 (floorplan check)
- Core over the L                     36,936 um2                                       runs/012 (floorplan check)
- Cells at the floorplan              16,510 um2 at scan size, macros aside            runs/012 (floorplan log)
- Utilization after placement         64.2%                                            runs/012 (floorplan check)
- Utilization after routing           65.1%, against 63% within 3 points               runs/012 (own checks)
+ Bounding box, W by H                216.864 by 218.160 um (47,311 um2)               runs/015
+ Notch                               97.632 by 142.560 um, from (119.232, 75.600)     runs/015 (floorplan check)
+ Core over the L                     33,393 um2                                       runs/015 (floorplan check)
+ Cells at the floorplan              14,208 um2 at scan size, macros aside            runs/015 (floorplan log)
+ Utilization after placement         63.9%                                            runs/015 (floorplan check)
+ Utilization after routing           65.8%, against 63% within 3 points               runs/015 (own checks)
 ==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
