@@ -65,9 +65,16 @@ proc tree_root {net} {
   }
   return $net
 }
+# Leaves that feed clock gates sit high in the tree, with the gated subtree below them, so an
+# SRAM hung on one would be clocked far ahead of the registers.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set feeds_gate 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
+  }
+  if {$feeds_gate} continue
   set input [[$inst findITerm A] getNet]
   lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation]]
 }
