@@ -201,8 +201,8 @@ each.
      - The tree is split over two stages, with the recoding and four adder
        levels in the first. The MAC keeps its five cycles, and it keeps
        about 400 register bits instead of 1,628.
-     - The synthesis estimate and the routed timing of the MAC's paths at
-       SS; the bench's twelve runs for the values.
+     - The routed layout of runs/015, where no path of the MAC misses the
+       clock at SS, and the bench's twelve runs for the values.
    * - A3
      - Rotated elements are 13 bits a part (I = Q = 2047 at angle 32 gives
        Q' = 2893), so in-place rotation into the 24-bit slots of the raw
@@ -211,8 +211,9 @@ each.
      - low
      - The interferer channels get 26-bit slots, and the captured words are
        written to their slots. The rotated copies go for 768 bits, not 832.
-     - The rotator and top-level runs, whose cases carry full-scale
-       elements in rotated subbands.
+     - The bench's twelve runs on the recovered RTL (runs/015). No case
+       of the bench was written for the full-scale element that the
+       finding names.
    * - A4
      - On the first job after an idle block the loader writes the local
        tables while the lane clock gate is closed, so a table gate behind
