@@ -15,6 +15,16 @@ global_placement -timing_driven -routability_driven -density $density
 # port buffers and electrical repair, with the scan enable tree
 estimate_parasitics -placement
 buffer_ports
+
+# Keep the wire from each port to its buffer as it is, so that later repair neither takes the
+# buffer out nor hangs logic on the port.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk cfg_clk}} continue
+  lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
+puts "flow: [llength $port_nets] port nets kept"
 repair_design
 report_net -digits 1 [get_nets -of_objects [get_ports scan_en]]
 
