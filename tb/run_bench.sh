@@ -13,7 +13,7 @@ if [ -z "$FILES" ]; then
 fi
 
 # unit benches
-UNITS=${UNITS:-rotator reciprocal shift_saturate}
+UNITS=${UNITS:-rotator reciprocal shift_saturate sum_of_squares}
 
 # runs, one plusargs entry a line
 if [ -z "$RUNS" ]; then
