@@ -23,9 +23,9 @@ module channel_store
   localparam int RAW_BITS = 2 * SAMPLE_BITS;
   localparam int SUBBAND_BITS = WORDS_PER_SUBBAND * 64;
 
-  logic [SUBBAND_BITS-1:0]    raw [NUM_CHANNELS];
-  logic [15:0]                sign_i [1:2];
-  logic [15:0]                sign_q [1:2];
+  logic [NUM_CHANNELS-1:0][SUBBAND_BITS-1:0] raw;
+  logic [2:1][15:0]           sign_i;
+  logic [2:1][15:0]           sign_q;
   logic [ROTATOR_LATENCY-1:0] second_pipe;
   logic [RAW_BITS-1:0]        head;
   logic signed [ROTATED_BITS-1:0] out_i, out_q;

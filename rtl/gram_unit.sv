@@ -56,9 +56,9 @@ module gram_unit
   logic [3:0]                    interferer_nonzero, desired_nonzero;
   logic [3:0][1:0]               interferer_phase, desired_phase;
 
-  logic [3:0][GRAM_BITS-1:0]     gram_diag   [3];
-  logic [5:0][GRAM_BITS-1:0]     gram_off_re [3];
-  logic [5:0][GRAM_BITS-1:0]     gram_off_im [3];
+  logic [2:0][3:0][GRAM_BITS-1:0] gram_diag;
+  logic [2:0][5:0][GRAM_BITS-1:0] gram_off_re;
+  logic [2:0][5:0][GRAM_BITS-1:0] gram_off_im;
 
   logic signed [FORM_BITS-1:0]   interferer_form;
   logic [FORM_LATENCY-1:0]       form_valid_pipe;
