@@ -22,7 +22,7 @@ Throughput
 
 With two lanes a subband takes 392 cycles of ``clk``. In the bench's
 sustained workload the block returned one result every 12,544 cycles
-(runs/012), within the 13,000 cycles that two lanes are allowed. A UE that
+(runs/016), within the 13,000 cycles that two lanes are allowed. A UE that
 arrives at an idle block gives its result a fixed number of cycles after its
 last beat, which the interface description gives (Latency).
 
@@ -38,9 +38,9 @@ space.
 ===================  ========================================================  ==========
  Figure               Value                                                     Run
 ===================  ========================================================  ==========
- Bounding box         228.528 by 228.960 um (52,324 um2)                        runs/012
- Notch                103.248 by 149.040 um, lower left at (125.280, 79.920)    runs/012
- Block area, the L    36,936 um2                                                runs/012
+ Bounding box         216.864 by 218.160 um (47,311 um2)                        runs/016
+ Notch                97.632 by 142.560 um, lower left at (119.232, 75.600)     runs/016
+ Block area, the L    33,393 um2                                                runs/016
 ===================  ========================================================  ==========
 
 Coordinates are from the lower left corner of the bounding box, in the
@@ -52,22 +52,22 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in runs/012's routed layout
+group along its edge, from the lower left corner, in runs/016's routed layout
 (``final.def``).
 
 ========  =======  ==================================================  =======  ====================
  Edge      Layer    Pins                                                Count    Span (um)
 ========  =======  ==================================================  =======  ====================
- left      M4       ``clk``, at the height of the notch's lower edge    1        79.932
- left      M4       ``rst_n``, ``cfg_clk``                              2        85.212 to 86.940
- left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        92.220 to 92.700
+ left      M4       ``clk``, at the height of the notch's lower edge    1        75.612
+ left      M4       ``rst_n``, ``cfg_clk``                              2        82.716 to 82.812
+ left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        87.804 to 88.284
                     outputs that it gates
- left      M4       other ``s_axil_*`` pins                             101      93.948 to 114.396
- left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      119.100 to 195.228
+ left      M4       other ``s_axil_*`` pins                             101      89.532 to 109.020
+ left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      116.220 to 181.884
                     ``ch_data``
- bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.876 to 79.836
+ bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.588 to 76.860
                     ``scan_mode``
- bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       96.060 to 130.332
+ bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       91.164 to 117.852
 ========  =======  ==================================================  =======  ====================
 
 The bottom edge has no pins where the accumulator macros stand or where the
@@ -81,7 +81,7 @@ Supplies and power grid
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical M9 straps, 1.6 um
 wide. The two nets alternate every 5.4 um, so each net repeats every 10.8 um,
-from x = 3.2 um (``VSS``) to x = 226.2 um. Straps left of the notch run the
+from x = 3.2 um (``VSS``) to x = 215.4 um. Straps left of the notch run the
 full height of the block, and straps under the notch stop 1 um below it. The
 straps reach 9 nm past the top and bottom edges of the bounding box
 (runs/005), so your floorplan must leave room for them.
@@ -89,8 +89,8 @@ straps reach 9 nm past the top and bottom edges of the bounding box
 =====  ===========  =============  =================  ==========
  Net    M9 straps    Full height    Under the notch    Run
 =====  ===========  =============  =================  ==========
- VDD    21           11             10                 runs/012
- VSS    21           12             9                  runs/012
+ VDD    20           11             9                  runs/016
+ VSS    20           11             9                  runs/016
 =====  ===========  =============  =================  ==========
 
 Inside the block the grid runs from the row rails on M1 and M2 through straps
@@ -102,8 +102,8 @@ ideal supply. The drop in your own grid adds to the block's.
 ======  ==================  =======  ==========
  Rail    Static drop         Limit    Run
 ======  ==================  =======  ==========
- VDD     2.42% (estimate)    3%       runs/012
- VSS     2.07% (estimate)    3%       runs/012
+ VDD     2.15% (estimate)    3%       runs/016
+ VSS     2.41% (estimate)    3%       runs/016
 ======  ==================  =======  ==========
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
@@ -127,12 +127,12 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        21,365    295.2        287.4       317.8       runs/012 (own check)
- cfg_clk    SS        203       303.8        302.9       304.5       runs/012 (own check)
- clk        TT        21,365    217.2        210.5       233.1       runs/012 (own check)
- cfg_clk    TT        203       223.1        222.3       223.8       runs/012 (own check)
- clk        FF        21,365    172.5        166.0       185.3       runs/012 (own check)
- cfg_clk    FF        203       175.1        174.4       175.9       runs/012 (own check)
+ clk        SS        19,877    297.0        284.8       315.6       runs/016 (own check)
+ cfg_clk    SS        203       293.5        292.5       295.4       runs/016 (own check)
+ clk        TT        19,877    216.8        206.3       230.4       runs/016 (own check)
+ cfg_clk    TT        203       214.9        214.1       216.5       runs/016 (own check)
+ clk        FF        19,877    171.5        161.8       183.3       runs/016 (own check)
+ cfg_clk    FF        203       168.6        167.7       169.9       runs/016 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -247,9 +247,9 @@ The shift constraints (``constraints/shift.sdc``) give every port a budget of
 ==============================  =============  =======  ===============  ==========
  Chains                          Clock          Flops    Polarity         Run
 ==============================  =============  =======  ===============  ==========
- 0, 1, 3, 5, 6, 8, 10, 11, 13    ``clk``        1,423    inverting        runs/012
- 2, 4, 7, 9, 12, 14              ``clk``        1,424    non-inverting    runs/012
- 15                              ``cfg_clk``    201      inverting        runs/012
+ 0 to 3, 5 to 8, 10 to 13       ``clk``        1,324    non-inverting    runs/016
+ 4, 9, 14                        ``clk``        1,325    inverting        runs/016
+ 15                              ``cfg_clk``    201      inverting        runs/016
 ==============================  =============  =======  ===============  ==========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
@@ -277,11 +277,11 @@ sign-off limits, so the whole figure is an estimate.
 ===============  ==================  ==========
  Part             Power (estimate)    Run
 ===============  ==================  ==========
- Clock network    18.5 mW             runs/012
- Registers        41.0 mW             runs/012
- Logic            15.0 mW             runs/012
- Macros           80.3 mW             runs/012
- Total            154.8 mW            runs/012
+ Clock network    9.5 mW              runs/016
+ Registers        21.2 mW             runs/016
+ Logic            14.9 mW             runs/016
+ Macros           80.3 mW             runs/016
+ Total            125.9 mW            runs/016
 ===============  ==================  ==========
 
 Hand-off views
@@ -316,9 +316,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/012). runs/013 lists the
-checksums of the views of release 1.0, so that you can check a rebuild or a
-copy against them.
+reads them back among its own checks (runs/016). runs/017 lists the
+checksums of the views of release 1.1, and runs/013 those of release 1.0, so
+that you can check a rebuild or a copy against them.
 
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
 empty and the layout check takes them as their LEF pins.
@@ -339,28 +339,27 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     480.7 ps    504.7 ps    504.6 ps    runs/012
- clk to res_valid     FF, early    258.9 ps    246.0 ps    246.2 ps    runs/012
+ clk to res_valid     SS, late     507.7 ps    533.1 ps    533.1 ps    runs/016
+ clk to res_valid     FF, early    258.8 ps    245.9 ps    246.1 ps    runs/016
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
 With the derate, all 14 came within 0.5 ps of the layout's, against a limit
-of 2 ps (runs/012).
+of 2 ps (runs/016).
 
 What is open
 ------------
 
-The closing sign-off is recorded in runs/012. Release 1.0 is commit 74571aa,
-which passed the sign-off command with its release bars and every own check
-on a fresh clone, with the same figures (runs/013). The routed utilization
-is met at 65.1% of the L, against 63% within 3 points (runs/012). These
-points remain open:
+Release 1.1 is commit f69aaaa, the area recovery of release 1.0 (commit
+74571aa). Its whole sign-off passed with every own check (runs/016), and
+runs/017 records the release run on a fresh clone with the checksums of its
+views. The routed utilization is 66.0% of the L, against 63% within 3 points
+(runs/016). These points remain open:
 
 * The sign-off's mutant check still counts three mutants as survivors,
   although a unit or lane test now fails on each of them (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
   them.
-* The block holds 112,376 placed cells (102,758 synthesized) against the
-  plan's 82,000, because the search engine holds two subbands of products
-  and the channel registers in flops (README).
+* The block holds 96,132 placed cells (82,537 synthesized), 1,132 above the
+  release's target of 95,000 and above the plan's 82,000 (README).

@@ -540,9 +540,9 @@ rate (see below).
 
 Layout adds the scan flops' extra area, the port and repair buffers, the
 clock trees and the hold cells, most of them the kit's delay cells. The
-routed layout of runs/016 holds 94,819 cells, macros, taps and fill aside,
-with 5,472 hold cells among them. The copy of the product buffer's fill bank
-into its active bank accounts for 2,037 of these, because it is a plain
+routed layout of runs/016 holds 96,132 cells, macros, taps and fill aside,
+with 6,718 hold cells among them. The copy of the product buffer's fill bank
+into its active bank accounts for about 2,000 of these, because it is a plain
 register-to-register path between two gated subtrees (runs/015).
 
 Area by unit and its recovery
@@ -675,8 +675,11 @@ clock-gating check.
 Result
 ^^^^^^
 
-The recovered RTL synthesizes to 82,537 cells, 19.7% below release 1.0, and
-the routed layout holds 94,819 cells, 15.6% below (runs/015). By the
+The recovered RTL synthesizes to 82,537 cells, 19.7% below release 1.0. Its
+first layout held 94,819 cells (runs/015), and the signed-off layout holds
+96,132, 14.5% below release 1.0 and 1,132 above the target of 95,000
+(runs/016). The two differ in their hold cells, which swing by more than a
+thousand between layouts of netlists that differ only in register names. By the
 synthesis figure of each step, which its commit message gives, the clock
 gates took about 15,900 cells out of the product buffer, the Gram unit, the
 lanes' tables and the control units, more than the multiplexers alone, since

@@ -23,6 +23,9 @@ folder.
  11     hand-off views       2, 118,546*    --          --          --          --          --       --         011-hand-off-views.rst
  12     sign-off, whole      2, 102,758     +31.7       0           +10.3       0           0        24,057     012-closing-signoff-and-release.rst
  13     sign-off, release    2, 102,758     +31.7       0           +10.3       0           0        24,057     013-release-signoff.rst
+ 14     synthesis            2, 102,770     --          --          --          --          --       21,543     014-area-by-unit.rst
+ 15     sign-off, partial    2, 94,819*     +25.0       0           +13.3       0           0        --         015-recovered-layout.rst
+ 16     sign-off, whole      2, 82,537      +23.4       0           +12.7       0           0        22,038     016-recovered-signoff.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.

@@ -15,41 +15,80 @@ channel buffers and front end in the left column, the product buffer at the
 inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
-Release 1.0 is commit 74571aa. On a fresh clone of that commit,
-`make signoff SIGNOFF_ARGS=--release` rebuilt the layout and the hand-off
-views, gave SIGNOFF PASS with the sign-off command's release bars, and every
-own check passed (runs/013). signoff/pending is empty, so the block is
-signed off. The figures below come from that run unless the last column
-names another. They equal those of the closing run of fb03e12 (runs/012),
-which has the same design, constraints and flow.
+Release 1.1 is commit f69aaaa, the area recovery of release 1.0 at the same
+function, clock, throughput and targets. The whole sign-off of its design
+(runs/016) gave SIGNOFF PASS, and every own check passed. The release run on a
+fresh clone is recorded in runs/017. The figures below come from runs/016
+unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +31.7 ps at SS, hold +10.3 ps at FF, in both modes | runs/013 |
-| Config clock | 737.28 MHz, in phase with `clk` | trees 295.2 ps and 303.8 ps at SS, gap 8.5 ps (limit 20) | runs/013 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 7.5 ps | runs/013 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/013 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +23.4 ps at SS, hold +12.7 ps at FF, in both modes | runs/016 |
+| Config clock | 737.28 MHz, in phase with `clk` | trees 297.0 ps and 293.5 ps at SS, gap 3.6 ps (limit 20) | runs/016 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 9.2 ps | runs/016 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/016 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes (12,692 cycles end to end on both) | runs/013 (own check) |
-| Cells | about 82,000 placed | 102,758 synthesized, 112,376 placed | runs/013 |
-| Utilization | 63% at RTL freeze | 65.1% routed | runs/013 (own check) |
-| Die area | at most 52,324 um2 | 52,324 um2 (228.528 x 228.960 um) | runs/013 |
-| SLVT share | at most 28% of cells | 7.87% | runs/013 (own check) |
-| Static IR drop | at most 3% per rail | 2.42% on VDD, 2.07% on VSS (estimate) | runs/013 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/013 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/013 |
-| Power | -- | 154.8 mW over the sustained workload (estimate) | runs/013 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | runs/016 (own check) |
+| Cells | about 82,000 placed | 82,537 synthesized, 96,132 placed | runs/016 |
+| Utilization | 63% at RTL freeze | 66.0% routed | runs/016 (own check) |
+| Die area | at most 52,324 um2 | 47,311 um2 (216.864 x 218.160 um) | runs/016 |
+| SLVT share | at most 28% of cells | 11.18% | runs/016 (own check) |
+| Static IR drop | at most 3% per rail | 2.15% on VDD, 2.41% on VSS (estimate) | runs/016 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 5 on the broadcast registers | runs/016 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/016 |
+| Power | -- | 125.9 mW over the sustained workload (estimate) | runs/016 |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
 
-What is open: the cell count is about a quarter above the plan, because the
-search engine holds two subbands of products and the channel registers in
-flops. Three mutants of the sign-off's draw (28 of 30 caught, bar 85%) still
-count as survivors there, although a unit or lane testbench now fails on
-each (tb/README.rst). The top testbench alone reaches 99.84% of the lines
-and 99.70% of the branches, and the further benches reach the rest. The timing models
-carry no OCV, so doc/integration.rst asks you to derate the block at the top.
+## Releases
+
+Release 1.1 recovers area through clock gates on the storage registers, a
+Gram MAC built as one carry-save tree split over two stages, and the
+interferer channels rotated in place. The specification's section on area by
+unit and its recovery gives the plan, its review (doc/design_review.rst) and
+the result.
+
+| Figure | Release 1.0 | Run | Release 1.1 | Run |
+|---|---|---|---|---|
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 |
+| Placed cells | 112,376 | runs/013 | 96,132 | runs/016 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 |
+| Power | 154.8 mW | runs/013 | 125.9 mW | runs/016 |
+| Worst setup slack, SS | +31.7 ps | runs/013 | +23.4 ps | runs/016 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 |
+
+Release 1.0 is commit 74571aa. It still builds from its own commit, with the
+outline and scripts it had. In a fresh clone of this repository run:
+
+    git checkout 74571aa
+    make gds
+
+and `make signoff SIGNOFF_ARGS=--release` signs it off as runs/013 did.
+
+What is open:
+
+- The target of this release, at most 95,000 placed cells, is missed by
+  1,132 cells. Two layouts of earlier commits met it (94,819 in runs/015 and
+  94,693 for 377cf18), and the signed-off one holds 96,132. The hold cells
+  limit it, 6,718 of them, because the copy from the product buffer's fill
+  bank into its active bank and many scan links are now plain register to
+  register paths between gated clock subtrees. A multicycle hold exception on
+  the copy, with an assertion that the fill bank is never written on the
+  copy edge, gave 92,824 cells but a setup miss of 20.6 ps in the flow and
+  was not committed (runs/016).
+- With `LANES` = 4 the recovered RTL synthesizes to 116,528 cells, above the
+  110,000 at which the sign-off run fits one level, and at 63% it would need
+  about 14% more core than the release 1.0 outline holds (specification, Lane
+  count).
+- Three mutants of the sign-off's draw (28 of 30 caught, bar 85%) still
+  count as survivors there, although a unit or lane testbench fails on each
+  (tb/README.rst). The top testbench alone reaches 99.8% of the lines.
+- The timing models carry no OCV, so doc/integration.rst asks you to derate
+  the block at the top.
 
 ## Hand-off
 
@@ -70,12 +109,11 @@ gives the checksums of the views of release 1.0.
 
 ## RTL freeze
 
-The RTL was frozen at commit befa3c2 with a 228.528 x 228.960 um outline
-(52,324 um2 bounding box, 103.248 x 149.040 um notch, 36,936 um2 of core over
-the L), which the Makefile fixes (`DIE_WIDTH`, `DIE_HEIGHT`). Since then one
-RTL change landed, with its reason from the equivalence report: commit
-5dde102 keeps every array read inside its array, so that equivalence runs
-with X in the RTL free.
+The RTL of release 1.1 was frozen at commit c6be27e, and the outline at
+a9754ff: a 216.864 x 218.160 um bounding box (47,311 um2, a 97.632 x 142.560
+um notch, 33,393 um2 of core over the L), which the Makefile fixes
+(`DIE_WIDTH`, `DIE_HEIGHT`). Release 1.0 was frozen at befa3c2 with a 228.528
+x 228.960 um outline.
 
 ## Using it
 
