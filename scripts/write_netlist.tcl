@@ -35,6 +35,9 @@ puts "netlist: wrote $output.v"
 set removed 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    # The flow keeps port nets under dont_touch, which this copy need not respect.
+    set net [$bterm getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
     odb::dbBTerm_destroy $bterm
     incr removed
   }
