@@ -16,10 +16,12 @@ inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
 Release 1.1 is commit f69aaaa, the area recovery of release 1.0 at the same
-function, clock, throughput and targets. The whole sign-off of its design
-(runs/016) gave SIGNOFF PASS, and every own check passed. The release run on a
-fresh clone is recorded in runs/017. The figures below come from runs/016
-unless the last column names another run.
+function, clock, throughput and targets. On a fresh clone of that commit,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the layout and the hand-off
+views, gave SIGNOFF PASS with the sign-off command's release bars, and every
+own check passed (runs/017). signoff/pending is empty. The figures below come
+from the whole sign-off of the same design (runs/016), which the release run
+repeated, unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,8 +96,8 @@ What is open:
 
 `make views` builds the hand-off views from the final database into
 build/tpmi_sel/views, and `make views-check` reads each one back
-(runs/011). doc/integration.rst is the integrator's guide, and runs/013
-gives the checksums of the views of release 1.0.
+(runs/011). doc/integration.rst is the integrator's guide, and runs/017
+gives the checksums of the views of release 1.1 (runs/013 those of 1.0).
 
 | View | File |
 |---|---|
