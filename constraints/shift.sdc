@@ -56,3 +56,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n changes only while the clocks are stopped too.
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# product buffer bank copy
+# Shift selects the scan input of every flop, so the data input of the active bank takes nothing
+# in this mode and gets the mission mode's hold exception.
+set_multicycle_path -hold 1 -to [get_pins {u_search.u_pbuf.active\[*\]*/D}]
