@@ -55,7 +55,7 @@ if {$trees_apart} { balance_clocks {} }
 
 # repair on the extracted wires
 if {$electrical} { repair_design }
-if {$setup_misses} { repair_setup -few_cells }
+if {$setup_misses} { repair_setup }
 # Hold is repaired to a small margin here, since this timing matches sign-off's: see the margin's
 # reason where it is set.
 repair_hold $hold_margin
