@@ -89,4 +89,8 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # never has to hold against data launched on its own edge. Its hold check moves one cycle back,
 # which spares about 2,000 delay cells between the gated clocks of the two banks. The assertions
 # in tb/pbuf_checks.sv check that rule in every bench run.
-set_multicycle_path -hold 1 -to [get_pins {u_search.u_pbuf.active\[*\]*/D}]
+set bank_copy {}
+foreach pin [get_pins {u_search.u_pbuf.active*/D}] {
+  if {![string match *active_valid* [get_full_name $pin]]} { lappend bank_copy $pin }
+}
+set_multicycle_path -hold 1 -to $bank_copy

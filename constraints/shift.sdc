@@ -60,4 +60,8 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # product buffer bank copy
 # Shift selects the scan input of every flop, so the data input of the active bank takes nothing
 # in this mode and gets the mission mode's hold exception.
-set_multicycle_path -hold 1 -to [get_pins {u_search.u_pbuf.active\[*\]*/D}]
+set bank_copy {}
+foreach pin [get_pins {u_search.u_pbuf.active*/D}] {
+  if {![string match *active_valid* [get_full_name $pin]]} { lappend bank_copy $pin }
+}
+set_multicycle_path -hold 1 -to $bank_copy
