@@ -102,8 +102,8 @@ ideal supply. The drop in your own grid adds to the block's.
 ======  ==================  =======  ==========
  Rail    Static drop         Limit    Run
 ======  ==================  =======  ==========
- VDD     2.15% (estimate)    3%       runs/016
- VSS     2.41% (estimate)    3%       runs/016
+ VDD     2.16% (estimate)    3%       runs/018
+ VSS     2.41% (estimate)    3%       runs/018
 ======  ==================  =======  ==========
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
@@ -127,12 +127,12 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        19,877    297.0        284.8       315.6       runs/016 (own check)
- cfg_clk    SS        203       293.5        292.5       295.4       runs/016 (own check)
- clk        TT        19,877    216.8        206.3       230.4       runs/016 (own check)
- cfg_clk    TT        203       214.9        214.1       216.5       runs/016 (own check)
- clk        FF        19,877    171.5        161.8       183.3       runs/016 (own check)
- cfg_clk    FF        203       168.6        167.7       169.9       runs/016 (own check)
+ clk        SS        19,877    286.0        278.0       311.1       runs/018 (own check)
+ cfg_clk    SS        203       293.7        292.0       295.0       runs/018 (own check)
+ clk        TT        19,877    210.0        204.1       228.5       runs/018 (own check)
+ cfg_clk    TT        203       215.0        213.2       216.0       runs/018 (own check)
+ clk        FF        19,877    166.7        161.1       181.6       runs/018 (own check)
+ cfg_clk    FF        203       168.7        166.6       169.7       runs/018 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -241,15 +241,23 @@ synchronizers' second flops, which go on sampling the pins, so they close and
 open two edges after a pin changes, as in mission mode. In mission mode
 ``scan_en`` and ``scan_mode`` must be 0.
 
+A capture edge (``scan_en`` at 0 between shifts) is not a mode that the
+block's constraints time. In mission mode the product buffer's active bank
+(``u_search.u_pbuf.active[*]``) copies the fill bank with its hold check
+moved one cycle back, which holds because no fill register is written on a
+copy edge. A scanned-in state can open both banks' clock gates on one capture
+edge, and the copy can then race. Mask the active bank's captured bits in
+such patterns, or time capture with the full hold check on those flops.
+
 The shift constraints (``constraints/shift.sdc``) give every port a budget of
 2 ns on each side at 100 MHz.
 
 ==============================  =============  =======  ===============  ==========
  Chains                          Clock          Flops    Polarity         Run
 ==============================  =============  =======  ===============  ==========
- 0 to 3, 5 to 8, 10 to 13       ``clk``        1,324    non-inverting    runs/016
- 4, 9, 14                        ``clk``        1,325    inverting        runs/016
- 15                              ``cfg_clk``    201      inverting        runs/016
+ 0 to 3, 5 to 8, 10 to 13       ``clk``        1,324    non-inverting    runs/018
+ 4, 9, 14                        ``clk``        1,325    inverting        runs/018
+ 15                              ``cfg_clk``    201      inverting        runs/018
 ==============================  =============  =======  ===============  ==========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
@@ -277,11 +285,11 @@ sign-off limits, so the whole figure is an estimate.
 ===============  ==================  ==========
  Part             Power (estimate)    Run
 ===============  ==================  ==========
- Clock network    9.5 mW              runs/016
- Registers        21.2 mW             runs/016
- Logic            14.9 mW             runs/016
- Macros           80.3 mW             runs/016
- Total            125.9 mW            runs/016
+ Clock network    10.9 mW             runs/018
+ Registers        21.2 mW             runs/018
+ Logic            15.3 mW             runs/018
+ Macros           80.3 mW             runs/018
+ Total            127.7 mW            runs/018
 ===============  ==================  ==========
 
 Hand-off views
@@ -316,8 +324,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/016). runs/017 lists the
-checksums of the views of release 1.1, and runs/013 those of release 1.0, so
+reads them back among its own checks (runs/018). runs/019 lists the
+checksums of the views of release 1.2, runs/017 those of release 1.1 and
+runs/013 those of release 1.0, so
 that you can check a rebuild or a copy against them.
 
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
@@ -339,27 +348,30 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     507.7 ps    533.1 ps    533.1 ps    runs/016
- clk to res_valid     FF, early    258.8 ps    245.9 ps    246.1 ps    runs/016
+ clk to res_valid     SS, late     496.6 ps    521.4 ps    521.3 ps    runs/018
+ clk to res_valid     FF, early    261.4 ps    248.3 ps    248.5 ps    runs/018
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
 With the derate, all 14 came within 0.5 ps of the layout's, against a limit
-of 2 ps (runs/016).
+of 2 ps (runs/018).
 
 What is open
 ------------
 
-Release 1.1 is commit f69aaaa, the area recovery of release 1.0 (commit
-74571aa). Its whole sign-off passed with every own check (runs/016), and
-runs/017 records the release run on a fresh clone with the checksums of its
-views. The routed utilization is 66.0% of the L, against 63% within 3 points
-(runs/016). These points remain open:
+Release 1.2 is commit 996f00e. It is release 1.1 (commit f69aaaa, the area
+recovery of release 1.0, commit 74571aa) with a multicycle hold exception on
+the product buffer's bank copy, which takes about 3,700 hold cells out of
+the layout. Its whole sign-off passed with every own check (runs/018), and
+runs/019 records the release run on a fresh clone with the checksums of its
+views. The routed utilization is 65.6% of the L, against 63% within 3 points
+(runs/018). These points remain open:
 
 * The sign-off's mutant check still counts three mutants as survivors,
   although a unit or lane test now fails on each of them (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
   them.
-* The block holds 96,132 placed cells (82,537 synthesized), 1,132 above the
-  release's target of 95,000 and above the plan's 82,000 (README).
+* The block holds 92,822 placed cells (82,537 synthesized), under the
+  recovery's target of 95,000 and above the plan's 82,000 for four lanes.
+* A capture edge in a scan test is not timed (see Scan).

@@ -540,10 +540,12 @@ rate (see below).
 
 Layout adds the scan flops' extra area, the port and repair buffers, the
 clock trees and the hold cells, most of them the kit's delay cells. The
-routed layout of runs/016 holds 96,132 cells, macros, taps and fill aside,
-with 6,718 hold cells among them. The copy of the product buffer's fill bank
-into its active bank accounts for about 2,000 of these, because it is a plain
-register-to-register path between two gated subtrees (runs/015).
+routed layout of runs/018 holds 92,822 cells, macros, taps and fill aside,
+with 2,994 hold cells among them. The copy of the product buffer's fill bank
+into its active bank is a plain register-to-register path between two gated
+subtrees. It writes the active bank only on an edge that writes no fill
+register, so its hold check is moved one cycle back, which saves about 3,700
+hold cells against runs/016.
 
 Area by unit and its recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +678,7 @@ Result
 ^^^^^^
 
 The recovered RTL synthesizes to 82,537 cells, 19.7% below release 1.0. Its
-first layout held 94,819 cells (runs/015), and the signed-off layout holds
+first layout held 94,819 cells (runs/015), and the layout of release 1.1 held
 96,132, 14.5% below release 1.0 and 1,132 above the target of 95,000
 (runs/016). The two differ in their hold cells, which swing by more than a
 thousand between layouts of netlists that differ only in register names. By the
@@ -687,7 +689,9 @@ inverters that fed only those multiplexers went with them. The Gram MAC's
 split tree took about 3,700 cells and the in-place rotation about 1,900. The
 steps add up to a little more than the whole, because synthesis moves a few
 hundred cells between runs. The layout gave back part of the gain as hold
-cells on the copy into the active bank (runs/015). The
+cells on the copy into the active bank (runs/015). With the copy's hold
+check moved one cycle back, the layout of runs/018 holds 92,822 cells, 17.4%
+below release 1.0 and under the target. The
 throughput stays at 12,544 cycles a UE and the latency at 12,692 cycles,
 because no schedule changed.
 
@@ -840,6 +844,15 @@ arrival, because the port budgets count from that mean.
 
 The integration guide gives both trees at every corner for balancing at the
 SoC.
+
+Every storage register sits behind a clock gate of its own, and the tree
+builder balances gated subtrees only coarsely. The product buffer's copy of
+the fill bank into the active bank, 2,101 bare register-to-register paths
+between such subtrees, therefore took about 2,000 hold cells at FF. The
+active bank is written only on an edge that writes no fill register, so the
+constraints move the copy's hold check one cycle back in both modes, and
+the testbench asserts that rule on every copy (``tb/pbuf_checks.sv``). The
+layout of runs/018 has 2,994 hold cells, against 6,718 in runs/016.
 
 Routing and cells
 ~~~~~~~~~~~~~~~~~

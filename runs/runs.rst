@@ -27,6 +27,7 @@ folder.
  15     sign-off, partial    2, 94,819*     +25.0       0           +13.3       0           0        --         015-recovered-layout.rst
  16     sign-off, whole      2, 82,537      +23.4       0           +12.7       0           0        22,038     016-recovered-signoff.rst
  17     sign-off, release    2, 82,537      +23.4       0           +12.7       0           0        22,038     017-release-1.1-signoff.rst
+ 18     sign-off, whole      2, 82,537      +13.0       0           +13.2       0           0        21,900     018-bank-copy-exception.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros.

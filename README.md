@@ -10,35 +10,36 @@ macros (two per lane), and the SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout with its cells coloured by unit: the
+The picture shows the routed layout of runs/018 with its cells coloured by unit: the
 channel buffers and front end in the left column, the product buffer at the
 inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
-Release 1.1 is commit f69aaaa, the area recovery of release 1.0 at the same
-function, clock, throughput and targets. On a fresh clone of that commit,
+Release 1.2 is commit 996f00e, release 1.1 with a multicycle hold exception
+on the product buffer's bank copy, which brings the placed cells under the
+area recovery's target. On a fresh clone of that commit,
 `make signoff SIGNOFF_ARGS=--release` rebuilt the layout and the hand-off
 views, gave SIGNOFF PASS with the sign-off command's release bars, and every
-own check passed (runs/017). signoff/pending is empty. The figures below come
-from the whole sign-off of the same design (runs/016), which the release run
+own check passed (runs/019). signoff/pending is empty. The figures below come
+from the whole sign-off of the same design (runs/018), which the release run
 repeated, unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +23.4 ps at SS, hold +12.7 ps at FF, in both modes | runs/016 |
-| Config clock | 737.28 MHz, in phase with `clk` | trees 297.0 ps and 293.5 ps at SS, gap 3.6 ps (limit 20) | runs/016 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 9.2 ps | runs/016 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/016 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +13.0 ps at SS, hold +13.2 ps at FF, in both modes | runs/018 |
+| Config clock | 737.28 MHz, in phase with `clk` | trees 286.0 ps and 293.7 ps at SS, gap 7.7 ps (limit 20) | runs/018 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 10.4 ps | runs/018 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/018 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | runs/016 (own check) |
-| Cells | about 82,000 placed | 82,537 synthesized, 96,132 placed | runs/016 |
-| Utilization | 63% at RTL freeze | 66.0% routed | runs/016 (own check) |
-| Die area | at most 52,324 um2 | 47,311 um2 (216.864 x 218.160 um) | runs/016 |
-| SLVT share | at most 28% of cells | 11.18% | runs/016 (own check) |
-| Static IR drop | at most 3% per rail | 2.15% on VDD, 2.41% on VSS (estimate) | runs/016 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 5 on the broadcast registers | runs/016 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/016 |
-| Power | -- | 125.9 mW over the sustained workload (estimate) | runs/016 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | runs/018 (own check) |
+| Cells | about 82,000 placed | 82,537 synthesized, 92,822 placed | runs/018 |
+| Utilization | 63% at RTL freeze | 65.6% routed | runs/018 (own check) |
+| Die area | at most 52,324 um2 | 47,311 um2 (216.864 x 218.160 um) | runs/018 |
+| SLVT share | at most 28% of cells | 15.13% | runs/018 (own check) |
+| Static IR drop | at most 3% per rail | 2.16% on VDD, 2.41% on VSS (estimate) | runs/018 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/018 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/018 |
+| Power | -- | 127.7 mW over the sustained workload (estimate) | runs/018 |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -49,19 +50,21 @@ Release 1.1 recovers area through clock gates on the storage registers, a
 Gram MAC built as one carry-save tree split over two stages, and the
 interferer channels rotated in place. The specification's section on area by
 unit and its recovery gives the plan, its review (doc/design_review.rst) and
-the result.
+the result. Release 1.2 keeps that RTL and moves the hold check of the
+product buffer's bank copy one cycle back, proved by assertions in the
+testbench (runs/018). That takes about 3,700 hold cells out of the layout.
 
-| Figure | Release 1.0 | Run | Release 1.1 | Run |
-|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 |
-| Placed cells | 112,376 | runs/013 | 96,132 | runs/016 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 |
-| Power | 154.8 mW | runs/013 | 125.9 mW | runs/016 |
-| Worst setup slack, SS | +31.7 ps | runs/013 | +23.4 ps | runs/016 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 |
+| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
+|---|---|---|---|---|---|---|
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 |
+| Placed cells | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 |
+| Power | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 |
+| Worst setup slack, SS | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 |
 
 Release 1.0 is commit 74571aa. It still builds from its own commit, with the
 outline and scripts it had. In a fresh clone of this repository run:
@@ -71,17 +74,16 @@ outline and scripts it had. In a fresh clone of this repository run:
 
 and `make signoff SIGNOFF_ARGS=--release` signs it off as runs/013 did.
 
+Release 1.1 is commit f69aaaa and builds in the same way (runs/017).
+
 What is open:
 
-- The target of this release, at most 95,000 placed cells, is missed by
-  1,132 cells. Two layouts of earlier commits met it (94,819 in runs/015 and
-  94,693 for 377cf18), and the signed-off one holds 96,132. The hold cells
-  limit it, 6,718 of them, because the copy from the product buffer's fill
-  bank into its active bank and many scan links are now plain register to
-  register paths between gated clock subtrees. A multicycle hold exception on
-  the copy, with an assertion that the fill bank is never written on the
-  copy edge, gave 92,824 cells but a setup miss of 20.6 ps in the flow and
-  was not committed (runs/016).
+- The placed cells, 92,822, are under the recovery's target of 95,000 but
+  above the plan's 82,000 for four lanes. Release 1.1 missed the target by
+  1,132 cells, because the bank copy was padded with hold cells.
+- A capture edge of a scan test is not timed, and the bank copy's exception
+  holds in mission mode only. doc/integration.rst (Scan) says how to treat
+  the active bank in test patterns.
 - With `LANES` = 4 the recovered RTL synthesizes to 116,528 cells, above the
   110,000 at which the sign-off run fits one level, and at 63% it would need
   about 14% more core than the release 1.0 outline holds (specification, Lane
@@ -96,8 +98,9 @@ What is open:
 
 `make views` builds the hand-off views from the final database into
 build/tpmi_sel/views, and `make views-check` reads each one back
-(runs/011). doc/integration.rst is the integrator's guide, and runs/017
-gives the checksums of the views of release 1.1 (runs/013 those of 1.0).
+(runs/011). doc/integration.rst is the integrator's guide, and runs/019
+gives the checksums of the views of release 1.2 (runs/017 those of 1.1 and
+runs/013 those of 1.0).
 
 | View | File |
 |---|---|
