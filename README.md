@@ -153,7 +153,7 @@ CI runs the same command through `.ci/run` in a fresh clone. The script
 installs any missing Debian package, checks that the tools are on the path
 and calls `make ci`. Every step runs even after one fails, the target fails
 at the end, and the summary goes to build/ci/summary.txt. A clean run of
-commit 26f80fc passed all eight steps in 10 minutes on 15 cores.
+commit 996f00e passed all eight steps in 13 minutes on 15 cores.
 
 | Step | Target | What it checks | Time |
 |---|---|---|---|
