@@ -29,6 +29,11 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] instantiated clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# keep the revision field's tie cells, both of each pair, so that the constant stays a net
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+puts "synth: [llength $ties] instantiated tie cells kept"
+if {[llength $ties]} { set_dont_touch $ties }
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 report_results
