@@ -83,14 +83,3 @@ set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n enters through the configuration reset synchronizer in the same way.
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
-
-# product buffer bank copy
-# The active bank copies the fill bank only on an edge that writes no fill register, so the copy
-# never has to hold against data launched on its own edge. Its hold check moves one cycle back,
-# which spares about 2,000 delay cells between the gated clocks of the two banks. The assertions
-# in tb/pbuf_checks.sv check that rule in every bench run.
-set bank_copy {}
-foreach pin [get_pins {u_search.u_pbuf.active*/D}] {
-  if {![string match *active_valid* [get_full_name $pin]]} { lappend bank_copy $pin }
-}
-set_multicycle_path -hold 1 -to $bank_copy

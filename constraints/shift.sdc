@@ -56,12 +56,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n changes only while the clocks are stopped too.
 set_false_path -hold -from [get_ports cfg_rst_n]
-
-# product buffer bank copy
-# Shift selects the scan input of every flop, so the data input of the active bank takes nothing
-# in this mode and gets the mission mode's hold exception.
-set bank_copy {}
-foreach pin [get_pins {u_search.u_pbuf.active*/D}] {
-  if {![string match *active_valid* [get_full_name $pin]]} { lappend bank_copy $pin }
-}
-set_multicycle_path -hold 1 -to $bank_copy

@@ -61,7 +61,7 @@ module product_buffer
   localparam logic [2:0] CROSS_2 = 3'd3;
   localparam logic [2:0] CROSS_1 = 3'd5;
 
-  // one subband's products, written by the subband job
+  // the active bank, one subband's products
   typedef struct packed {
     logic [3:0][GRAM_BITS-1:0]                g0_diag;
     logic [5:0][GRAM_BITS-1:0]                g0_off_re;
@@ -82,19 +82,24 @@ module product_buffer
     logic                                     parity;
   } bank_t;
 
-  bank_t fill;
   bank_t active;
 
-  logic                       flags_clk, noise1_clk, noise2_clk, active_clk;
+  logic                       flags_clk, noise1_clk, noise2_clk;
+  logic                       flags_copy_clk, noise1_copy_clk, noise2_copy_clk;
   logic                       fill_first, fill_last, fill_parity;
   logic [NUM_TPMI-1:0]        fill_mask1;
   logic [RECIP_MANT_BITS-1:0] fill_n1_mant, fill_n2_mant;
   logic [RECIP_EXP_BITS-1:0]  fill_n1_exp, fill_n2_exp;
 
+  logic                       active_first, active_last, active_parity;
+  logic [NUM_TPMI-1:0]        active_mask1;
+  logic [RECIP_MANT_BITS-1:0] active_n1_mant, active_n2_mant;
+  logic [RECIP_EXP_BITS-1:0]  active_n1_exp, active_n2_exp;
+
   logic  active_valid;
+  logic  take_fill;
 
   logic       issue_last;
-  logic       take_fill;
   logic [4:0] issue_w1, next_w1;
   logic [3:0] issue_j, next_j;
   logic [3:0] next_nonzero;
@@ -126,6 +131,23 @@ module product_buffer
     fill_mask1 <= mask1;
   end
 
+  // Each group of fill registers is copied into the active bank through a gate of its own, placed
+  // beside the group's fill gate and fed from the same clock leaf, so that the copy's launch and
+  // capture clocks arrive together and its bare register-to-register paths keep their hold check.
+  clock_gate u_flags_copy_gate (
+    .clk        (clk),
+    .enable     (take_fill),
+    .test_enable(scan_en),
+    .gated_clk  (flags_copy_clk)
+  );
+
+  always_ff @(posedge flags_copy_clk) begin
+    active_first <= fill_first;
+    active_last <= fill_last;
+    active_parity <= fill_parity;
+    active_mask1 <= fill_mask1;
+  end
+
   // noise reciprocals
   clock_gate u_noise1_gate (
     .clk        (clk),
@@ -137,6 +159,18 @@ module product_buffer
   always_ff @(posedge noise1_clk) begin
     fill_n1_mant <= recip_mant;
     fill_n1_exp <= recip_exp;
+  end
+
+  clock_gate u_noise1_copy_gate (
+    .clk        (clk),
+    .enable     (take_fill),
+    .test_enable(scan_en),
+    .gated_clk  (noise1_copy_clk)
+  );
+
+  always_ff @(posedge noise1_copy_clk) begin
+    active_n1_mant <= fill_n1_mant;
+    active_n1_exp <= fill_n1_exp;
   end
 
   clock_gate u_noise2_gate (
@@ -151,11 +185,23 @@ module product_buffer
     fill_n2_exp <= recip_exp;
   end
 
+  clock_gate u_noise2_copy_gate (
+    .clk        (clk),
+    .enable     (take_fill),
+    .test_enable(scan_en),
+    .gated_clk  (noise2_copy_clk)
+  );
+
+  always_ff @(posedge noise2_copy_clk) begin
+    active_n2_mant <= fill_n2_mant;
+    active_n2_exp <= fill_n2_exp;
+  end
+
   // r_2 reciprocals, a clock gate per entry
   for (genvar entry = 0; entry < NUM_TPMI; entry++) begin : g_r2
-    logic                       entry_clk;
-    logic [RECIP_MANT_BITS-1:0] mant;
-    logic [RECIP_EXP_BITS-1:0]  exp;
+    logic                       entry_clk, copy_clk;
+    logic [RECIP_MANT_BITS-1:0] mant, active_mant;
+    logic [RECIP_EXP_BITS-1:0]  exp, active_exp;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -169,14 +215,27 @@ module product_buffer
       exp <= recip_exp;
     end
 
-    assign fill.r2_mant[entry] = mant;
-    assign fill.r2_exp[entry] = exp;
+    clock_gate u_copy_gate (
+      .clk        (clk),
+      .enable     (take_fill),
+      .test_enable(scan_en),
+      .gated_clk  (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      active_mant <= mant;
+      active_exp <= exp;
+    end
+
+    assign active.r2_mant[entry] = active_mant;
+    assign active.r2_exp[entry] = active_exp;
   end
 
   // cross products C_1 and C_2, a clock gate per entry
   for (genvar entry = 0; entry < 16; entry++) begin : g_cross
-    logic                 c1_clk, c2_clk;
+    logic                 c1_clk, c2_clk, c1_copy_clk, c2_copy_clk;
     logic [GRAM_BITS-1:0] c1_re, c1_im, c2_re, c2_im;
+    logic [GRAM_BITS-1:0] active_c1_re, active_c1_im, active_c2_re, active_c2_im;
 
     clock_gate u_c1_gate (
       .clk        (clk),
@@ -188,6 +247,18 @@ module product_buffer
     always_ff @(posedge c1_clk) begin
       c1_re <= result_re;
       c1_im <= result_im;
+    end
+
+    clock_gate u_c1_copy_gate (
+      .clk        (clk),
+      .enable     (take_fill),
+      .test_enable(scan_en),
+      .gated_clk  (c1_copy_clk)
+    );
+
+    always_ff @(posedge c1_copy_clk) begin
+      active_c1_re <= c1_re;
+      active_c1_im <= c1_im;
     end
 
     clock_gate u_c2_gate (
@@ -202,16 +273,28 @@ module product_buffer
       c2_im <= result_im;
     end
 
-    assign fill.c1_re[entry] = c1_re;
-    assign fill.c1_im[entry] = c1_im;
-    assign fill.c2_re[entry] = c2_re;
-    assign fill.c2_im[entry] = c2_im;
+    clock_gate u_c2_copy_gate (
+      .clk        (clk),
+      .enable     (take_fill),
+      .test_enable(scan_en),
+      .gated_clk  (c2_copy_clk)
+    );
+
+    always_ff @(posedge c2_copy_clk) begin
+      active_c2_re <= c2_re;
+      active_c2_im <= c2_im;
+    end
+
+    assign active.c1_re[entry] = active_c1_re;
+    assign active.c1_im[entry] = active_c1_im;
+    assign active.c2_re[entry] = active_c2_re;
+    assign active.c2_im[entry] = active_c2_im;
   end
 
   // upper triangle of G(H0), a clock gate per entry
   for (genvar row = 0; row < 4; row++) begin : g_row
     for (genvar column = row; column < 4; column++) begin : g_column
-      logic entry_clk;
+      logic entry_clk, copy_clk;
 
       clock_gate u_gate (
         .clk        (clk),
@@ -220,52 +303,57 @@ module product_buffer
         .gated_clk  (entry_clk)
       );
 
+      clock_gate u_copy_gate (
+        .clk        (clk),
+        .enable     (take_fill),
+        .test_enable(scan_en),
+        .gated_clk  (copy_clk)
+      );
+
       if (row == column) begin : g_diag
-        logic [GRAM_BITS-1:0] diag;
+        logic [GRAM_BITS-1:0] diag, active_diag;
 
         always_ff @(posedge entry_clk) begin
           diag <= result_re;
         end
 
-        assign fill.g0_diag[row] = diag;
+        always_ff @(posedge copy_clk) begin
+          active_diag <= diag;
+        end
+
+        assign active.g0_diag[row] = active_diag;
       end else begin : g_off
         localparam int PAIR = row == 0 ? column - 1 : row == 1 ? column + 1 : 5;
-        logic [GRAM_BITS-1:0] off_re, off_im;
+        logic [GRAM_BITS-1:0] off_re, off_im, active_off_re, active_off_im;
 
         always_ff @(posedge entry_clk) begin
           off_re <= result_re;
           off_im <= result_im;
         end
 
-        assign fill.g0_off_re[PAIR] = off_re;
-        assign fill.g0_off_im[PAIR] = off_im;
+        always_ff @(posedge copy_clk) begin
+          active_off_re <= off_re;
+          active_off_im <= off_im;
+        end
+
+        assign active.g0_off_re[PAIR] = active_off_re;
+        assign active.g0_off_im[PAIR] = active_off_im;
       end
     end
   end
 
-  assign fill.first = fill_first;
-  assign fill.last = fill_last;
-  assign fill.parity = fill_parity;
-  assign fill.mask1 = fill_mask1;
-  assign fill.n1_mant = fill_n1_mant;
-  assign fill.n1_exp = fill_n1_exp;
-  assign fill.n2_mant = fill_n2_mant;
-  assign fill.n2_exp = fill_n2_exp;
+  assign active.first = active_first;
+  assign active.last = active_last;
+  assign active.parity = active_parity;
+  assign active.mask1 = active_mask1;
+  assign active.n1_mant = active_n1_mant;
+  assign active.n1_exp = active_n1_exp;
+  assign active.n2_mant = active_n2_mant;
+  assign active.n2_exp = active_n2_exp;
 
   // copy a complete fill bank into the active bank on the edge that issues the last pair
   assign issue_last = active_valid && issue_w1 == 5'(NUM_TPMI - 1) && issue_j == 4'(J - 1);
   assign take_fill = fill_ready && (!active_valid || issue_last);
-
-  clock_gate u_active_gate (
-    .clk        (clk),
-    .enable     (take_fill),
-    .test_enable(scan_en),
-    .gated_clk  (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
-    active <= fill;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
