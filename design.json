@@ -30,6 +30,7 @@
     "rtl/quadratic_form.sv",
     "rtl/reciprocal.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_tie.sv",
     "rtl/result_unit.sv",
     "rtl/rotator.sv",
     "rtl/score_ram.sv",

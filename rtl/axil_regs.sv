@@ -52,10 +52,22 @@ module axil_regs
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = {16'h5450, 8'h01, 8'(LANES)};
+  localparam logic [15:0] ID_DEVICE = 16'h5450;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
   localparam logic [NUM_TPMI-1:0] ALL_TPMI = '1;
 
   logic reset_q;
+
+  // revision field, from tie cells that a metal change can rewire
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    revision_tie #(
+      .VALUE(ID_REVISION[index])
+    ) u_tie (
+      .value(revision[index])
+    );
+  end
 
   always_ff @(posedge cfg_clk) begin
     reset_q <= !rst_sync_n;
@@ -247,7 +259,7 @@ module axil_regs
   always_comb begin
     read_value = '0;
     case (s_axil_araddr)
-      ADDR_ID:           read_value = ID_VALUE;
+      ADDR_ID:           read_value = {ID_DEVICE, revision, 8'(LANES)};
       ADDR_CTRL:         read_value[0] = ctrl_enable_q;
       ADDR_STATUS:       read_value[5:0] = status;
       ADDR_MASK1:        read_value[NUM_TPMI-1:0] = mask1_shadow_q;

@@ -1,0 +1,8 @@
+// Tie-high cell model
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
