@@ -65,6 +65,8 @@ export SCAN_EXCLUDE ?= *u_rst_sync*
 # placement
 export PLACE_DENSITY ?= 0.70
 
+# clock tree net that feeds each bank copy gate: its fill gate's leaf, or the net above that leaf
+export COPY_GATE_FEED ?= leaf
 # hold slack that repair keeps in hand after the tree, in ps
 export HOLD_SLACK_MARGIN ?= 15
 # Hold slack that the ECO keeps in hand on the extracted wires, in ps. At the 200 worst hold
@@ -96,7 +98,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -127,7 +129,7 @@ $(STAMP)/floorplan: FORCE
 $(STAMP)/place: FORCE
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/eco: FORCE
@@ -154,6 +156,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --def $(BUILD_DIR)/final.def --gds $(CELL_GDS) --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
 	  2>&1 | tee $(LOGS)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# clock arrivals, hold slack and hold cells of the product buffer's bank copy
+COPY_STAGE ?= final
+copy-clocks:
+	@test -f $(BUILD_DIR)/$(COPY_STAGE).odb || { echo "copy-clocks: no $(BUILD_DIR)/$(COPY_STAGE).odb"; exit 1; }
+	env CHECK_STAGE=$(COPY_STAGE) COPY_REPORT=$(BUILD_DIR)/reports/copy_clocks_$(COPY_STAGE).rpt $(PNR_RUN) scripts/copy_clocks.tcl
 
 # pictures of the floorplan and of the placed layout
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl

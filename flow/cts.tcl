@@ -34,6 +34,30 @@ foreach inst [$block getInsts] {
   puts [format "flow: %s moved to (%.1f, %.1f) among %d registers" [$inst getName] \
     [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]] $count]
 }
+
+# Put each bank copy gate right beside its fill gate, both at the middle of their registers, so
+# that the two gated branches start from one place.
+proc copy_gate_pairs {block} {
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_search.u_pbuf.*_copy_gate.* $name]} continue
+    set fill [$block findInst [string map {_copy_gate. _gate.} $name]]
+    if {$fill eq "NULL"} { error "flow: no fill gate beside $name" }
+    lappend pairs $fill $inst
+  }
+  return $pairs
+}
+set copy_pairs [copy_gate_pairs $block]
+foreach {fill copy} $copy_pairs {
+  lassign [$fill getLocation] fill_x fill_y
+  lassign [$copy getLocation] copy_x copy_y
+  set x [expr {($fill_x + $copy_x) / 2}]
+  set y [expr {($fill_y + $copy_y) / 2}]
+  $fill setLocation $x $y
+  $copy setLocation [expr {$x + [[$fill getMaster] getWidth]}] $y
+}
+puts "flow: [expr {[llength $copy_pairs] / 2}] bank copy gates beside their fill gates"
 detailed_placement
 
 # Take the SRAM clock pins off the tree builder, which would give them a tree of their own clocked well
@@ -105,6 +129,42 @@ dict for {name entries} $sram_pins {
   insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
 }
+detailed_placement
+
+# Feed each bank copy gate from the tree net of its fill gate, so that the copy's launch and capture
+# clocks share the path down to the two gates. With COPY_GATE_FEED = above it takes the net one
+# buffer higher, which clocks the active bank one buffer ahead of the fill bank at every corner.
+proc remove_dead_clock_buffers {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
+    if {[llength [$net getBTerms]]} { return }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return }
+    set inst [$driver getInst]
+    if {![string match clk* [$inst getName]]} { return }
+    set input [[$inst findITerm A] getNet]
+    puts "flow: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+foreach {fill copy} $copy_pairs {
+  set feed [[$fill findITerm CLK] getNet]
+  if {$::env(COPY_GATE_FEED) eq "above"} {
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [string match clk* [[$driver getInst] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set clock_pin [$copy findITerm CLK]
+  set old [$clock_pin getNet]
+  if {$old eq $feed} continue
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  remove_dead_clock_buffers $old
+}
+puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
 # restitch the chains along the clock leaves
