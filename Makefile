@@ -64,6 +64,8 @@ export SCAN_EXCLUDE ?= *u_rst_sync*
 
 # placement
 export PLACE_DENSITY ?= 0.70
+# Spare groups of 17 cells, for about 1% of the synthesized cells (see the specification).
+export SPARE_GROUPS ?= 48
 
 # clock tree net that feeds each bank copy gate: its fill gate's leaf, or the net above that leaf
 export COPY_GATE_FEED ?= leaf
@@ -98,7 +100,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: spares-picture copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -127,9 +129,9 @@ $(STAMP)/floorplan: FORCE
 	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl $(FLOW_COMMON),\
 	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION))
 $(STAMP)/place: FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
+	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/eco: FORCE
@@ -237,6 +239,11 @@ readme-picture: $(BUILD_DIR)/final.odb flow/unit_picture.py
 	$(UNIT_PICTURE) --width 720 -o $(README_PICTURE)
 units-picture: $(BUILD_DIR)/final.odb flow/unit_picture.py
 	$(UNIT_PICTURE) --width 2400 -o $(UNITS_PICTURE)
+# the spare cells on the final layout, with their report by type and unit region
+SPARES_PICTURE ?= runs/layout_spares.png
+spares-picture: $(BUILD_DIR)/final.odb flow/spare_picture.py
+	python3 flow/spare_picture.py --def $(BUILD_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --groups $(SPARE_GROUPS) \
+	  --width 1600 --report $(BUILD_DIR)/reports/spares.rpt -o $(SPARES_PICTURE)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -10,7 +10,7 @@ export CELL_KIT := $(PLATFORM_DIR)/verilog/stdcell
 export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 
 SIM_MACROS  := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
-OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree views-check
+OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree spares views-check
 OWN_FAILS   := $(addsuffix -fails,$(OWN_CHECKS))
 BAD         := $(OWN_DIR)/bad
 
@@ -162,6 +162,30 @@ clock-tree-fails:
 	fi; \
 	grep "tree gap" $(BAD)/clocks.log; \
 	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree"
+
+# spare cells: count by type and unit region, the groups kept together, and their picture
+SPARE_CHECK = python3 flow/spare_picture.py --lef $(CELL_LEFS) $(MACRO_LEFS) --groups $(SPARE_GROUPS)
+spares:
+	@mkdir -p $(OWN_DIR)
+	$(SPARE_CHECK) --def $(BUILD_DIR)/$(SIGNOFF_STAGE).def --report $(OWN_DIR)/spares.rpt -o $(OWN_DIR)/spares.png
+
+# A layout with one spare cell moved 40 um from its group, or with a group fewer than inserted, must fail.
+spares-fails:
+	@mkdir -p $(BAD)
+	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  !moved && /^ *- spare_/ && match($$0, /PLACED \( [0-9-]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    sub(/PLACED \( [0-9-]+ /, "PLACED ( " word[3] + 40 * units " "); moved = 1 } { print }' \
+	  $(BUILD_DIR)/$(SIGNOFF_STAGE).def > $(BAD)/spare_moved.def
+	@if cmp -s $(BUILD_DIR)/$(SIGNOFF_STAGE).def $(BAD)/spare_moved.def; then echo "spares-fails: FAILED, no spare cell was moved"; exit 1; fi
+	@if $(SPARE_CHECK) --def $(BAD)/spare_moved.def --report $(BAD)/spare_moved.rpt -o $(BAD)/spare_moved.png > $(BAD)/spare_moved.log 2>&1; then \
+	  echo "spares-fails: FAILED, the check passed a spare cell 40 um from its group"; exit 1; \
+	fi; grep "FAIL" $(BAD)/spare_moved.log
+	@if python3 flow/spare_picture.py --lef $(CELL_LEFS) $(MACRO_LEFS) --groups $$(( $(SPARE_GROUPS) + 1 )) \
+	     --def $(BUILD_DIR)/$(SIGNOFF_STAGE).def --report $(BAD)/spare_groups.rpt -o $(BAD)/spare_groups.png > $(BAD)/spare_groups.log 2>&1; then \
+	  echo "spares-fails: FAILED, the check passed a layout with a group fewer than inserted"; exit 1; \
+	fi; grep "FAIL" $(BAD)/spare_groups.log
+	@echo "spares-fails: PASSED, the check rejected the moved spare cell and the missing group"
 
 # whole sign-off from the sources: the layout to GDS and the hand-off views, the sign-off command,
 # then the own checks

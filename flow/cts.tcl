@@ -192,4 +192,8 @@ foreach clock {clk cfg_clk} {
   puts [format "flow: %s mean arrival %.1f ps slow, %.1f ps fast" $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 report_stage_timing cts
+
+# The tree and the restitch have connected the spare flops: keep them from repair from here on.
+source flow/spares.tcl
+spare_keep [spare_instances] 1
 save_stage cts

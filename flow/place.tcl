@@ -5,9 +5,15 @@ source flow/save.tcl
 source flow/scan.tcl
 set density $::env(PLACE_DENSITY)
 
-# first placement, for the order of the scan chains
+# first placement, for the spares and the order of the scan chains
 global_placement -skip_io -density $density
+
+# spare groups beside the cells of each unit, flops on the chains
+source flow/spares.tcl
+set spares [spare_insert $::env(SPARE_GROUPS)]
+global_connect
 scan_stitch_chains
+spare_keep $spares 0
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $density
@@ -31,8 +37,11 @@ report_net -digits 1 [get_nets -of_objects [get_ports scan_en]]
 # setup repair ahead of the clock tree
 repair_setup -skip_last_gasp
 
-# legal placement
+# legal placement, the spares with the rest, and then held where they stand
+foreach inst $spares { $inst setPlacementStatus PLACED }
+revision_pairs
 detailed_placement
+foreach inst $spares { $inst setPlacementStatus LOCKED }
 improve_placement
 check_placement -verbose
 

@@ -271,7 +271,7 @@ proc scan_restitch_by_leaf {} {
     set again 0
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|HB|INV)} $master] || [string match clk* [$inst getName]]} continue
+      if {![regexp {^(BUF|HB|INV)} $master] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst

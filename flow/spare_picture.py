@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Spare cells by type and unit, with a layout picture"""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import klayout.db as db
+import klayout.lay as lay
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from unit_picture import PHYSICAL, read_def, read_sizes  # noqa: E402
+
+SPARE = re.compile(r"^spare_(\w+?)_(\d+)_(\w+)$")
+SPARE_COLOUR = "#000000"
+CELL_COLOUR = "#d9d9d9"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--groups", type=int, required=True, help="spare groups that the flow inserts")
+    parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    # spares by type and unit
+    sizes = read_sizes(args.lef)
+    units, die, cells = read_def(args.def_file)
+    by_type = Counter()
+    by_unit = Counter()
+    groups = defaultdict(list)
+    logic = 0
+    for name, master, x, y, orient in cells:
+        if PHYSICAL.match(master) or master.startswith("fake"):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            logic += 1
+            continue
+        unit, index, _ = match.groups()
+        by_type[master] += 1
+        by_unit[unit] += 1
+        groups[(unit, int(index))].append((x, y))
+    spares = sum(by_type.values())
+    if not spares:
+        sys.exit(f"spares: FAIL, no spare cell in {args.def_file}")
+
+    # groups whose cells stand apart were not kept together by legalization
+    pitch = units * 5.0
+    spread = max(max(abs(x - a) + abs(y - b) for x, y in places for a, b in places) for places in groups.values())
+    lines = [f"spare cells in {args.def_file}", "",
+             f"{'cell':<24} {'count':>6}"]
+    lines += [f"{master:<24} {count:6d}" for master, count in sorted(by_type.items())]
+    lines += [f"{'total':<24} {spares:6d}", "", f"{'unit region':<24} {'groups':>6} {'cells':>6}"]
+    for unit in sorted(by_unit, key=lambda name: -by_unit[name]):
+        count = sum(1 for key in groups if key[0] == unit)
+        lines.append(f"{unit:<24} {count:6d} {by_unit[unit]:6d}")
+    lines += ["", f"placed cells {logic + spares}, without spares {logic}, spares {spares} "
+              f"({100.0 * spares / (logic + spares):.2f}%)",
+              f"widest group {spread / units:.1f} um between cell origins"]
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"spares: {line}")
+    failed = False
+    if len(groups) != args.groups:
+        print(f"spares: FAIL, {len(groups)} groups in the layout, {args.groups} inserted")
+        failed = True
+    if spread > pitch * 4:
+        print(f"spares: FAIL, a group spreads over {spread / units:.1f} um")
+        failed = True
+
+    # cells in grey, spares in black
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("tpmi_sel_spares")
+    grey = layout.layer(1, 0)
+    black = layout.layer(2, 0)
+    outline = layout.layer(100, 0)
+    for name, master, x, y, orient in cells:
+        if PHYSICAL.match(master) or master not in sizes:
+            continue
+        width, height = (round(size * units) for size in sizes[master])
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        top.shapes(black if SPARE.match(name) else grey).insert(db.Box(x, y, x + width, y + height))
+    top.shapes(outline).insert(db.Box(*die))
+    # a frame round each group, so that one group reads at the picture's scale
+    margin = round(units * 1.5)
+    for places in groups.values():
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        top.shapes(black).insert(db.Box(min(xs) - margin, min(ys) - margin, max(xs) + margin * 2, max(ys) + margin * 2))
+    frame = top.bbox().enlarged((die[2] - die[0]) // 40, (die[2] - die[0]) // 40)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.create_layout(False)
+    view.cellview(index).layout().assign(layout)
+    view.select_cell(view.cellview(index).layout().cell("tpmi_sel_spares").cell_index(), index)
+    view.max_hier()
+    for number, colour, dither in ((1, CELL_COLOUR, 0), (2, SPARE_COLOUR, 0), (100, "#000000", 1)):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@1"
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(colour[1:], 16)
+        properties.dither_pattern = dither
+        properties.width = 2 if number == 100 else 0
+        view.insert_layer(view.end_layers(), properties)
+    height = round(args.width * frame.height() / frame.width())
+    view.save_image_with_options(args.output, args.width, height, 0, 2, 0, frame.to_dtype(layout.dbu), False)
+    print(f"spares: wrote {args.output} ({args.width} x {height} px)")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
