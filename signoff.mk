@@ -169,13 +169,14 @@ spares:
 	@mkdir -p $(OWN_DIR)
 	$(SPARE_CHECK) --def $(BUILD_DIR)/$(SIGNOFF_STAGE).def --report $(OWN_DIR)/spares.rpt -o $(OWN_DIR)/spares.png
 
-# A layout with one spare cell moved 40 um from its group, or with a group fewer than inserted, must fail.
+# A layout with one spare cell moved 40 um from its group, a group fewer than inserted, a spare
+# inverter gone from every group or a revision tie cell moved 5 um must fail.
 spares-fails:
 	@mkdir -p $(BAD)
 	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
-	  !moved && /^ *- spare_/ && match($$0, /PLACED \( [0-9-]+ /) { \
+	  !moved && /^ *- spare_/ && match($$0, /(PLACED|FIXED) \( [0-9-]+ /) { \
 	    split(substr($$0, RSTART, RLENGTH), word, " "); \
-	    sub(/PLACED \( [0-9-]+ /, "PLACED ( " word[3] + 40 * units " "); moved = 1 } { print }' \
+	    sub(/(PLACED|FIXED) \( [0-9-]+ /, word[1] " ( " word[3] + 40 * units " "); moved = 1 } { print }' \
 	  $(BUILD_DIR)/$(SIGNOFF_STAGE).def > $(BAD)/spare_moved.def
 	@if cmp -s $(BUILD_DIR)/$(SIGNOFF_STAGE).def $(BAD)/spare_moved.def; then echo "spares-fails: FAILED, no spare cell was moved"; exit 1; fi
 	@if $(SPARE_CHECK) --def $(BAD)/spare_moved.def --report $(BAD)/spare_moved.rpt -o $(BAD)/spare_moved.png > $(BAD)/spare_moved.log 2>&1; then \
@@ -185,7 +186,20 @@ spares-fails:
 	     --def $(BUILD_DIR)/$(SIGNOFF_STAGE).def --report $(BAD)/spare_groups.rpt -o $(BAD)/spare_groups.png > $(BAD)/spare_groups.log 2>&1; then \
 	  echo "spares-fails: FAILED, the check passed a layout with a group fewer than inserted"; exit 1; \
 	fi; grep "FAIL" $(BAD)/spare_groups.log
-	@echo "spares-fails: PASSED, the check rejected the moved spare cell and the missing group"
+	grep -v '^ *- spare_[a-z0-9_]*_inv_0 ' $(BUILD_DIR)/$(SIGNOFF_STAGE).def > $(BAD)/spare_lost.def
+	@if $(SPARE_CHECK) --def $(BAD)/spare_lost.def --report $(BAD)/spare_lost.rpt -o $(BAD)/spare_lost.png > $(BAD)/spare_lost.log 2>&1; then \
+	  echo "spares-fails: FAILED, the check passed a layout without the first inverter of every group"; exit 1; \
+	fi; grep -m2 "FAIL" $(BAD)/spare_lost.log
+	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^ *- u_axil\.g_revision\\\[3\\\]\.u_tie\.u_low / && match($$0, /(PLACED|FIXED) \( [0-9-]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    sub(/(PLACED|FIXED) \( [0-9-]+ /, word[1] " ( " word[3] + 5 * units " ") } { print }' \
+	  $(BUILD_DIR)/$(SIGNOFF_STAGE).def > $(BAD)/revision_apart.def
+	@if cmp -s $(BUILD_DIR)/$(SIGNOFF_STAGE).def $(BAD)/revision_apart.def; then echo "spares-fails: FAILED, no revision tie was moved"; exit 1; fi
+	@if $(SPARE_CHECK) --def $(BAD)/revision_apart.def --report $(BAD)/revision_apart.rpt -o $(BAD)/revision_apart.png > $(BAD)/revision_apart.log 2>&1; then \
+	  echo "spares-fails: FAILED, the check passed revision tie cells 5 um apart"; exit 1; \
+	fi; grep "FAIL" $(BAD)/revision_apart.log
+	@echo "spares-fails: PASSED, the check rejected a moved spare cell, a missing group, missing inverters and a split revision pair"
 
 # whole sign-off from the sources: the layout to GDS and the hand-off views, the sign-off command,
 # then the own checks

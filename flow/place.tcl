@@ -42,6 +42,7 @@ foreach inst $spares { $inst setPlacementStatus PLACED }
 revision_pairs
 detailed_placement
 foreach inst $spares { $inst setPlacementStatus LOCKED }
+revision_lock
 improve_placement
 check_placement -verbose
 

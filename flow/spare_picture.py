@@ -14,6 +14,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from unit_picture import PHYSICAL, read_def, read_sizes  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\w+?)_(\d+)_(\w+)$")
+REVISION = re.compile(r"^u_axil\.g_revision\\?\[(\d+)\\?\]\.u_tie\.u_(high|low)$")
+GROUP = Counter({"INVx1_ASAP7_75t_L": 2, "BUFx2_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_L": 2,
+                 "NOR2x1_ASAP7_75t_L": 2, "AOI21x1_ASAP7_75t_L": 1, "OAI21x1_ASAP7_75t_L": 1,
+                 "AOI22x1_ASAP7_75t_L": 1, "OAI22x1_ASAP7_75t_L": 1, "XOR2x1_ASAP7_75t_L": 1,
+                 "XNOR2x1_ASAP7_75t_L": 1, "AO22x1_ASAP7_75t_L": 1, "SDFHx1_ASAP7_75t_L": 1,
+                 "TIEHIx1_ASAP7_75t_L": 1, "TIELOx1_ASAP7_75t_L": 1})
 SPARE_COLOUR = "#000000"
 CELL_COLOUR = "#d9d9d9"
 
@@ -34,10 +40,15 @@ def main():
     by_type = Counter()
     by_unit = Counter()
     groups = defaultdict(list)
+    mixes = defaultdict(Counter)
+    revision = defaultdict(dict)
     logic = 0
     for name, master, x, y, orient in cells:
         if PHYSICAL.match(master) or master.startswith("fake"):
             continue
+        tie = REVISION.match(name)
+        if tie:
+            revision[int(tie.group(1))][tie.group(2)] = (x, y)
         match = SPARE.match(name)
         if not match:
             logic += 1
@@ -46,6 +57,7 @@ def main():
         by_type[master] += 1
         by_unit[unit] += 1
         groups[(unit, int(index))].append((x, y))
+        mixes[(unit, int(index))][master] += 1
     spares = sum(by_type.values())
     if not spares:
         sys.exit(f"spares: FAIL, no spare cell in {args.def_file}")
@@ -73,6 +85,26 @@ def main():
     if spread > pitch * 4:
         print(f"spares: FAIL, a group spreads over {spread / units:.1f} um")
         failed = True
+    for (unit, index), mix in sorted(mixes.items()):
+        if mix != GROUP:
+            missing = ", ".join(f"{master} {GROUP[master] - mix[master]:+d}" for master in sorted(GROUP | mix)
+                                if mix[master] != GROUP[master])
+            print(f"spares: FAIL, group {unit} {index} differs from the plan ({missing})")
+            failed = True
+
+    # revision field: each bit's two tie cells side by side in one row
+    if sorted(revision) != list(range(8)) or any(len(pair) != 2 for pair in revision.values()):
+        print(f"spares: FAIL, {sum(len(pair) for pair in revision.values())} revision tie cells found, 16 expected")
+        failed = True
+    for bit, pair in sorted(revision.items()):
+        if len(pair) != 2:
+            continue
+        (high_x, high_y), (low_x, low_y) = pair["high"], pair["low"]
+        gap = abs(high_x - low_x) / units
+        print(f"spares: revision bit {bit}, tie cells {gap:.3f} um apart" + ("" if high_y == low_y else " in different rows"))
+        if high_y != low_y or gap > 0.5:
+            print(f"spares: FAIL, the tie cells of revision bit {bit} are not side by side")
+            failed = True
 
     # cells in grey, spares in black
     layout = db.Layout()

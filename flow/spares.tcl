@@ -22,6 +22,18 @@ set spare_kinds {
   flop    SDFHx1_ASAP7_75t_L  low
 }
 
+# area of one group, ties included, in um2
+proc spare_group_area {} {
+  set db [ord::get_db]
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach master [concat TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L [lmap {kind master tie} $::spare_kinds { set master }]] {
+    set cell [$db findMaster $master]
+    set area [expr {$area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
+}
+
 # units, first match wins; control units get more groups for their size
 set spare_units {
   rotator      {^u_search\.u_gram\.u_store\.u_rot\.}        1
@@ -130,7 +142,7 @@ proc spare_input_pins {master} {
 proc spare_insert {groups} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set clock [[$block findBTerm clk] getNet]
+  set clocks [dict create clk [[$block findBTerm clk] getNet] cfg_clk [[$block findBTerm cfg_clk] getNet]]
   set scan_enable [[$block findBTerm scan_en] getNet]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -168,7 +180,7 @@ proc spare_insert {groups} {
       foreach {kind master tie} $::spare_kinds {
         set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
         if {$kind eq "flop"} {
-          [$inst findITerm CLK] connect $clock
+          [$inst findITerm CLK] connect [dict get $clocks [expr {$unit eq "axil" ? "cfg_clk" : "clk"}]]
           [$inst findITerm SE] connect $scan_enable
           [$inst findITerm D] connect [dict get $ties $tie]
         } else {
@@ -217,31 +229,65 @@ proc spare_instances {} {
 }
 
 # Revision field: put the free cell of each tie pair beside the one that drives the bit, so that
-# a metal change can move the bit's via from one to the other, and keep both with their nets.
-proc revision_pairs {} {
+# a metal change can move the bit's connection from one to the other, and keep both with their nets.
+# Synthesis gives the free cell a net without loads, so the driving cell is the one with loads.
+proc revision_loads {inst} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+  }
+  return $loads
+}
+
+proc revision_cells {} {
   set block [ord::get_db_block]
-  set pairs 0
+  set pairs {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match u_axil.g_revision*.u_tie.u_high $name]} continue
     set low [$block findInst [string map {u_tie.u_high u_tie.u_low} $name]]
     if {$low eq "NULL"} { error "flow: no tie-low cell beside $name" }
-    set used $inst
-    set free $low
-    if {[[$inst findITerm H] getNet] eq "NULL"} {
-      set used $low
-      set free $inst
+    set high_loads [revision_loads $inst]
+    set low_loads [revision_loads $low]
+    if {($high_loads > 0) == ($low_loads > 0)} {
+      error "flow: $name drives $high_loads loads and its tie-low $low_loads, exactly one must drive the bit"
     }
-    lassign [$used getLocation] x y
-    $free setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+    lappend pairs {*}[expr {$high_loads > 0 ? [list $inst $low] : [list $low $inst]}]
+  }
+  if {[llength $pairs] != 16} { error "flow: [expr {[llength $pairs] / 2}] revision tie pairs found, 8 expected" }
+  return $pairs
+}
+
+# Before legalization: pad each driving cell on its right by the free cell's width, so that the
+# placer leaves the free cell's site open beside it.
+proc revision_pairs {} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {used free} [revision_cells] {
+    set sites [expr {([[$free getMaster] getWidth] + $site_width - 1) / $site_width}]
+    set_placement_padding -instances [list [$used getName]] -right $sites
     foreach cell [list $used $free] {
       $cell setDoNotTouch 1
       foreach iterm [$cell getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
       }
     }
-    incr pairs
   }
-  puts "spares: $pairs revision tie pairs side by side"
-  if {$pairs != 8} { error "flow: $pairs revision tie pairs found, 8 expected" }
+  puts "spares: 8 revision tie cells padded for their free neighbours"
+}
+
+# After legalization: move each free cell into the open site beside its driving cell, lock both
+# and take the padding off.
+proc revision_lock {} {
+  foreach {used free} [revision_cells] {
+    lassign [$used getLocation] x y
+    $free setOrient [$used getOrient]
+    $free setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+    $used setPlacementStatus LOCKED
+    $free setPlacementStatus LOCKED
+    set_placement_padding -instances [list [$used getName]] -right 0
+    puts [format "spares: %s beside %s at (%.3f, %.3f)" [$free getName] [$used getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
 }
