@@ -59,12 +59,13 @@ proc copy_source {iterm} {
   return {}
 }
 
-# copy paths: a product buffer register fed by another one through buffers alone
+# copy paths: an active bank register fed by a product buffer register through buffers alone
 set block [ord::get_db_block]
 set rows {}
 set copy_cells 0
 foreach inst [$block getInsts] {
-  if {![string match u_search.u_pbuf.* [$inst getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match u_search.u_pbuf.*active* $name] || [string match *active_valid* $name]} continue
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
   set found [copy_source [$inst findITerm D]]
   if {![llength $found]} continue

@@ -42,5 +42,15 @@ foreach bterm [$block getBTerms] {
     incr removed
   }
 }
+
+# Leave out the spare cells too. They have no function, and their flops, which drive only the
+# chains, would stand unpaired in a register-by-register comparison.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
 write_verilog -remove_cells $physical ${output}_noscan.v
-puts "netlist: wrote ${output}_noscan.v without $removed scan outputs"
+puts "netlist: wrote ${output}_noscan.v without $removed scan outputs and $spares spare cells"
