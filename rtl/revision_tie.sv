@@ -9,7 +9,7 @@ module revision_tie #(
   logic low;
 
   // A tie-high and a tie-low cell stand side by side for every bit, and the bit is wired to one of
-  // them. A change of the top metal layers alone moves it to the other, so both are kept.
+  // them. A change in metal alone moves it to the other, so both are kept.
   (* keep *)
   TIEHIx1_ASAP7_75t_L u_high (
     .H(high)
