@@ -47,12 +47,12 @@ export SYNTH_NETLIST    := $(BUILD_DIR)/synth.v
 export SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
 
 # floorplan
-# UTILIZATION sizes the L-shaped core from the netlist when DIE_WIDTH and DIE_HEIGHT are empty.
-# The outline is fixed at the RTL freeze of release 1.1, where UTILIZATION 63 gave this die.
-# Release 1.0 used 228.528 by 228.96.
+# UTILIZATION sizes the L-shaped core from the netlist and the spare groups when DIE_WIDTH and
+# DIE_HEIGHT are empty. The outline is fixed at the freeze of release 1.3, where UTILIZATION 63 gave
+# this die. Release 1.0 used 228.528 by 228.96, releases 1.1 and 1.2 216.864 by 218.16.
 export UTILIZATION ?= 63
 export ASPECT      ?= 1.0
-export DIE_WIDTH   ?= 216.864
+export DIE_WIDTH   ?= 217.728
 export DIE_HEIGHT  ?= 218.16
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
@@ -126,8 +126,8 @@ $(BUILD_DIR)/synth.v: $(STAMP)/synth
 	$(call run_stage,synth,$(SYNTH_RUN))
 
 $(STAMP)/floorplan: FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl $(FLOW_COMMON),\
-	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl flow/spares.tcl $(FLOW_COMMON),\
+	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION) $(SPARE_GROUPS))
 $(STAMP)/place: FORCE
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE

@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
+
+# Count the spare groups, which placement adds, as part of the netlist.
+source flow/spares.tcl
+set spare_area [expr {$::env(SPARE_GROUPS) * [spare_group_area]}]
+set cell_area [expr {$cell_area + $spare_area}]
+puts [format "floorplan: %d spare groups, %.1f um2" $::env(SPARE_GROUPS) $spare_area]
 set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
 set box_area [expr {$core_area / 0.7075}]
 set width [expr {sqrt($box_area / $::env(ASPECT))}]
