@@ -67,8 +67,10 @@ export PLACE_DENSITY ?= 0.70
 # Spare groups of 17 cells, for about 1% of the synthesized cells (see the specification).
 export SPARE_GROUPS ?= 48
 
-# clock tree net that feeds each bank copy gate: its fill gate's leaf, or the net above that leaf
-export COPY_GATE_FEED ?= leaf
+# Clock tree net that feeds each bank copy gate: its fill gate's leaf, or the net above that leaf.
+# From above, the active bank is clocked one buffer ahead of the fill bank, which meets the copy's
+# hold without hold cells (see the specification's section on clock trees).
+export COPY_GATE_FEED ?= above
 # hold slack that repair keeps in hand after the tree, in ps
 export HOLD_SLACK_MARGIN ?= 15
 # Hold slack that the ECO keeps in hand on the extracted wires, in ps. At the 200 worst hold

@@ -132,8 +132,9 @@ dict for {name entries} $sram_pins {
 detailed_placement
 
 # Feed each bank copy gate from the tree net of its fill gate, so that the copy's launch and capture
-# clocks share the path down to the two gates. With COPY_GATE_FEED = above it takes the net one
-# buffer higher, which clocks the active bank one buffer ahead of the fill bank at every corner.
+# clocks share their path down to the two gates. With COPY_GATE_FEED = above it takes the net one
+# buffer higher, which clocks the active bank one buffer ahead of the fill bank at every corner, so
+# that the bare copy paths meet hold without delay cells.
 proc remove_dead_clock_buffers {net} {
   while {$net ne "NULL"} {
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
