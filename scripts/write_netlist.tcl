@@ -44,13 +44,34 @@ foreach bterm [$block getBTerms] {
 }
 
 # Leave out the spare cells too. They have no function, and their flops, which drive only the
-# chains, would stand unpaired in a register-by-register comparison.
-set spares 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr spares
+# chains, would stand unpaired in a register-by-register comparison. A spare flop's place in its
+# chain goes to its scan input's net, so that no scan input is left undriven.
+set spare_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]
+foreach name $spare_insts {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
   }
+}
+set spares 0
+foreach name $spare_insts {
+  set inst [$block findInst $name]
+  set output_pin [$inst findITerm QN]
+  if {$output_pin ne "NULL" && [$output_pin getNet] ne "NULL"} {
+    set chain_net [$output_pin getNet]
+    set scan_net [[$inst findITerm SI] getNet]
+    foreach load [$chain_net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $scan_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr spares
+}
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 write_verilog -remove_cells $physical ${output}_noscan.v
 puts "netlist: wrote ${output}_noscan.v without $removed scan outputs and $spares spare cells"
