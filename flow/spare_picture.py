@@ -87,9 +87,9 @@ def main():
         failed = True
     for (unit, index), mix in sorted(mixes.items()):
         if mix != GROUP:
-            missing = ", ".join(f"{master} {GROUP[master] - mix[master]:+d}" for master in sorted(GROUP | mix)
-                                if mix[master] != GROUP[master])
-            print(f"spares: FAIL, group {unit} {index} differs from the plan ({missing})")
+            counts = ", ".join(f"{mix[master]} {master} for {GROUP[master]}" for master in sorted(GROUP | mix)
+                               if mix[master] != GROUP[master])
+            print(f"spares: FAIL, group {unit} {index} differs from the plan ({counts})")
             failed = True
 
     # revision field: each bit's two tie cells side by side in one row

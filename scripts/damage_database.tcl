@@ -9,6 +9,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 proc plain_name {name} { string map {\\ ""} $name }
 
+# Clear the flow's dont_touch marks on the spares and the revision field, which the damage may hit.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
 switch $damage {
   slvt {
     # swap every second LVT logic cell for its SLVT twin
