@@ -221,3 +221,103 @@ each.
      - low
      - The table's gates take the free-running clock, as the table does.
      - The directed run's latency case into an idle block.
+
+Review of the changes for release 1.3
+-------------------------------------
+
+The copy gates of the product buffer, the revision field and the spare
+cells were given, with the RTL, the constraints, the flow and a routed
+layout of commit f05f224, to one reviewer who had no part in them, before
+the layout runs of the release. The reviewer worked the gating of both
+banks in shift, capture and reset, the copy under back-pressure and at a
+UE's first subband, the revision field's read path, and the spares' effect
+on scan, equivalence and the layout checks. Two serious faults and six
+minor ones came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flow took the revision field's tie-high cell as the driving cell
+       of every bit, because synthesis gives the free cell a net without
+       loads. For bits 1 to 7 it moved the driving tie-low cell away from
+       the read multiplexer, and the two cells of each pair ended 4 to
+       16 um apart, so no metal change could swap them. The flow's log
+       still reported eight pairs side by side.
+     - high
+     - The driving cell is the one whose net has loads. It is padded on
+       its right before legalization, the free cell is then put into that
+       site, and both are locked.
+     - The spares check now fails when a pair's cells are not adjacent in
+       one row. It failed all eight pairs of f05f224's layout and passes
+       runs/020, and its failing input moves one tie cell by 5 um.
+   * - E2
+     - The spares check's failing input moved the first spare cell whose
+       DEF line says PLACED, but the flow locks every spare, which the DEF
+       writes as FIXED, so nothing moved and ``make spares-fails`` failed
+       on every layout.
+     - high
+     - The failing input takes either status.
+     - ``make signoff-own-fails`` in runs/020.
+   * - E3
+     - The layout-against-synthesis step of ``make equiv-steps`` pairs
+       registers one to one, and the 48 spare flops had no partner, so it
+       ended without a verdict.
+     - medium
+     - The netlist written for the mission-mode comparison leaves out the
+       spare cells, which have no function.
+     - ``make equiv-steps`` on the layout of runs/020.
+   * - E4
+     - ``make copy-clocks`` took every product buffer register fed by
+       another one through buffers, which counted 130 pipeline paths
+       besides the 2,101 copy paths.
+     - medium
+     - The report takes only the active bank's registers.
+     - The copy figures of runs/020.
+   * - E5
+     - The spares check counted groups and their spread only. A group that
+       lost an inverter or had a cell swapped would pass.
+     - medium
+     - The check compares each group with the planned mix of 17 cells.
+     - Its failing input, which removes the first inverter of every group.
+   * - E6
+     - The spare flops of the AXI4-Lite unit were clocked by ``clk``,
+       while the unit runs on ``cfg_clk``, so a fix there would need its
+       clock rewired and a chain changed.
+     - low
+     - The AXI4-Lite unit's spare flops take ``cfg_clk`` and go on its
+       chain.
+     - The scan chain table of runs/020 and ``make scan-shift``.
+   * - E7
+     - The README and the integration guide still described release 1.2's
+       exception and asked for the active bank to be masked in scan
+       capture, and no document described the copy gates, the spares or
+       the revision field.
+     - low
+     - The specification (Clock trees, Spare cells, Revision field), the
+       integration guide (Scan, Spare cells and the revision field) and the
+       README describe them.
+     - Reading the documents against runs/020.
+   * - E8
+     - ``COPY_GATE_FEED`` = above had not been built on the current flow,
+       and the dead-buffer removal behind it had never run.
+     - low
+     - Both feeds were built on the same placement. The feed from above
+       put no hold cell on the copy and 463 fewer in the layout, so it
+       became the default, and it removed the leaf buffers it left idle.
+     - runs/020, which gives both feeds' figures.
+
+The reviewer found correct the copy enables (each of the 73 copy gates
+takes the old single enable, and a mutant that misses the first subband's
+copy or the hand-over copy fails four of four bench runs), the copy gates'
+test enables, the absence of any exception between registers, the copy's
+hold at FF as a single-cycle check in both modes (+14.4 ps), the revision
+field's read path, and the spares' connections, placement and scan chains.
+The reviewer did not run the sign-off command, a scan capture pattern or a
+metal change of a revision bit.

@@ -38,9 +38,9 @@ space.
 ===================  ========================================================  ==========
  Figure               Value                                                     Run
 ===================  ========================================================  ==========
- Bounding box         216.864 by 218.160 um (47,311 um2)                        runs/016
- Notch                97.632 by 142.560 um, lower left at (119.232, 75.600)     runs/016
- Block area, the L    33,393 um2                                                runs/016
+ Bounding box         217.728 by 218.160 um (47,500 um2)                        runs/020
+ Notch                98.064 by 142.560 um, lower left at (119.664, 75.600)     runs/020
+ Block area, the L    33,520 um2                                                runs/020
 ===================  ========================================================  ==========
 
 Coordinates are from the lower left corner of the bounding box, in the
@@ -52,7 +52,7 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in runs/016's routed layout
+group along its edge, from the lower left corner, in runs/020's routed layout
 (``final.def``).
 
 ========  =======  ==================================================  =======  ====================
@@ -63,11 +63,11 @@ group along its edge, from the lower left corner, in runs/016's routed layout
  left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        87.804 to 88.284
                     outputs that it gates
  left      M4       other ``s_axil_*`` pins                             101      89.532 to 109.020
- left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      116.220 to 181.884
+ left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      133.116 to 179.676
                     ``ch_data``
- bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.588 to 76.860
+ bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.588 to 70.908
                     ``scan_mode``
- bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       91.164 to 117.852
+ bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       91.452 to 117.660
 ========  =======  ==================================================  =======  ====================
 
 The bottom edge has no pins where the accumulator macros stand or where the
@@ -81,7 +81,7 @@ Supplies and power grid
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical M9 straps, 1.6 um
 wide. The two nets alternate every 5.4 um, so each net repeats every 10.8 um,
-from x = 3.2 um (``VSS``) to x = 215.4 um. Straps left of the notch run the
+from x = 4.0 um (``VSS``) to x = 214.6 um. Straps left of the notch run the
 full height of the block, and straps under the notch stop 1 um below it. The
 straps reach 9 nm past the top and bottom edges of the bounding box
 (runs/005), so your floorplan must leave room for them.
@@ -89,8 +89,8 @@ straps reach 9 nm past the top and bottom edges of the bounding box
 =====  ===========  =============  =================  ==========
  Net    M9 straps    Full height    Under the notch    Run
 =====  ===========  =============  =================  ==========
- VDD    20           11             9                  runs/016
- VSS    20           11             9                  runs/016
+ VDD    20           11             9                  runs/020
+ VSS    20           11             9                  runs/020
 =====  ===========  =============  =================  ==========
 
 Inside the block the grid runs from the row rails on M1 and M2 through straps
@@ -102,8 +102,8 @@ ideal supply. The drop in your own grid adds to the block's.
 ======  ==================  =======  ==========
  Rail    Static drop         Limit    Run
 ======  ==================  =======  ==========
- VDD     2.16% (estimate)    3%       runs/018
- VSS     2.41% (estimate)    3%       runs/018
+ VDD     2.15% (estimate)    3%       runs/020
+ VSS     2.29% (estimate)    3%       runs/020
 ======  ==================  =======  ==========
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
@@ -127,16 +127,19 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        19,877    286.0        278.0       311.1       runs/018 (own check)
- cfg_clk    SS        203       293.7        292.0       295.0       runs/018 (own check)
- clk        TT        19,877    210.0        204.1       228.5       runs/018 (own check)
- cfg_clk    TT        203       215.0        213.2       216.0       runs/018 (own check)
- clk        FF        19,877    166.7        161.1       181.6       runs/018 (own check)
- cfg_clk    FF        203       168.7        166.6       169.7       runs/018 (own check)
+ clk        SS        19,923    296.7        245.1       317.0       runs/020 (own check)
+ cfg_clk    SS        205       291.7        289.8       293.6       runs/020 (own check)
+ clk        TT        19,923    219.7        180.8       235.9       runs/020 (own check)
+ cfg_clk    TT        205       213.2        211.5       214.4       runs/020 (own check)
+ clk        FF        19,923    175.8        144.4       191.0       runs/020 (own check)
+ cfg_clk    FF        205       166.9        165.4       168.1       runs/020 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
-reads the routed layout's SPEF and writes ``build/own/clocks.rpt``.
+reads the routed layout's SPEF and writes ``build/own/clocks.rpt``. The
+earliest ``clk`` pins belong to the product buffer's active bank, which is
+clocked one buffer ahead of the rest on purpose (specification, Clock
+trees).
 
 The constraints (``constraints/func.sdc``) assume the following for both
 clocks. Your clock network must stay within them.
@@ -232,7 +235,8 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains except the four flops of the two reset
-synchronizers. No chain mixes the two clocks. In shift mode the tester drives
+synchronizers. The 48 spare flops are on the chains too, with their D pins
+tied low, the two of the AXI4-Lite unit on the ``cfg_clk`` chain. No chain mixes the two clocks. In shift mode the tester drives
 both clock pins at 100 MHz with rising edges together, holds ``scan_en`` and
 ``scan_mode`` at 1, and changes the reset pins only while the clocks are
 stopped. ``scan_mode`` bypasses the reset synchronizers for the units, so the
@@ -241,24 +245,29 @@ synchronizers' second flops, which go on sampling the pins, so they close and
 open two edges after a pin changes, as in mission mode. In mission mode
 ``scan_en`` and ``scan_mode`` must be 0.
 
-A capture edge (``scan_en`` at 0 between shifts) is not a mode that the
-block's constraints time. In mission mode the product buffer's active bank
-(``u_search.u_pbuf.active[*]``) copies the fill bank with its hold check
-moved one cycle back, which holds because no fill register is written on a
-copy edge. A scanned-in state can open both banks' clock gates on one capture
-edge, and the copy can then race. Mask the active bank's captured bits in
-such patterns, or time capture with the full hold check on those flops.
+A capture edge (``scan_en`` at 0 between shifts) clocks the mission logic,
+with every clock gate following its own enable. The mission-mode constraints
+time every path between registers of one clock as a single-cycle path, with
+no multicycle or false path, so their hold checks hold for any state that is
+shifted in, and their setup checks hold for any capture clock up to
+1474.56 MHz. Capture therefore needs no masking, and that includes the
+product buffer's active bank. In release 1.2 the bank's copy had its hold
+check moved one cycle back, which held only in mission mode. Release 1.3
+gates the active bank in the same groups as the fill bank and removes that
+exception (specification, Clock trees). Hold the reset pins steady through
+a capture edge, because ``scan_mode`` takes the units' resets straight from
+the pins.
 
 The shift constraints (``constraints/shift.sdc``) give every port a budget of
 2 ns on each side at 100 MHz.
 
-==============================  =============  =======  ===============  ==========
- Chains                          Clock          Flops    Polarity         Run
-==============================  =============  =======  ===============  ==========
- 0 to 3, 5 to 8, 10 to 13       ``clk``        1,324    non-inverting    runs/018
- 4, 9, 14                        ``clk``        1,325    inverting        runs/018
- 15                              ``cfg_clk``    201      inverting        runs/018
-==============================  =============  =======  ===============  ==========
+==================================  =============  =======  ===============  ==========
+ Chains                              Clock          Flops    Polarity         Run
+==================================  =============  =======  ===============  ==========
+ 0 to 2, 4 to 6, 8 to 10, 12, 13     ``clk``        1,327    inverting        runs/020
+ 3, 7, 11, 14                        ``clk``        1,328    non-inverting    runs/020
+ 15                                  ``cfg_clk``    203      inverting        runs/020
+==================================  =============  =======  ===============  ==========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
 in at ``scan_in``. The chains are stitched along the clock leaves after the
@@ -271,6 +280,38 @@ The script prints each chain's length and polarity and fails if a chain
 forks, stops or leaves a scan flop out. ``make scan-shift`` shifts a pattern
 through every chain of the routed netlist in the simulator.
 
+Spare cells and the revision field
+----------------------------------
+
+The layout carries 48 groups of spare cells (816 cells), for a later fix in
+metal alone. Each group holds two inverters, a BUFx2, two NAND2, two NOR2,
+an AOI21, an OAI21, an AOI22, an OAI22, an XOR2, an XNOR2, an AO22 (the
+2-input multiplexer, with an inverter on its select), a scan flop and a
+tie-high and a tie-low cell. The spares' inputs are tied, their outputs are
+free, and every spare cell is named ``spare_<unit>_<group>_<cell>``
+(for example ``spare_axil_0_nand2_1``), so you can find a group by the unit
+it sits in. The specification (Spare cells) gives the groups of each unit.
+They are placed cells. Count them in the block's area and leakage, and
+leave them in any netlist flow at the top: they are ``dont_touch`` in the
+block's database and must stay that way.
+
+=============================  ===========  ==========
+ Figure                         Value        Run
+=============================  ===========  ==========
+ Spare cells                    816          runs/020
+ Placed cells with spares       93,481       runs/020
+ Placed cells without spares    92,665       runs/020
+=============================  ===========  ==========
+
+runs/layout_spares.png shows the groups on the routed layout.
+
+Bits 15:8 of the ``ID`` register give the version of the metal layers,
+0x01 in release 1.3. Each bit is driven by one of a side-by-side pair of
+tie cells (``u_axil.g_revision[N].u_tie.u_high`` and ``u_low``), and an
+ECO that changes the function raises the version by moving a bit's
+connection from one cell of its pair to the other in metal. Read the
+version at boot, so that software can tell the two apart.
+
 Power
 -----
 
@@ -280,16 +321,18 @@ buffer bank is used four times. Both clocks run at full rate, and the
 activity of 68.7 us of that run is applied at TT. The activity comes from a
 run without cell delays, so glitch power is left out. The macro power rests
 on the macros' typical-only Liberty views and the per-macro figures of the
-sign-off limits, so the whole figure is an estimate.
+sign-off limits, so the whole figure is an estimate. The parts split the
+sign-off's power by instance: clock buffers and clock gates, flops, the
+other cells, and the macros with the rest of the total.
 
 ===============  ==================  ==========
  Part             Power (estimate)    Run
 ===============  ==================  ==========
- Clock network    10.9 mW             runs/018
- Registers        21.2 mW             runs/018
- Logic            15.3 mW             runs/018
- Macros           80.3 mW             runs/018
- Total            127.7 mW            runs/018
+ Clock network    11.4 mW             runs/020
+ Registers        21.3 mW             runs/020
+ Logic            15.0 mW             runs/020
+ Macros           80.4 mW             runs/020
+ Total            128.1 mW            runs/020
 ===============  ==================  ==========
 
 Hand-off views
@@ -324,9 +367,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/018). runs/019 lists the
-checksums of the views of release 1.2, runs/017 those of release 1.1 and
-runs/013 those of release 1.0, so
+reads them back among its own checks (runs/020). runs/021 lists the
+checksums of the views of release 1.3, runs/019 those of release 1.2,
+runs/017 those of release 1.1 and runs/013 those of release 1.0, so
 that you can check a rebuild or a copy against them.
 
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
@@ -348,30 +391,32 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     496.6 ps    521.4 ps    521.3 ps    runs/018
- clk to res_valid     FF, early    261.4 ps    248.3 ps    248.5 ps    runs/018
+ clk to res_valid     SS, late     516.4 ps    542.3 ps    542.6 ps    runs/020
+ clk to res_valid     FF, early    254.2 ps    241.5 ps    241.6 ps    runs/020
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
-With the derate, all 14 came within 0.5 ps of the layout's, against a limit
-of 2 ps (runs/018).
+With the derate, all 14 came within 0.3 ps of the layout's, against a limit
+of 2 ps (runs/020).
 
 What is open
 ------------
 
-Release 1.2 is commit 996f00e. It is release 1.1 (commit f69aaaa, the area
-recovery of release 1.0, commit 74571aa) with a multicycle hold exception on
-the product buffer's bank copy, which takes about 3,700 hold cells out of
-the layout. Its whole sign-off passed with every own check (runs/018), and
-runs/019 records the release run on a fresh clone with the checksums of its
-views. The routed utilization is 65.6% of the L, against 63% within 3 points
-(runs/018). These points remain open:
+Release 1.3 is the base for changes in metal. It is release 1.2 (commit
+996f00e) with the bank copy's hold exception removed, the active bank gated
+in the fill bank's groups, 48 groups of spare cells, a version field from
+tie cells, and a die 0.864 um wider. Its whole sign-off passed with every
+own check (runs/020), and runs/021 records the release run on a fresh clone
+with the checksums of its views. The routed utilization is 65.7% of the L,
+against 63% within 3 points (runs/020). These points remain open:
 
 * The sign-off's mutant check still counts three mutants as survivors,
   although a unit or lane test now fails on each of them (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
   them.
-* The block holds 92,822 placed cells (82,537 synthesized), under the
-  recovery's target of 95,000 and above the plan's 82,000 for four lanes.
-* A capture edge in a scan test is not timed (see Scan).
+* The block holds 93,520 placed cells without its 816 spares (82,487
+  synthesized), under the recovery's target of 95,000 and above the plan's
+  82,000 for four lanes.
+* No change in metal of a spare cell or a revision bit has been tried on
+  the layout, so the spares' reach by the router is not yet shown.

@@ -104,6 +104,9 @@ as 0.
  0x028       ``UE_COUNT``         RO      0             headers accepted
 ==========  ===================  =======  ============  ========================================
 
+``ID`` bits 15:8 hold the version of the block's metal layers, 0x01 in
+release 1.3. A later fix made in metal alone raises it.
+
 ``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
 A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
 are ``clk``-domain levels.

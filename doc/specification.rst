@@ -539,13 +539,13 @@ registers and stored matrices, which the recovery kept at full width and
 rate (see below).
 
 Layout adds the scan flops' extra area, the port and repair buffers, the
-clock trees and the hold cells, most of them the kit's delay cells. The
-routed layout of runs/018 holds 92,822 cells, macros, taps and fill aside,
-with 2,994 hold cells among them. The copy of the product buffer's fill bank
-into its active bank is a plain register-to-register path between two gated
-subtrees. It writes the active bank only on an edge that writes no fill
-register, so its hold check is moved one cycle back, which saves about 3,700
-hold cells against runs/016.
+clock trees, the hold cells (most of them the kit's delay cells) and the
+spare cells. The routed layout of runs/020 holds 94,336 cells, macros, taps
+and fill aside, of which 816 are spares and 3,763 are hold cells. Without
+the spares it holds 93,520 cells. The copy of the product buffer's fill
+bank into its active bank is timed as an ordinary single-cycle path, and
+the clock structure that keeps its hold cells few is described under Clock
+trees.
 
 Area by unit and its recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,7 +618,7 @@ cycles of a subband. The Gram unit writes the next subband's 42 entries at
 one a cycle, which does not fit into those 14 cycles, and the lanes need the
 whole of r_2 and q_d1 from their first pair on. The banks' cost is the hold
 multiplexer on each of their 4,202 bits, which a clock gate per written entry
-and one on the copy remove.
+of the fill bank and a copy gate per entry group of the active bank remove.
 
 Lanes
 ^^^^^
@@ -691,7 +691,9 @@ steps add up to a little more than the whole, because synthesis moves a few
 hundred cells between runs. The layout gave back part of the gain as hold
 cells on the copy into the active bank (runs/015). With the copy's hold
 check moved one cycle back, the layout of runs/018 holds 92,822 cells, 17.4%
-below release 1.0 and under the target. The
+below release 1.0 and under the target. Release 1.3 meets the copy's hold
+by its clock structure instead (see Clock trees), and its layout holds
+93,520 cells without the spares (runs/020), also under the target. The
 throughput stays at 12,544 cycles a UE and the latency at 12,692 cycles,
 because no schedule changed.
 
@@ -703,23 +705,29 @@ The outline is an L. The die is the bounding box W by H, and a notch of
 has a hard placement blockage and routing blockages on every layer, with no
 rows, no grid and no pins. The core over the L is 0.7075 W H, which holds the
 cells and macros at 63% utilization (``UTILIZATION``). The floorplan step
-counts the netlist's flops at the size of their scan twins, takes a square
-die, and rounds W up to 0.432 um and H up to 2.16 um, where the rows and the
-M4 tracks meet. The notch corner is rounded down to the same
-grids, so the notch is 0.450 W by 0.653 H. The outline was set at each RTL
-freeze. Release 1.0 had a 228.528 by 228.960 um die. For release 1.1 the rule
-gives 216.864 by 218.160 um from the recovered netlist's cells, and the
-Makefile fixes it (``DIE_WIDTH`` and ``DIE_HEIGHT``).
+counts the netlist's flops at the size of their scan twins and the spare
+groups that placement adds, takes a square die, and rounds W up to 0.432 um
+and H up to 2.16 um, where the rows and the M4 tracks meet. The notch corner
+is rounded down to the same grids, so the notch is 0.450 W by 0.653 H. The
+outline was set at each RTL freeze. Release 1.0 had a 228.528 by 228.960 um
+die, and releases 1.1 and 1.2 a 216.864 by 218.160 um die from the recovered
+netlist's cells. With the spares in, a layout on that outline routed at
+66.1% (runs/020), past the bound of 66%, so for release 1.3 the rule was
+applied again with the 48 spare groups (94.5 um2) counted as part of the
+netlist. It gives 217.728 by 218.160 um, which the Makefile fixes
+(``DIE_WIDTH`` and ``DIE_HEIGHT``). The L, the notch's proportions, the pin
+edges, the supplies on M8 and M9 and the order of the macros are unchanged.
 
 ==================================  ===============================================  =====================================
  Figure                              Value                                            Run
 ==================================  ===============================================  =====================================
- Bounding box, W by H                216.864 by 218.160 um (47,311 um2)               runs/015
- Notch                               97.632 by 142.560 um, from (119.232, 75.600)     runs/015 (floorplan check)
- Core over the L                     33,393 um2                                       runs/015 (floorplan check)
- Cells at the floorplan              14,208 um2 at scan size, macros aside            runs/015 (floorplan log)
- Utilization after placement         63.9%                                            runs/015 (floorplan check)
- Utilization after routing           65.8%, against 63% within 3 points               runs/015 (own checks)
+ Bounding box, W by H                217.728 by 218.160 um (47,500 um2)               runs/020
+ Notch                               98.064 by 142.560 um, from (119.664, 75.600)     runs/020 (floorplan check)
+ Core over the L                     33,520 um2                                       runs/020 (floorplan check)
+ Cells at the floorplan              14,327 um2 at scan size with spares, macros      runs/020 (floorplan log)
+                                     aside
+ Utilization after placement         @UP@                                            runs/020 (floorplan check)
+ Utilization after routing           @UR@, against 63% within 3 points               runs/020 (own checks)
 ==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
@@ -847,12 +855,44 @@ SoC.
 
 Every storage register sits behind a clock gate of its own, and the tree
 builder balances gated subtrees only coarsely. The product buffer's copy of
-the fill bank into the active bank, 2,101 bare register-to-register paths
-between such subtrees, therefore took about 2,000 hold cells at FF. The
-active bank is written only on an edge that writes no fill register, so the
-constraints move the copy's hold check one cycle back in both modes, and
-the testbench asserts that rule on every copy (``tb/pbuf_checks.sv``). The
-layout of runs/018 has 2,994 hold cells, against 6,718 in runs/016.
+the fill bank into the active bank ends at 2,101 registers over bare
+register-to-register paths between such subtrees. With one gate on the whole active bank, its large
+subtree and the small subtrees of the fill gates ended at different times,
+and the copy took about 2,000 hold cells at FF (runs/016). The active bank
+is therefore gated in the same groups as the fill bank. Each fill gate
+(for example ``u_search.u_pbuf.g_r2[3].u_gate``) has a copy gate that clocks
+the active registers of the same entries (``g_r2[3].u_copy_gate``), so
+that each copy path runs between two subtrees of equal size. After the tree
+is built, the flow places each copy gate beside its fill gate and moves its
+clock pin onto the net that drives the fill gate's clock leaf
+(``COPY_GATE_FEED`` = above). Launch and capture clocks then share every
+buffer down to the leaf buffer, and the active bank is clocked one buffer
+ahead of the fill bank at every corner, so the bare copy paths meet hold
+without delay cells. The copy paths are bare wires, so the earlier capture
+takes little of their setup slack at SS. Fed from the leaf itself,
+the two banks ended within a few ps of each other, and hold repair still
+padded a few hundred copy paths (see the table). The copy's hold check is
+an ordinary single-cycle check in both modes, and neither constraint file
+holds a multicycle or false path between registers of one clock. The
+testbench still asserts that the active bank is written only on an edge
+that writes no fill register (``tb/pbuf_checks.sv``).
+
+======================================  =================  =================  =================  ==========
+ Copy paths at FF (2,101 endpoints)      Release 1.2        Leaf feed          Release 1.3        Run
+======================================  =================  =================  =================  ==========
+ Fill bank's mean arrival                167.9 ps           173.1 ps           181.4 ps           runs/020
+ Active bank's mean arrival              166.0 ps           173.4 ps           163.3 ps           runs/020
+ Active less fill, per path              -11.6 to +7.5 ps   -5.9 to +7.2 ps    -32.7 to -7.0 ps   runs/020
+ Worst hold slack, no exception          -4.9 ps            +14.4 ps           +21.9 ps           runs/020
+ Hold cells on the copy paths            0                  516                0                  runs/020
+ Hold cells in the layout                2,994              3,959              3,763              runs/020
+======================================  =================  =================  =================  ==========
+
+``make copy-clocks`` reports these figures on the final database. The
+release 1.2 column was read from a rebuild of its commit with the release
+1.3 constraints, which no longer move the copy's hold check, and the leaf
+column from a layout of the release 1.3 flow with ``COPY_GATE_FEED`` = leaf
+on the release 1.2 outline.
 
 Routing and cells
 ~~~~~~~~~~~~~~~~~
@@ -861,6 +901,100 @@ Signals route on M2 to M7, with M1 for pin access, and M8 and M9 carry power.
 Cells are LVT, and setup repair alone may swap in SLVT cells, on at most 28%
 of cells. After routing, no register in the lane pipeline drives more than 24
 loads, so the broadcast is a tree of registers.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a later functional fix can be
+made in metal alone. A group of 17 cells holds what a typical control or
+datapath fix needs: two inverters, a BUFx2, two NAND2, two NOR2, an AOI21,
+an OAI21, an AOI22, an OAI22, an XOR2, an XNOR2, an AO22, a scan flop
+(SDFHx1) and one tie-high and one tie-low cell for their inputs. The kit has
+no 2-input multiplexer, so the AO22 with one of the group's inverters on the
+select serves as one. All cells are LVT, at the smallest drive, because a
+fix in metal cannot resize them.
+
+The synthesized netlist holds 82,499 cells (synthesis report), so 1% is
+about 825 cells, and 48 groups give 816. That is enough for a fix of a few dozen gates in any
+unit, and it leaves every unit at least one group within a short route. The
+groups are shared among the units by their logic cells, with four times the
+weight at the control units, whose fixes are the most likely and whose logic
+is small. A unit's groups are spread over its cells by halving their
+bounding box until each part has one group, which goes to the part's median
+cell. The lanes' groups stay inside their lane's region.
+
+=====================  ==========  ========  ========  =====================
+ Unit                   Cells       Weight    Groups    Cells for a group
+=====================  ==========  ========  ========  =====================
+ Lane 0                 19,713      1         9         2,190
+ Lane 1                 19,315      1         10        1,932
+ Gram unit              16,537      1         9         1,837
+ Product buffer         15,967      1         8         1,996
+ Reciprocal             3,594       1         2         1,797
+ Rotator                2,544       1         1         2,544
+ Channel input          1,486       1         1         1,486
+ Sequencer, loader      963         4         2         482
+ AXI4-Lite registers    778         4         2         389
+ Result                 679         4         1         679
+ Event counters         449         4         1         449
+ Lane 0 argmax          122         4         1         122
+ Lane 1 argmax          128         4         1         128
+=====================  ==========  ========  ========  =====================
+
+The cells are counted at the first placement of runs/020. There, 5,436
+cells, such as the port buffers and the logic that drives only ports, reach
+no unit's register and count for no unit.
+
+The flow inserts the spares after the first global placement and holds them
+in place through the timing-driven placement. Each group is placed as a
+block of two rows, and the detailed placer makes it legal with the rest,
+after which the spares are locked. Every input is tied, to the group's
+tie-low cell for the inverters, the buffer, the NAND, AOI gates and the
+flop's D pin, and to its tie-high cell for the others, at most 19 loads a
+tie. The outputs are free, except the flop's, which drives the next scan
+input. The cells and their nets are marked ``dont_touch``, so repair, the
+ECO stage and detailed placement leave them as they are. The spare flops
+are marked only after the clock tree is built, because the tree builder
+stops on a ``dont_touch`` flop.
+
+The spare flops are clocked by ``clk`` and are on the scan chains, with
+``scan_en`` on their scan enable. The sign-off's scan checks want every
+flop on a chain, and a spare flop that an ECO later uses is then already
+scanned, so the fix changes no chain. Their D pins are tied low, so each
+captures 0 in a scan test. The equivalence proof takes registers free, not
+paired one to one, so the spare flops, which drive only their chains,
+change nothing there.
+
+==================================  ====================  ==========
+ Figure                              Value                 Run
+==================================  ====================  ==========
+ Spare cells                         816 (0.86%)           runs/020
+ Placed cells with spares            94,336                runs/020
+ Placed cells without spares         93,520                runs/020
+ Widest group                        3.8 um                runs/020
+==================================  ====================  ==========
+
+``make spares`` counts the spares by type and unit region on the final
+layout and draws them (runs/layout_spares.png).
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 15:8 of the ``ID`` register hold the version, 0x01 in this release.
+Each bit comes from a ``revision_tie`` cell that holds one kept tie-high
+and one kept tie-low cell (``u_axil.g_revision[N].u_tie.u_high`` and
+``u_low``). Only the cell of the bit's value drives the bit's net, which
+runs to the read multiplexer, and the other cell's output is left free.
+Synthesis keeps both cells and does not fold the constant into the
+multiplexer, and the flow places the free cell right beside the driving
+one and marks both, and the bit's net, ``dont_touch``.
+
+To change the version in an ECO, you change, for each bit that flips, the
+connection of its net from the output pin of the driving tie cell to the
+output pin of its neighbour. That is a change of M1 and the via above it at
+the two cells, and no cell moves. Raise the version with every ECO that
+changes the function, so that software can tell the two apart from the
+``ID`` register.
 
 Sign-off
 --------
@@ -871,8 +1005,9 @@ scripts cover what the sign-off command does not measure: utilization over
 the L-shaped core, SLVT share, lane-register fanout after routing, the
 18-cycle latency in a gate-level run, pin sides, keep-outs, macro
 orientation, chains and routing layers, clock skew and insertion delay, a
-shift simulation through every chain, a four-state reset simulation and a
-read-back of the hand-off views. The macros' Liberty views are typical only,
+shift simulation through every chain, a four-state reset simulation, the
+spare cells and the revision field's tie pairs, and a read-back of the
+hand-off views. The macros' Liberty views are typical only,
 so every figure that rests on them is an estimate.
 
 The closing sign-off is recorded in runs/012, on the layout with the scan

@@ -10,36 +10,38 @@ macros (two per lane), and the SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout of runs/018 with its cells coloured by unit: the
+The picture shows the routed layout of runs/020 with its cells coloured by unit: the
 channel buffers and front end in the left column, the product buffer at the
 inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
-Release 1.2 is commit 996f00e, release 1.1 with a multicycle hold exception
-on the product buffer's bank copy, which brings the placed cells under the
-area recovery's target. On a fresh clone of that commit,
-`make signoff SIGNOFF_ARGS=--release` rebuilt the layout and the hand-off
-views, gave SIGNOFF PASS with the sign-off command's release bars, and every
-own check passed (runs/019). signoff/pending is empty. The figures below come
-from the whole sign-off of the same design (runs/018), which the release run
-repeated, unless the last column names another run.
+Release 1.3 is the base for changes in metal. It carries 816
+spare cells, a version field in the `ID` register that a change in metal
+can rewrite, and a product buffer whose bank copy meets hold by its clock
+structure, with no timing exception between registers in either mode. On a
+fresh clone of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt
+the layout and the hand-off views, gave SIGNOFF PASS with the sign-off
+command's release bars, and every own check passed (runs/021).
+signoff/pending is empty. The figures below come from the whole sign-off of
+the same design (runs/020), which the release run repeated, unless the last
+column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +13.0 ps at SS, hold +13.2 ps at FF, in both modes | runs/018 |
-| Config clock | 737.28 MHz, in phase with `clk` | trees 286.0 ps and 293.7 ps at SS, gap 7.7 ps (limit 20) | runs/018 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 10.4 ps | runs/018 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/018 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) at SS, 5% OCV | setup +22.6 ps at SS, hold +7.3 ps at FF, in both modes | runs/020 |
+| Config clock | 737.28 MHz, in phase with `clk` | trees 296.7 ps and 291.7 ps at SS, gap 5.0 ps (limit 20) | runs/020 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 29.8 ps (limit 33.9) | runs/020 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles | runs/020 (bench) |
 | Lanes | 2 to 4 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | runs/018 (own check) |
-| Cells | about 82,000 placed | 82,537 synthesized, 92,822 placed | runs/018 |
-| Utilization | 63% at RTL freeze | 65.6% routed | runs/018 (own check) |
-| Die area | at most 52,324 um2 | 47,311 um2 (216.864 x 218.160 um) | runs/018 |
-| SLVT share | at most 28% of cells | 15.13% | runs/018 (own check) |
-| Static IR drop | at most 3% per rail | 2.16% on VDD, 2.41% on VSS (estimate) | runs/018 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/018 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/018 |
-| Power | -- | 127.7 mW over the sustained workload (estimate) | runs/018 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | runs/020 (own check) |
+| Cells | about 82,000 placed | 82,487 synthesized, 93,520 placed and 816 spares | runs/020 |
+| Utilization | 63% at RTL freeze | 65.7% routed, spares included | runs/020 (own check) |
+| Die area | at most 52,324 um2 | 47,500 um2 (217.728 x 218.160 um) | runs/020 |
+| SLVT share | at most 28% of cells | 10.24% | runs/020 (own check) |
+| Static IR drop | at most 3% per rail | 2.15% on VDD, 2.29% on VSS (estimate) | runs/020 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 7 on the broadcast registers | runs/020 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | runs/020 |
+| Power | -- | 128.1 mW over the sustained workload (estimate) | runs/020 |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -52,19 +54,28 @@ interferer channels rotated in place. The specification's section on area by
 unit and its recovery gives the plan, its review (doc/design_review.rst) and
 the result. Release 1.2 keeps that RTL and moves the hold check of the
 product buffer's bank copy one cycle back, proved by assertions in the
-testbench (runs/018). That takes about 3,700 hold cells out of the layout.
+testbench (runs/018). That takes about 3,700 hold cells out of the layout,
+but holds in mission mode only. Release 1.3 removes that exception and
+gates the active bank in the same groups as the fill bank, with each copy
+gate fed one buffer ahead of its fill gate, so the copy meets hold in every
+mode without hold cells. It adds 48 groups of spare cells and a version
+field from tie cells for changes in metal, and widens the die by 0.864 um
+to hold the spares at the utilization rule (runs/020, specification, Clock
+trees, Spare cells and Revision field).
 
-| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
-|---|---|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 |
-| Placed cells | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 |
-| Power | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 |
-| Worst setup slack, SS | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 |
+| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run |
+|---|---|---|---|---|---|---|---|---|
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 |
+| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 |
+| Power | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 |
+| Worst setup slack, SS | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 |
+| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 |
+| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 |
 
 Release 1.0 is commit 74571aa. It still builds from its own commit, with the
 outline and scripts it had. In a fresh clone of this repository run:
@@ -76,14 +87,15 @@ and `make signoff SIGNOFF_ARGS=--release` signs it off as runs/013 did.
 
 Release 1.1 is commit f69aaaa and builds in the same way (runs/017).
 
+Release 1.2 is commit 996f00e and builds in the same way (runs/019).
+
 What is open:
 
-- The placed cells, 92,822, are under the recovery's target of 95,000 but
-  above the plan's 82,000 for four lanes. Release 1.1 missed the target by
-  1,132 cells, because the bank copy was padded with hold cells.
-- A capture edge of a scan test is not timed, and the bank copy's exception
-  holds in mission mode only. doc/integration.rst (Scan) says how to treat
-  the active bank in test patterns.
+- The placed cells, 93,520 without the spares, are under the recovery's
+  target of 95,000 but above the plan's 82,000 for four lanes. The hold
+  cells swing by several hundred between layouts of one netlist.
+- The spare cells are not yet proven usable by a change in metal: no metal
+  change of a spare or a revision bit was tried on the layout.
 - With `LANES` = 4 the recovered RTL synthesizes to 116,528 cells, above the
   110,000 at which the sign-off run fits one level, and at 63% it would need
   about 14% more core than the release 1.0 outline holds (specification, Lane
@@ -98,9 +110,9 @@ What is open:
 
 `make views` builds the hand-off views from the final database into
 build/tpmi_sel/views, and `make views-check` reads each one back
-(runs/011). doc/integration.rst is the integrator's guide, and runs/019
-gives the checksums of the views of release 1.2 (runs/017 those of 1.1 and
-runs/013 those of 1.0).
+(runs/011). doc/integration.rst is the integrator's guide, and runs/021
+gives the checksums of the views of release 1.3 (runs/019 those of 1.2,
+runs/017 those of 1.1 and runs/013 those of 1.0).
 
 | View | File |
 |---|---|
@@ -114,11 +126,13 @@ runs/013 those of 1.0).
 
 ## RTL freeze
 
-The RTL of release 1.1 was frozen at commit c6be27e, and the outline at
-a9754ff: a 216.864 x 218.160 um bounding box (47,311 um2, a 97.632 x 142.560
-um notch, 33,393 um2 of core over the L), which the Makefile fixes
-(`DIE_WIDTH`, `DIE_HEIGHT`). Release 1.0 was frozen at befa3c2 with a 228.528
-x 228.960 um outline.
+The outline of release 1.3 was set at dd1b0e6 by the 63% rule with the
+spare groups counted: a 217.728 x 218.160 um bounding box (47,500 um2, a
+98.064 x 142.560 um notch, 33,520 um2 of core over the L), which the
+Makefile fixes (`DIE_WIDTH`, `DIE_HEIGHT`). The RTL of release 1.1 was
+frozen at commit c6be27e with a 216.864 x 218.160 um outline (a9754ff),
+which release 1.2 kept. Release 1.0 was frozen at befa3c2 with a 228.528 x
+228.960 um outline.
 
 ## Using it
 
@@ -134,7 +148,9 @@ and equivalence tools. tools/README.rst names them and the step each one
 runs.
 
 Build the layout from the sources with `make gds` (about five minutes on
-eight threads). The flow's stages are synthesis, floorplan, placement, clock
+eight threads). `make spares-picture` draws the spare cells
+(runs/layout_spares.png), and `make copy-clocks` reports the clock arrivals
+and hold of the product buffer's bank copy. The flow's stages are synthesis, floorplan, placement, clock
 tree (which also restitches the scan chains by clock leaf), routing, an ECO
 on the extracted routed layout (flow/eco.tcl, which reports each edit and
 makes none when nothing is left to fix) and the final database, each saved
@@ -187,6 +203,7 @@ or database and passes only if every check rejects it.
 | `lane-fanout` | Loads of every register in the lanes and of the broadcast registers that feed them | 24 |
 | `latency` | Cycles from a subband's broadcast to its score write at the accumulator macros, and from the last beat to `res_valid`, in the directed test on the RTL and on the routed netlist | 18, and equal |
 | `clock-tree` | Insertion delay and skew of `clk` and `cfg_clk` at SS, TT and FF, and the gap between the two trees | 20 ps |
+| `spares` | Spare cells by type and unit region, each group's 17 cells kept together, and the revision field's tie cells side by side in one row | the plan's mix, 48 groups |
 | `views-check` | The hand-off views read back: the abstract against the layout's pins and the notch, the models in the router against the layout's port timing, the netlist through the reset bench | 2 ps |
 
 The block is flat, so flat timing across a hierarchy does not apply and has
