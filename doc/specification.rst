@@ -957,8 +957,9 @@ ECO stage and detailed placement leave them as they are. The spare flops
 are marked only after the clock tree is built, because the tree builder
 stops on a ``dont_touch`` flop.
 
-The spare flops are clocked by ``clk`` and are on the scan chains, with
-``scan_en`` on their scan enable. The sign-off's scan checks want every
+The spare flops are on the scan chains, with ``scan_en`` on their scan
+enable. Those of the AXI4-Lite unit are clocked by ``cfg_clk`` and the
+others by ``clk``. The sign-off's scan checks want every
 flop on a chain, and a spare flop that an ECO later uses is then already
 scanned, so the fix changes no chain. Their D pins are tied low, so each
 captures 0 in a scan test. The equivalence proof takes registers free, not

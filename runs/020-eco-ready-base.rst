@@ -34,8 +34,10 @@ removed.
 ===================================  =================  ================  =================
 
 ``make copy-clocks`` gave each column on the final database. Release 1.2
-was rebuilt from its commit 5d4aea6 and read with the new constraints, so
-its hold slack is what the exception had hidden. r14 is the release 1.3
+was rebuilt from 5d4aea6, whose design is that of its release commit
+996f00e, and read with the new constraints, so its hold slack is what the
+exception had hidden. The rebuild held the 2,994 hold cells of runs/018, so
+release 1.2 still builds from its commit. r14 is the release 1.3
 flow with the leaf feed on the release 1.2 outline.
 
 The 48 spare groups (816 cells) go in after the first global placement
@@ -48,6 +50,31 @@ legalization, sets the free cell into that site and locks both. The spares
 check, extended there to the group mix and the pairs, rejects all eight
 pairs of the f05f224 layout and passes this one. The AXI4-Lite unit's spare
 flops now take ``cfg_clk``.
+
+``make spares`` on this run's layout counted them so (runs/layout_spares.png
+shows the groups)::
+
+    cell                      count      unit region              groups  cells
+    AO22x1_ASAP7_75t_L           48      lane1                        10    170
+    AOI21x1_ASAP7_75t_L          48      gram                          9    153
+    AOI22x1_ASAP7_75t_L          48      lane0                         9    153
+    BUFx2_ASAP7_75t_L            48      pbuf                          8    136
+    INVx1_ASAP7_75t_L            96      axil                          2     34
+    NAND2x1_ASAP7_75t_L          96      recip                         2     34
+    NOR2x1_ASAP7_75t_L           96      sequencer                     2     34
+    OAI21x1_ASAP7_75t_L          48      chan_in                       1     17
+    OAI22x1_ASAP7_75t_L          48      counters                      1     17
+    SDFHx1_ASAP7_75t_L           48      lane0_argmax                  1     17
+    TIEHIx1_ASAP7_75t_L          48      lane1_argmax                  1     17
+    TIELOx1_ASAP7_75t_L          48      result                        1     17
+    XNOR2x1_ASAP7_75t_L          48      rotator                       1     17
+    XOR2x1_ASAP7_75t_L           48
+    total                       816
+    placed cells 94336, without spares 93520, spares 816 (0.86%)
+    widest group 3.8 um between cell origins
+
+It also found the two tie cells of each revision bit 0.162 um apart, one
+cell's width, in one row.
 
 With the spares in, layout r14 on the release 1.2 outline routed at 66.1%,
 past the utilization bound. dd1b0e6 applies the 63% rule again with the
@@ -165,5 +192,6 @@ Not checked and failed on the way
   all nine failing inputs were rejected on this layout.
 * A rebuild from the same flow scripts, in the trial sign-off, differed
   from the layout before it in the ECO's hold cells (fast-corner setup
-  163.9 against 163.6 ps). The cause was not found, so the release run
-  below may not repeat this layout's DEF exactly.
+  163.9 against 163.6 ps). The earlier build had run while the Makefile
+  was being edited, which is the likely cause, but that was not proven.
+  The release run (runs/021) repeated this run's final DEF exactly.

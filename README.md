@@ -15,7 +15,7 @@ channel buffers and front end in the left column, the product buffer at the
 inner corner of the L, and the two lanes with their accumulators along the
 bottom edge. runs/layout_units.png is a larger copy.
 
-Release 1.3 is the base for changes in metal. It carries 816
+Release 1.3 is commit 057e28a, the base for changes in metal. It carries 816
 spare cells, a version field in the `ID` register that a change in metal
 can rewrite, and a product buffer whose bank copy meets hold by its clock
 structure, with no timing exception between registers in either mode. On a
@@ -87,7 +87,9 @@ and `make signoff SIGNOFF_ARGS=--release` signs it off as runs/013 did.
 
 Release 1.1 is commit f69aaaa and builds in the same way (runs/017).
 
-Release 1.2 is commit 996f00e and builds in the same way (runs/019).
+Release 1.2 is commit 996f00e and builds in the same way (runs/019). Its
+layout was rebuilt from 5d4aea6, which holds the same design, for the
+comparison in runs/020 and came out with runs/018's 2,994 hold cells.
 
 What is open:
 
@@ -169,18 +171,18 @@ CI runs the same command through `.ci/run` in a fresh clone. The script
 installs any missing Debian package, checks that the tools are on the path
 and calls `make ci`. Every step runs even after one fails, the target fails
 at the end, and the summary goes to build/ci/summary.txt. A clean run of
-commit 996f00e passed all eight steps in 13 minutes on 15 cores.
+commit 057e28a passed all eight steps in 15 minutes on 15 cores.
 
 | Step | Target | What it checks | Time |
 |---|---|---|---|
-| Model | `ci-model` | The reference model's self-test | 2 s |
-| Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage | 5 min |
-| Layout | `ci-flow` | The flow at full size through routing and GDS | 3 min |
-| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners unless signoff/pending lists it | 6 s |
-| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 1 min |
-| Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.5 min |
+| Model | `ci-model` | The reference model's self-test | 3 s |
+| Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage | 7.5 min |
+| Layout | `ci-flow` | The flow at full size through routing and GDS | 3.5 min |
+| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners unless signoff/pending lists it | 10 s |
+| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 40 s |
+| Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 3 min |
 | Floorplan | `check-floorplan` | Utilization over the L-shaped core, the notch, pin sides, macros, keep-outs, scan chains, routing layers and lane density | 1 s |
-| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 2 s |
+| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 1 s |
 
 `make equiv-steps` proves the same in two steps, the synthesized netlist
 against the RTL and the routed netlist against the synthesized one register
