@@ -166,7 +166,7 @@ clock-tree-fails:
 # spare cells: count by type and unit region, the groups kept together, the spares in use against
 # the plan of a metal change (none without one), the revision field's value, and their picture
 SPARES_USED ?=
-REVISION    ?= 0x01
+REVISION    ?= 0x02
 SPARE_CHECK = python3 flow/spare_picture.py --lef $(CELL_LEFS) $(MACRO_LEFS) --groups $(SPARE_GROUPS)
 spares:
 	@mkdir -p $(OWN_DIR)
