@@ -29,6 +29,11 @@ export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 export SLOW_LIBS  := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
 export FAST_LIBS  := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
 export SDC_FUNC   := $(abspath constraints/func.sdc)
+# Core period of the speed grade, in ps, which the constraints read. The layout is closed at the
+# faster grade (1597.44 MHz) and signed off at both; CORE_PERIOD=678.168 gives the base grade.
+CORE_PERIOD_BASE := 678.168
+CORE_PERIOD_FAST := 626.001
+export CORE_PERIOD ?= $(CORE_PERIOD_FAST)
 
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and the others follow the kit's own list.
@@ -87,9 +92,10 @@ LOGS    = $(BUILD_DIR)/logs
 FLOW_COMMON := flow/load.tcl flow/save.tcl $(SDC_FUNC) tools/pnr_hooks.tcl
 
 # content stamps: a stamp is rewritten only when the hash of its inputs and settings changes
+# The grade's period is a setting of every stage, since each reads the constraints.
 define stamp
 	@mkdir -p $(STAMP)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); printf '%s\n' '$(2)' 'CORE_PERIOD $(CORE_PERIOD)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: $(notdir $@) inputs changed"; fi
 endef
 
@@ -102,7 +108,7 @@ define run_stage
 endef
 SHELL := /bin/bash
 
-.PHONY: spares-picture copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
+.PHONY: grade-timing spares-picture copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -127,21 +133,21 @@ $(STAMP)/synth: FORCE
 $(BUILD_DIR)/synth.v: $(STAMP)/synth
 	$(call run_stage,synth,$(SYNTH_RUN))
 
-$(STAMP)/floorplan: FORCE
+$(STAMP)/floorplan: FORCE $(BUILD_DIR)/synth.v
 	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl flow/spares.tcl $(FLOW_COMMON),\
 	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION) $(SPARE_GROUPS))
-$(STAMP)/place: FORCE
+$(STAMP)/place: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
-$(STAMP)/cts: FORCE
+$(STAMP)/cts: FORCE $(BUILD_DIR)/place.odb
 	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
-$(STAMP)/route: FORCE
+$(STAMP)/route: FORCE $(BUILD_DIR)/cts.odb
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
-$(STAMP)/eco: FORCE
+$(STAMP)/eco: FORCE $(BUILD_DIR)/route.odb
 	$(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(ECO_HOLD_MARGIN) $(HOLD_CELLS))
-$(STAMP)/final: FORCE
+$(STAMP)/final: FORCE $(BUILD_DIR)/eco.odb
 	$(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl flow/balance.tcl $(FLOW_COMMON),)
 
-# each stage starts from the database of the one before
+# each stage starts from the database of the one before, which its stamp hashes once it is built
 $(BUILD_DIR)/floorplan.odb: $(STAMP)/floorplan $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/place.odb: $(STAMP)/place $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/cts.odb: $(STAMP)/cts $(BUILD_DIR)/place.odb
@@ -161,6 +167,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	  --def $(BUILD_DIR)/final.def --gds $(CELL_GDS) --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
 	  2>&1 | tee $(LOGS)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
+# setup slack by path class at the grade's period, from a routed stage's SPEF or, with
+# GRADE_SPEF=placement, from a placed stage's estimated wires
+GRADE_STAGE ?= final
+GRADE_SPEF  ?= $(BUILD_DIR)/$(GRADE_STAGE).spef
+GRADE_OUT   ?= $(BUILD_DIR)/reports/grade_$(GRADE_STAGE)_$(CORE_PERIOD)
+grade-timing:
+	env TIMING_DB=$(BUILD_DIR)/$(GRADE_STAGE).odb TIMING_SPEF=$(GRADE_SPEF) TIMING_OUT=$(GRADE_OUT) \
+	  $(PNR_RUN) scripts/grade_timing.tcl > $(BUILD_DIR)/logs/grade_$(GRADE_STAGE).log 2>&1 || \
+	  { tail -5 $(BUILD_DIR)/logs/grade_$(GRADE_STAGE).log; exit 1; }
+	python3 scripts/timing_classes.py $(GRADE_OUT)
+
 # clock arrivals, hold slack and hold cells of the product buffer's bank copy
 COPY_STAGE ?= final
 copy-clocks:
@@ -171,15 +188,20 @@ copy-clocks:
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	env PICTURE_STAGE=$* $(VIEW_RUN) -log $(LOGS)/$*.picture.log flow/picture.tcl
 
-# hand-off views: LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of each mode and GDS
+# hand-off views: LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of each grade
+# and mode, and GDS
+BASE_GRADE := VIEW_GRADE=tpmi_sel CORE_PERIOD=$(CORE_PERIOD_BASE)
+FAST_GRADE := VIEW_GRADE=tpmi_sel_1597 CORE_PERIOD=$(CORE_PERIOD_FAST)
 SDC_SHIFT := $(abspath constraints/shift.sdc)
 VIEWS_DIR  = $(BUILD_DIR)/views
 VIEWS_INPUTS ?= $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 views: $(VIEWS_INPUTS) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	env VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
-	env VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
-	env VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/views.tcl
+	env $(BASE_GRADE) VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
+	env $(BASE_GRADE) VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
+	env $(BASE_GRADE) VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/views.tcl
+	env $(FAST_GRADE) VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(PNR_RUN) flow/views.tcl
+	env $(FAST_GRADE) VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/views.tcl
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/tpmi_sel.spef
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/tpmi_sel.gds
 	echo "LANES $$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/tpmi_sel.sv)" > $(VIEWS_DIR)/lanes.txt
@@ -194,7 +216,7 @@ views-check:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) || status=1; \
 	for corner in slow fast; do for source in views layout; do \
 	  echo "views-check: $$source at the $$corner corner in the router"; \
-	  env VIEW_CORNER=$$corner VIEW_SOURCE=$$source VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef ARCS_DIR=$(VIEWS_CHECK) \
+	  env $(BASE_GRADE) VIEW_CORNER=$$corner VIEW_SOURCE=$$source VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef ARCS_DIR=$(VIEWS_CHECK) \
 	    $(PNR_RUN) scripts/read_views.tcl > $(VIEWS_CHECK)/read_$${source}_$$corner.log 2>&1 || status=1; \
 	  grep "^read views: \(PASS\|FAIL\|wrote\)" $(VIEWS_CHECK)/read_$${source}_$$corner.log || status=1; \
 	done; done; \
@@ -221,7 +243,7 @@ views-check-fails:
 	grep -A1 "FAIL" $(VIEWS_CHECK)/bad/notch_pin.log; \
 	grep -q "FAIL notch" $(VIEWS_CHECK)/bad/notch_pin.log && grep -q "FAIL pins_def" $(VIEWS_CHECK)/bad/notch_pin.log || \
 	  { echo "views-check-fails: FAILED, the moved pin was not named"; status=1; }; \
-	env VIEW_CORNER=slow VIEW_SOURCE=views VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef VIEW_LIB=$(VIEWS_DIR)/tpmi_sel_fast.lib \
+	env $(BASE_GRADE) VIEW_CORNER=slow VIEW_SOURCE=views VIEW_LEF=$(VIEWS_DIR)/tpmi_sel.lef VIEW_LIB=$(VIEWS_DIR)/tpmi_sel_fast.lib \
 	  ARCS_DIR=$(VIEWS_CHECK)/bad $(PNR_RUN) scripts/read_views.tcl > $(VIEWS_CHECK)/bad/read_fast_as_slow.log 2>&1; \
 	cp $(VIEWS_CHECK)/arcs_layout_slow.txt $(VIEWS_CHECK)/bad/ || status=1; \
 	if python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(BUILD_DIR) --arcs $(VIEWS_CHECK)/bad \
@@ -263,5 +285,3 @@ include ci.mk
 # own sign-off checks
 include signoff.mk
 
-# metal-only ECO of release 1.4
-include eco.mk

@@ -9,8 +9,7 @@ CI_PLACED ?= place
 CI_CONFIG := signoff/$(DESIGN).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_MODES  ?= func shift
-CI_STEPS  := ci-model ci-signoff ci-eco ci-flow check-flow equiv ci-eco-flow eco-equiv ci-early check-floorplan \
-             check-floorplan-fails
+CI_STEPS  := ci-model ci-signoff ci-flow check-flow equiv ci-early check-floorplan check-floorplan-fails
 
 # equivalence in mission mode: both clocks, scan held off, scan outputs out of the comparison
 # Both resets are held for 8 ticks, which covers the minimum of 4 cycles of cfg_clk.
@@ -49,17 +48,6 @@ ci-model:
 # sources, bench and mutants; a run empties its own folder
 ci-signoff:
 	signoff run $(CI_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff
-
-# release 1.4: the change applied to a copy of the sources, and the changed bench's runs on it
-CI_ECO_CHECKS ?= lock,design,bench
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/$(ECO_NAME).toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_eco1
-
-# release 1.4's metal change on the layout just built, which stops unless that layout is release
-# 1.3's, a cell changed or the route left a violation
-ci-eco-flow:
-	$(MAKE) --no-print-directory eco-layout
 
 # layout at full size, as far as the flow goes
 ci-flow:

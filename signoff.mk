@@ -10,8 +10,9 @@ export CELL_KIT := $(PLATFORM_DIR)/verilog/stdcell
 export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACRO_LIBS)
 
 SIM_MACROS  := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
-OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency clock-tree spares views-check
-OWN_FAILS   := $(addsuffix -fails,$(OWN_CHECKS))
+OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency latency-1597 clock-tree clock-tree-1597 \
+               spares views-check
+OWN_FAILS   := $(addsuffix -fails,$(filter-out %-1597,$(OWN_CHECKS)))
 BAD         := $(OWN_DIR)/bad
 
 .PHONY: signoff-own signoff-own-fails own-netlist $(OWN_CHECKS) $(OWN_FAILS)
@@ -127,7 +128,11 @@ lane-fanout-fails:
 
 # hypothesis pipeline and end-to-end latency in a gate-level run
 latency:
-	env SIM=$(SIM) scripts/check_latency.sh $(SIGNOFF_NETLIST) $(OWN_DIR)/latency
+	env SIM=$(SIM) CORE_PERIOD=$(CORE_PERIOD_BASE) scripts/check_latency.sh $(SIGNOFF_NETLIST) $(OWN_DIR)/latency
+
+# the same at the faster grade's period
+latency-1597:
+	env SIM=$(SIM) CORE_PERIOD=$(CORE_PERIOD_FAST) scripts/check_latency.sh $(SIGNOFF_NETLIST) $(OWN_DIR)/latency_1597
 
 # A result valid one cycle late, and a lane that writes its scores one cycle late, must fail.
 latency-fails:
@@ -150,7 +155,14 @@ latency-fails:
 # clock insertion delay and skew at every corner
 clock-tree:
 	@mkdir -p $(OWN_DIR)
-	env CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_REPORT=$(OWN_DIR)/clocks.rpt $(OWN_RUN) scripts/report_clocks.tcl
+	env CORE_PERIOD=$(CORE_PERIOD_BASE) CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_REPORT=$(OWN_DIR)/clocks.rpt \
+	  $(OWN_RUN) scripts/report_clocks.tcl
+
+# the same with the faster grade's constraints
+clock-tree-1597:
+	@mkdir -p $(OWN_DIR)
+	env CORE_PERIOD=$(CORE_PERIOD_FAST) CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_REPORT=$(OWN_DIR)/clocks_1597.rpt \
+	  $(OWN_RUN) scripts/report_clocks.tcl
 
 # A cfg_clk tree eight buffers late must fail.
 clock-tree-fails:
@@ -205,18 +217,16 @@ spares-fails:
 	fi; grep "FAIL" $(BAD)/revision_apart.log
 	@echo "spares-fails: PASSED, the check rejected a moved spare cell, a missing group, missing inverters and a split revision pair"
 
-# whole sign-off from the sources: release 1.3's layout to GDS and its hand-off views, the metal
-# change of release 1.4 on that layout with its own views, then the sign-off command and the own
-# checks on each, one after the other
+# whole sign-off from the sources: the layout to GDS and its hand-off views, then the sign-off command
+# at each grade on that one layout and the own checks, those that read the period at each grade
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: gds views eco-synth eco-views
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1597
+signoff: gds views
 	@status=0; \
-	echo "signoff: release 1.3, $(DESIGN)"; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config"; \
+	  signoff run signoff/$$config.toml -j 4 --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-own || status=1; \
-	echo "signoff: release 1.4, $(ECO_NAME)"; \
-	signoff run signoff/$(ECO_NAME).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-own || status=1; \
 	exit $$status

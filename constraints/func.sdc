@@ -1,13 +1,21 @@
 # TPMI selector, mission mode
 # Times in ps, capacitance in fF.
 
+# speed grade
+# The grade's core period comes from the environment: 678.168 ps at 1474.56 MHz (48 times the 30.72 MHz
+# sample clock) or 626.001 ps at 1597.44 MHz (52 times). One layout is signed off at both.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "func.sdc: set CORE_PERIOD to the grade's core period in ps (678.168 or 626.001)"
+}
+set core_period $::env(CORE_PERIOD)
+
 # core clock
-create_clock -name clk -period 678.168 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # configuration clock
 # cfg_clk is clk divided by two in the SoC and rises with it at time 0, so paths between the two are
 # ordinary single-cycle paths and are timed as such.
-create_clock -name cfg_clk -period 1356.336 [get_ports cfg_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -77,9 +85,9 @@ set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]
 # asynchronous resets
 # rst_n is sampled on assertion and release by the two flops of the core reset synchronizer, so only
 # the delay of its wire to the first flop is bounded.
-set_max_delay 678.168 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The pin is asynchronous to clk and is taken by a synchronizer, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n enters through the configuration reset synchronizer in the same way.
-set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]

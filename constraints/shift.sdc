@@ -1,6 +1,13 @@
 # TPMI selector, scan shift
 # Times in ps, capacitance in fF.
 
+# speed grade
+# The reset pins keep the bound of the grade's core period (see func.sdc).
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "shift.sdc: set CORE_PERIOD to the grade's core period in ps (678.168 or 626.001)"
+}
+set core_period $::env(CORE_PERIOD)
+
 # tester clocks
 # The tester drives both clock ports at 100 MHz, rising together.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -49,10 +56,10 @@ set_output_delay {*}$config -min 0 $config_out
 # asynchronous resets
 # rst_n is asserted asynchronously and, with the synchronizer bypassed, reaches the flops' synchronous
 # reset logic; it is bounded like in mission mode and needs no hold check.
-set_max_delay 678.168 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The reset changes only while the clocks are stopped, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n gets the same bound as rst_n.
-set_max_delay 678.168 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n changes only while the clocks are stopped too.
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -61,6 +61,9 @@ for cell in merged.each_cell():
         print(f"gds: error: {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(args.out)
+# Leave the write time out of the library header, so that two builds give one checksum.
+save = kdb.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(args.out, save)
 print(f"gds: wrote {args.out} with {merged.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

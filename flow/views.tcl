@@ -3,9 +3,11 @@
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# the grade's name: tpmi_sel at the base clock, tpmi_sel_1597 at the faster one
+set grade $::env(VIEW_GRADE)
 set views $build/views
 file mkdir $views
-puts "views: $corner corner, $mode mode started"
+puts "views: $grade, $corner corner, $mode mode started"
 
 # kit views of this corner alone, so that the timing model takes no delay of another
 read_lef $::env(TECH_LEF)
@@ -37,8 +39,14 @@ if {$mode eq "shift"} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-write_sdc $views/tpmi_sel_$mode.sdc
-puts "views: wrote $views/tpmi_sel_$mode.sdc"
+write_sdc $views/${grade}_$mode.sdc
+puts "views: wrote $views/${grade}_$mode.sdc"
+
+# Stop here for the faster grade, whose only own views are its constraints: the timing models hold
+# no period, and the layout, abstract and netlist are shared.
+if {$grade ne "tpmi_sel"} {
+  return
+}
 
 # timing model of the mission mode
 if {$mode eq "func"} {

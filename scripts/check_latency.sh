@@ -4,7 +4,8 @@
 netlist=$1
 folder=$2
 sim=${SIM:-tools/sim.sh}
-period=0.678168
+# the bench's clock period in ns, from the grade's core period in ps
+period=$(awk -v ps="${CORE_PERIOD:-678.168}" 'BEGIN { printf "%.6f", ps / 1000 }')
 limit=18
 mkdir -p "$folder"
 if [ ! -r "$netlist" ]; then

@@ -30,8 +30,11 @@ ARC_NAMES = {
     "wdata_at_cfg_clk": "s_axil_wdata at cfg_clk (worst bit)",
 }
 SUPPLY_LAYER = "M9"
-MODES = {"func": {"clk": 678.168, "cfg_clk": 1356.336, "scan_en": "0"},
-         "shift": {"clk": 10000.0, "cfg_clk": 10000.0, "scan_en": "1"}}
+# constraints of each grade and mode, by file name
+MODES = {"tpmi_sel_func": {"clk": 678.168, "cfg_clk": 1356.336, "scan_en": "0"},
+         "tpmi_sel_shift": {"clk": 10000.0, "cfg_clk": 10000.0, "scan_en": "1"},
+         "tpmi_sel_1597_func": {"clk": 626.001, "cfg_clk": 1252.002, "scan_en": "0"},
+         "tpmi_sel_1597_shift": {"clk": 10000.0, "cfg_clk": 10000.0, "scan_en": "1"}}
 
 failures = 0
 
@@ -269,7 +272,8 @@ def main():
 
     # read the views and the layout
     missing = [name for name in ["tpmi_sel.lef", "tpmi_sel.v", "tpmi_sel.spef", "tpmi_sel.gds", "tpmi_sel_slow.lib",
-                                 "tpmi_sel_fast.lib", "tpmi_sel_func.sdc", "tpmi_sel_shift.sdc", "lanes.txt"]
+                                 "tpmi_sel_fast.lib", "tpmi_sel_func.sdc", "tpmi_sel_shift.sdc",
+                                 "tpmi_sel_1597_func.sdc", "tpmi_sel_1597_shift.sdc", "lanes.txt"]
                if not os.path.isfile(os.path.join(views, name))]
     result("files", not missing, f"{9 - len(missing)} of 9 views in {views}")
     if missing:
@@ -374,9 +378,9 @@ def main():
     result("spef", design is not None and design.group(1) == "tpmi_sel" and same,
            f"design {design.group(1) if design else None}, {'same as' if same else 'differs from'} the layout's")
 
-    # constraints of each mode
+    # constraints of each grade and mode
     for mode, expected in MODES.items():
-        text = open(os.path.join(views, f"tpmi_sel_{mode}.sdc")).read()
+        text = open(os.path.join(views, f"{mode}.sdc")).read()
         problems = []
         for clock in ("clk", "cfg_clk"):
             period = re.search(rf"create_clock -name {clock} -period ([\d.]+)", text)

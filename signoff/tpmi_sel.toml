@@ -6,10 +6,12 @@ patience = 2
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "678.168" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "678.168" }
 
 [vars]
 layout = "build/tpmi_sel"
