@@ -6,9 +6,11 @@ foreach name {TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS SDC_FUNC PLATFORM_DIR
     error "grade: set $name in the environment"
   }
 }
-# TIMING_SPEF=placement times a placed database with estimated wires and ideal clocks.
+# TIMING_SPEF=placement times a placed database with estimated wires and ideal clocks, and
+# TIMING_SPEF=tree one with its clock tree built, with estimated wires and propagated clocks.
 set placed [expr {$::env(TIMING_SPEF) eq "placement"}]
-foreach file [concat [list $::env(TIMING_DB) $::env(SDC_FUNC)] [expr {$placed ? {} : [list $::env(TIMING_SPEF)]}]] {
+set estimated [expr {$placed || $::env(TIMING_SPEF) eq "tree"}]
+foreach file [concat [list $::env(TIMING_DB) $::env(SDC_FUNC)] [expr {$estimated ? {} : [list $::env(TIMING_SPEF)]}]] {
   if {![file readable $file]} {
     error "grade: $file can't be read"
   }
@@ -30,6 +32,13 @@ if {$placed} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   puts "grade: wires estimated from placement, ideal clocks [lmap clock [all_clocks] { get_name $clock }]"
+} elseif {$estimated} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "grade: wires estimated from placement, propagated clocks [lmap clock [all_clocks] { get_name $clock }]"
 } else {
   read_spef $::env(TIMING_SPEF)
   set ::clock_tree_built 1

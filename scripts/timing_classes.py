@@ -13,7 +13,7 @@ POINT_HEADER = ["pin", "arrival_ps"]
 
 # lines of a full path report other than values
 TITLE = re.compile(r"^(Startpoint|Endpoint): (\S+)( \((input|output) port( clocked by \S+)?\))?$")
-TITLE_NOTE = re.compile(r"^\s+\((rising|falling) edge-triggered flip-flop clocked by \S+\)$")
+TITLE_NOTE = re.compile(r"^\s+\((rising|falling) (edge-triggered flip-flop|clock gating-check end-point) clocked by \S+\)$")
 PATH_FIELD = re.compile(r"^Path (Group|Type): \S.*$")
 RULE = re.compile(r"^-+$")
 COLUMNS = ["Fanout", "Cap", "Slew", "Delay", "Time"]
@@ -85,6 +85,13 @@ def parse_report(path):
                 continue
             raise Unparsed(f"{where}: unparsed line: {line!r}")
         if not line.strip() or RULE.match(line):
+            continue
+
+        # Take a summary line whole, since a wide negative time spills out of its column.
+        summary = re.match(r"^\s+(-?\d+\.\d+)\s+(data arrival time|data required time)$", line)
+        if part == "summary" and summary:
+            parts[part].append({"values": {"Time": number(summary.group(1), where)}, "pin": None,
+                                "label": summary.group(2), "clock": None})
             continue
 
         # read the value columns, right aligned under their names
