@@ -1098,6 +1098,142 @@ result is in runs/022: the 22 planned nets changed and no other, no cell
 changed, no rule violation, and the abstract of release 1.4 equals release
 1.3's.
 
+Speed grade
+-----------
+
+Release 2.0 is one layout signed off at two core clocks. The base grade runs
+``clk`` at 1474.56 MHz (678.168 ps, configuration ``tpmi_sel``), and the
+faster grade at 1597.44 MHz, 52 times the 30.72 MHz sample clock (626.001 ps,
+configuration ``tpmi_sel_1597``). ``cfg_clk`` is divided by two and in phase
+at both. The two configurations read the same RTL, netlist, GDS and abstract,
+and their constraints differ only in the core period, which the SDC reads
+from ``CORE_PERIOD``. The ports, budgets in ps, uncertainties, corners, OCV,
+layers, IR drop, SLVT share and fanout limits are those of the base grade.
+``LANES`` stays 2, so a UE still takes 12,544 cycles (7.85 us at the faster
+clock, about 63 UEs in a 0.5 ms slot instead of 58). The layout is closed at
+the faster period, since every path that meets it meets the base period with
+52.2 ps to spare.
+
+Release 1.4 at the faster clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's routed database, as ``make eco-views`` builds it at 18a13a5,
+was timed at SS with the faster clocks and no change (``make grade-timing``,
+runs/024). With sign-off's extraction, 426 endpoints fail, with a total
+negative slack of -3,367 ps and a worst slack of -29.7 ps. The same script
+at the base period gives +22.5 ps on the path that sign-off reports at
++22.6 ps. The router's own SPEF, whose wire capacitance is about 11% higher,
+gives -36.9 ps and 659 failing endpoints. The classes that fail are these,
+with the worst path's logic depth, its cell delay (clock-to-output included),
+the launch and capture clock arrivals (late and early derated) and the part
+of their difference that reconvergence gives back:
+
+==============================  ======  =======  ======  =====  ======  ======  =======  ====
+ Class                          Worst   Failing  TNS     Depth  Cells   Launch  Capture  CRPR
+                                ps               ps             ps      ps      ps       ps
+==============================  ======  =======  ======  =====  ======  ======  =======  ====
+ Gram MAC                        -29.7   124     -1,254   10     550     325     270      5
+ Product buffer column terms     -27.6    35       -379   18     605     328     282     37
+ Score read, add and write       -24.2    19       -177   10     576     341     295     45
+ Lane, 1/sigma2 multiply, 1st    -20.8    73       -501    8     592     317     272     35
+ Rotator                         -19.3    20       -134   10     544     327     267     10
+ Lane, r multiply, 1st           -18.5    69       -479   13     592     323     277     39
+ Quadratic forms                 -16.3    23       -156   13     562     324     276     23
+ Lane, squarer, 2nd              -13.3    18        -94   13     584     319     274     29
+ Control and sequencer           -11.1     2        -19   14     569     308     270     10
+ Lane, bilinear forms            -10.8    28       -124   14     579     324     281     33
+ Lane, squarer, 1st               -7.3    12        -41    7     556     321     276     26
+ Reciprocal                       -4.9     1         -5   16     570     310     270     29
+ Ports                            -2.4     2         -4    2     207     327     276      5
+==============================  ======  =======  ======  =====  ======  ======  =======  ====
+
+Every other class passes: the argmax by 0.7 ps, the lane's later stages by
+6 ps or more, the channel input by 32 ps, and the broadcast to the lanes by
+more than 60 ps, so its bend at the corner of the L needs nothing. No path
+runs between ``cfg_clk`` and ``clk`` within 60 ps of failing.
+
+A trial layout of the same RTL at the faster period, with the flow unchanged
+(runs/024), shows what the flow's repair does alone. After placement, with
+ideal clocks, only two classes fail: the argmax by 37.8 ps and the ports by
+45.4 ps (``scan_out[1]``, whose chain ends 63 ps of wire from its pin).
+After routing the flow reads +7.5 ps, with 16.2% SLVT cells.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+The misses have three causes, and each is fixed where it arises, before the
+flow's repair is asked for more.
+
+Clock branches. The Gram MAC's launch and capture registers sit on subtrees
+that part at the root, so only 5 ps of the 56 ps between their arrivals come
+back, against 30 to 45 ps for a path inside one lane. The rotator's paths
+are alike. The plan put each such group of registers below a clock buffer of
+its own (a subtree root at the centre of the group), so that launch and
+capture share the path down to it and sit at one depth below it. Three runs
+tried it (runs/024). Free, the root was cloned by timing repair and lost its
+common path. Held from repair, the root gave back 39 ps on the MAC's worst
+path, but the group's subtree then arrived about 50 ps after its
+neighbours, and fed one level higher it moved the late arrival elsewhere.
+None beat the tree builder's own tree, so the flow keeps that tree, and the
+Gram MAC and the rotator are left to sizing, which met them by 9.4 and
+20.6 ps in the trial layout.
+
+Logic depth. Three classes are deep for reasons in the RTL, and are fixed
+there without a cycle added:
+
+* The column terms' final add, from carry-save to binary, is a ripple of
+  full adders (18 levels). It becomes the project's prefix adder.
+* The argmax compares the new sum with the running maximum in the cycle that
+  loads it, through a ripple comparator (14 levels) and an enable to 42
+  registers. The compare becomes a log-depth prefix comparator. The loop
+  can't be retimed, since each compare needs the previous result.
+* Each Booth digit register of the lanes' multiply-by-r and
+  multiply-by-1/sigma2 drives its whole partial-product row (24 loads
+  ahead of four full-adder levels). Each digit register is duplicated, one
+  copy for each half of the row.
+
+The squarers, the bilinear forms, the reciprocal, the quadratic forms and
+the control paths miss by 4 to 16 ps. These are left to the flow's sizing
+and SLVT cells, which the trial layout met them with at 16.2% SLVT against
+the cap of 28%. The score read, add and write can't be pipelined by the
+specification, and its 10 levels after the macro's access time are left to
+sizing too.
+
+Placement. A chain's first and last flops are port registers. They are
+placed wherever the serpentine cut falls, up to 150 um from their pins. Each
+chain's head and tail become flops near its pins, on an ungated leaf of the
+tree wherever one is near. A head is never an active-bank flop of a bank
+copy. Those flops are clocked one buffer early, which sets the worst hold
+path of release 1.4 (``scan_in[4]`` at +6.9 ps). In the flow only, the scan
+inputs of the flops get no setup check at the mission period. ``scan_en`` is
+left open there for hold repair, and at 626 ps the shift links between
+leaves took the repair's effort away from the real paths. Sign-off times
+them in shift mode at 100 MHz.
+
+Cost of a stage
+~~~~~~~~~~~~~~~
+
+No stage is added, so the hypothesis pipeline stays at 17 cycles, a subband
+at 392 cycles and a UE at 12,544 cycles. The only new registers are the
+duplicated Booth digits, 27 bits for each of the four multipliers of a lane,
+216 scan flops in all (about 80 um2). Should a lane class still miss after
+the fixes above, the next step is one more lane stage. That makes the
+pipeline 18 cycles (the limit), a subband 393 cycles and a UE 12,576 cycles
+(32 more, leaving 424 of the 456 cycles of margin to 13,000), and costs
+about 300 flops a lane for the split stage's carry-save pair and the
+pipeline controls (about 600 scan flops and 240 um2).
+
+Clock tree at the faster period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers must lie within 5% of the period of the mean arrival,
+31.3 ps at 626 ps against 33.9 ps at the base period (release 1.4 had
+29.8 ps). The bank copy gates stay fed from the net above their fill gate's
+leaf, as in release 1.3, so the copy still meets hold without delay cells.
+The ``cfg_clk`` tree is matched to the ``clk`` tree within 20 ps as before.
+At most 28% of the cells are SLVT, and no lane register drives more than 24
+loads.
+
 Sign-off
 --------
 
