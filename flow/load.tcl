@@ -30,10 +30,6 @@ set ::scan_free 1
 read_sdc $::env(SDC_FUNC)
 # Time no path from scan_en itself: it is held constant in every mode that sign-off times.
 set_false_path -from [get_ports scan_en]
-# Give the flops' scan inputs no setup check at the mission period. Shift runs at 100 MHz, where
-# sign-off times it, and scan_en is open here only so that the shift links get hold repair.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs]} { set_false_path -setup -to $scan_inputs }
 # Buffer every net of more than 24 loads, so that no lane register drives more after routing.
 set_max_fanout 24 [current_design]
 source $platform/setRC.tcl
