@@ -444,3 +444,100 @@ fanout of the nets that gain a load (at most six), the revision pairs
 (``ID`` reads 0x5450_0202 after the move) and the count of 22 nets. The
 reviewer did not run timing, routing, LVS, the equivalence tool or the
 sign-off command.
+
+Review of the speed grade of release 2.0
+----------------------------------------
+
+The plan in the specification's section on the speed grade was given, with
+the requirements, the architecture, the RTL, the constraints, the flow
+scripts, release 1.4's sign-off records and its timing by class at
+626.001 ps, to one reviewer who had no part in it, before any RTL change
+landed. The reviewer read the trial layouts of runs/024, recomputed the
+budgets and worked the function cases through the RTL. Two high, four
+medium and two low faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - S1
+     - The plan's clock fix, a subtree root for the Gram MAC fed one level
+       higher, is the try of runs/024 that measured worst (MAC -52.2 ps,
+       all classes -76.0 ps against -47.3 ps for the tree builder's tree).
+       The MAC's registers sit at the mean arrival already (302.3 ps
+       against 297.7 ps at SS), and its 56 ps come from the 5% derate on
+       two branches that part at the root.
+     - high
+     - The plan keeps the tree builder's tree and leaves the MAC and the
+       rotator to sizing.
+     - ``make grade-timing`` on the release layout and the sign-off's
+       setup at both grades (runs/025).
+   * - S2
+     - The faster grade's power check fails: the workload runs at the
+       bench's default 0.678 ns, more than 1% slower than 0.626 ns, and the
+       IR drop rests on that power.
+     - high
+     - ``signoff/tpmi_sel_1597.toml`` runs the workload at 0.626001 ns.
+       Scaled power is about 137 mW and the drop about 2.5%.
+     - The power and IR items of tpmi_sel_1597 in the release sign-off.
+   * - S3
+     - The argmax's worst path at 626 ps in release 1.4 is the result
+       unit's compare of the lane maxima (+0.7 ps, 16 levels), which the
+       plan did not touch, and in the trial layout it failed placement by
+       19.5 ps. A non-strict comparator would let a later tie win.
+     - medium
+     - The result unit's compare gets the same strict prefix comparator.
+     - The argmax class after placement, and the bench's ties run.
+   * - S4
+     - 28 of the 142 failing multiply endpoints start at the multiplicand
+       registers (``num_q``, ``limited_q``, worst -15.4 ps), which feed
+       every Booth row and which the digit copies do not touch.
+     - medium
+     - Left to sizing, as the specification says.
+     - The lane multiply classes of ``make grade-timing`` on the release
+       layout.
+   * - S5
+     - Sign-off's mission-mode session times the scan inputs (20,112 SI
+       endpoints, ``scan_in[2]`` into a chain head at +37.7 ps at 626 ps),
+       so a flow-only setup exception on SI pins hides paths that
+       sign-off checks.
+     - medium
+     - The exception was taken out again (61a748a).
+     - Sign-off's setup at both grades.
+   * - S6
+     - The cost given for an extra lane stage was 32 cycles a UE, but the
+       subband rate does not depend on the lane depth: a stage adds one
+       cycle of latency only. A stage before stage 8 must take the per-UE
+       1/sigma2 load and the fixed stage numbers with it, or a UE's last
+       pair is scaled with the next UE's noise.
+     - medium
+     - The specification gives the cost and the hazard. No stage was
+       added.
+     - The bench's workload (12,544 cycles a UE) and the latency check
+       (17 cycles).
+   * - S7
+     - The failing port paths at 626 ps in release 1.4 are ``res_valid``
+       and ``res_data[48]``, not chain ends, and the worst hold path ends on
+       a lane table flop clocked at the mean, not on an early active-bank
+       flop. Two chain tails were active-bank flops 29.8 ps from the mean,
+       against a bound of 31.3 ps.
+     - low
+     - The specification says so. The chain ends are never active-bank
+       flops, at either end.
+     - Sign-off's port-register skew at both grades.
+   * - S8
+     - The argmax enable reaches 32 registers, not 42, the minimum reset
+       time of 5.43 ns holds at the base grade only (5.01 ns at the faster
+       one), and the interface and integration guides named one clock.
+     - low
+     - Corrected in the documents.
+     - --
+
+The reviewer found sound the figures of the faster grade (626.001 ps,
+1.252002 ns, 52.2 ps, 7.85 us, 63 UEs a slot), the bound on the port
+registers (5% of the period binds at 626 ps), the claim that every other
+check met at 626 ps is met at 678 ps, the bank copy's hold, which does not
+depend on the period, the throughput of 12,544 cycles, the result queue's
+credit, the lane clock gate's enable over the duplicated digit registers,
+which need no reset and are on the chains, and the 17 cycles of the
+pipeline after the three RTL changes.

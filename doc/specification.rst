@@ -6,7 +6,8 @@ antenna panels that is received at two TRPs, the pair of rank-1 precoders (one
 TPMI per panel) that maximizes the sum rate over both TRPs. It takes the SRS
 channel estimates of one UE from the channel estimator, scores all 784 pairs
 in each of 32 subbands, and hands the best pair and its score to the uplink
-scheduler. The block is hardened flat in ASAP7 at 1474.56 MHz with two
+scheduler. The block is hardened flat in ASAP7 and signed off at 1474.56 MHz
+and at 1597.44 MHz (section Speed grade), with two
 hypothesis lanes. The SoC carries four instances, one for each 100 MHz
 carrier.
 
@@ -367,12 +368,14 @@ description and checked by the bench.
 Clocks, resets and modes
 ------------------------
 
-======================  ============  ==========================================
- Clock                   Period        Domain
-======================  ============  ==========================================
- ``clk``                 0.678168 ns   everything but the control interface
- ``cfg_clk``             1.356336 ns   AXI4-Lite slave and registers
-======================  ============  ==========================================
+======================  =====================  ==========================================
+ Clock                   Period, base / fast    Domain
+======================  =====================  ==========================================
+ ``clk``                 0.678168 / 0.626001    everything but the control interface
+                         ns
+ ``cfg_clk``             1.356336 / 1.252002    AXI4-Lite slave and registers
+                         ns
+======================  =====================  ==========================================
 
 ``cfg_clk`` is divided by two from the core clock in the SoC's clock
 controller, and its rising edges coincide with every second rising edge of
@@ -404,7 +407,8 @@ never between two, so a neighbour that keeps running sees a clean
 handshake.
 
 Minimum reset length: ``rst_n`` low for at least 8 cycles of ``clk`` and
-``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``, the same 5.43 ns.
+``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``, the same time (5.43 ns
+at the base grade, 5.01 ns at the faster one).
 Both resets may be applied together or alone, at any time, while the clocks
 run. Each length gives every unit of its domain at least two edges in reset,
 even when the synchronizer misses the first one, and the lanes need two
@@ -1184,13 +1188,18 @@ there without a cycle added:
 * The column terms' final add, from carry-save to binary, is a ripple of
   full adders (18 levels). It becomes the project's prefix adder.
 * The argmax compares the new sum with the running maximum in the cycle that
-  loads it, through a ripple comparator (14 levels) and an enable to 42
+  loads it, through a ripple comparator (14 levels) and an enable to 32
   registers. The compare becomes a log-depth prefix comparator. The loop
-  can't be retimed, since each compare needs the previous result.
+  can't be retimed, since each compare needs the previous result. The
+  result unit's compare of the two lanes' maxima is a ripple of the same
+  kind (16 levels, +0.7 ps in release 1.4 at the faster clock) and gets the
+  same comparator. Both stay strict, so that the earlier pair keeps a tie.
 * Each Booth digit register of the lanes' multiply-by-r and
   multiply-by-1/sigma2 drives its whole partial-product row (24 loads
   ahead of four full-adder levels). Each digit register is duplicated, one
-  copy for each half of the row.
+  copy for each half of the row. The multiplicand registers (``num_q`` and
+  ``limited_q``, 28 of the 142 failing multiply endpoints, worst -15.4 ps)
+  feed every row and are left to sizing.
 
 The squarers, the bilinear forms, the reciprocal, the quadratic forms and
 the control paths miss by 4 to 16 ps. These are left to the flow's sizing
@@ -1202,13 +1211,17 @@ sizing too.
 Placement. A chain's first and last flops are port registers. They are
 placed wherever the serpentine cut falls, up to 150 um from their pins. Each
 chain's head and tail become flops near its pins, on an ungated leaf of the
-tree wherever one is near. A head is never an active-bank flop of a bank
-copy. Those flops are clocked one buffer early, which sets the worst hold
-path of release 1.4 (``scan_in[4]`` at +6.9 ps). In the flow only, the scan
-inputs of the flops get no setup check at the mission period. ``scan_en`` is
-left open there for hold repair, and at 626 ps the shift links between
-leaves took the repair's effort away from the real paths. Sign-off times
-them in shift mode at 100 MHz.
+tree wherever one is near, and never an active-bank flop of a bank copy.
+Those are clocked one buffer early: in release 1.4 two chain tails were
+(``active_c2_im[1]`` into ``scan_out[9]``, 29.8 ps before the mean arrival
+at SS against a bound of 31.3 ps at the faster period). The worst hold path
+of release 1.4 (``scan_in[4]`` at +6.9 ps at FF) ends on a lane table flop
+clocked at the mean arrival (176.0 ps against 176.9 ps), not on an early
+active-bank flop, so moving the heads next to their pins, with less wire
+from the port, is what the plan expects to cost or gain there. The two port
+paths that fail at the faster clock in release 1.4 are ``res_valid``
+(-2.4 ps) and ``res_data[48]`` (-1.5 ps), whose registers drive four loads
+and are clocked up to 13.4 ps after the mean. They are left to sizing.
 
 Cost of a stage
 ~~~~~~~~~~~~~~~
@@ -1218,10 +1231,17 @@ at 392 cycles and a UE at 12,544 cycles. The only new registers are the
 duplicated Booth digits, 27 bits for each of the four multipliers of a lane,
 216 scan flops in all (about 80 um2). Should a lane class still miss after
 the fixes above, the next step is one more lane stage. That makes the
-pipeline 18 cycles (the limit), a subband 393 cycles and a UE 12,576 cycles
-(32 more, leaving 424 of the 456 cycles of margin to 13,000), and costs
-about 300 flops a lane for the split stage's carry-save pair and the
-pipeline controls (about 600 scan flops and 240 um2).
+pipeline 18 cycles (the limit) and costs about 300 flops a lane for the
+split stage's carry-save pair and the pipeline controls (about 600 scan
+flops and 240 um2). It adds no cycle to a subband or a UE: the product
+buffer issues pairs back to back, the sequencer does not wait for the lanes
+to drain, and an accumulator word is written again only 392 cycles after
+its last write. A UE still takes 12,544 cycles (456 below 13,000), and the
+result comes one cycle later (the interface description's latency grows by
+one). A stage added before stage 8 must take the per-UE load of the
+1/sigma2 digits (``valid_q[7]`` and ``ue_first_q[7]``) and the fixed stage
+numbers from 14 on with it, or the last pair of a UE, which is in subband 31
+and reaches the argmax, is scaled with the next UE's 1/sigma2.
 
 Clock tree at the faster period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1233,6 +1253,16 @@ leaf, as in release 1.3, so the copy still meets hold without delay cells.
 The ``cfg_clk`` tree is matched to the ``clk`` tree within 20 ps as before.
 At most 28% of the cells are SLVT, and no lane register drives more than 24
 loads.
+
+Every check that passes at 626 ps passes at 678 ps, with one exception.
+No flop takes the falling edge, hold, port minimum delays, pulse widths and
+clock gating checks do not depend on the period, the reset pins' bound is
+one period, and the paths between ``cfg_clk`` and ``clk`` are full
+``clk`` cycles at both grades. The exception is power: sign-off runs the
+workload at the signed-off period, within 1%. The faster grade's
+configuration therefore runs the bench's workload at 0.626001 ns, and its
+power and IR drop are its own (about 137 mW and 2.5% on VSS by scaling
+release 1.4's dynamic power).
 
 Sign-off
 --------

@@ -89,3 +89,7 @@ reason = "reserved bits of the result beat, 0 by the interface"
 what = "unread_input"
 names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no register has bits above 27, so the top four data bits of a write are ignored"
+
+# the sustained workload at this grade's period, for power and IR drop
+[power]
+workload = "test=workload +period_ns=0.626001"
