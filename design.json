@@ -22,6 +22,7 @@
     "rtl/lane_argmax.sv",
     "rtl/local_table.sv",
     "rtl/log2_segment.sv",
+    "rtl/magnitude_compare.sv",
     "rtl/phase_accumulator.sv",
     "rtl/precoder_codebook.sv",
     "rtl/prefix_adder.sv",

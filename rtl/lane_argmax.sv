@@ -23,12 +23,22 @@ module lane_argmax
 
   logic first_pair;
   logic candidate;
+  logic greater;
   logic take;
 
   // The first pair of the subband starts a new maximum, so nothing carries over between UEs.
   assign first_pair = (w1 == '0) && (j == '0);
   assign candidate = valid && last_subband && allowed;
-  assign take = candidate && (first_pair || !found || (sum > best_score));
+
+  magnitude_compare #(
+    .WIDTH(SCORE_BITS)
+  ) u_compare (
+    .a      (sum),
+    .b      (best_score),
+    .greater(greater)
+  );
+
+  assign take = candidate && (first_pair || !found || greater);
 
   always_ff @(posedge clk) begin
     if (reset) begin
