@@ -61,6 +61,7 @@ module column_terms
       logic [4:0][COLUMN_BITS-1:0] rows;
       logic [COLUMN_BITS-1:0]      tree_sum, tree_carry;
       logic [COLUMN_BITS-1:0]      sum_q, carry_q;
+      logic [COLUMN_BITS-1:0]      total;
 
       for (genvar column = 0; column < 4; column++) begin : g_term
         logic [GRAM_BITS-1:0]   real_part, imag_part;
@@ -96,14 +97,24 @@ module column_terms
         carry_q <= tree_carry;
       end
 
+      // carry-propagate adder
+      prefix_adder #(
+        .WIDTH(COLUMN_BITS)
+      ) u_adder (
+        .a       (sum_q),
+        .b       (carry_q),
+        .carry_in(1'b0),
+        .sum     (total)
+      );
+
       if (part == 0) begin : g_v_re
-        always_ff @(posedge clk) v_re[port] <= sum_q + carry_q;
+        always_ff @(posedge clk) v_re[port] <= total;
       end else if (part == 1) begin : g_v_im
-        always_ff @(posedge clk) v_im[port] <= sum_q + carry_q;
+        always_ff @(posedge clk) v_im[port] <= total;
       end else if (part == 2) begin : g_u_re
-        always_ff @(posedge clk) u_re[port] <= sum_q + carry_q;
+        always_ff @(posedge clk) u_re[port] <= total;
       end else begin : g_u_im
-        always_ff @(posedge clk) u_im[port] <= sum_q + carry_q;
+        always_ff @(posedge clk) u_im[port] <= total;
       end
     end
   end
