@@ -42,9 +42,9 @@ module booth_mul #(
     .WIDTH   (WIDTH)
   ) u_tree (
     .a     (a),
-    .one   (one),
-    .two   (two),
-    .negate(negate),
+    .one   ({one, one}),
+    .two   ({two, two}),
+    .negate({negate, negate}),
     .sum   (tree_sum),
     .carry (tree_carry)
   );

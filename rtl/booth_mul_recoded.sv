@@ -7,12 +7,12 @@ module booth_mul_recoded #(
   parameter logic [WIDTH-1:0] ADDEND = '0,
   parameter int LSB = 0
 ) (
-  input  logic                 clk,
-  input  logic [A_WIDTH-1:0]   a,
-  input  logic [DIGITS-1:0]    one,
-  input  logic [DIGITS-1:0]    two,
-  input  logic [DIGITS-1:0]    negate,
-  output logic [WIDTH-1:LSB]   product
+  input  logic                   clk,
+  input  logic [A_WIDTH-1:0]     a,
+  input  logic [1:0][DIGITS-1:0] one,
+  input  logic [1:0][DIGITS-1:0] two,
+  input  logic [1:0][DIGITS-1:0] negate,
+  output logic [WIDTH-1:LSB]     product
 );
 
   logic [WIDTH-1:0] tree_sum;

@@ -6,16 +6,17 @@ module booth_tree #(
   parameter int WIDTH = A_WIDTH + 2 * DIGITS,
   parameter logic [WIDTH-1:0] ADDEND = '0
 ) (
-  input  logic [A_WIDTH-1:0] a,
-  input  logic [DIGITS-1:0]  one,
-  input  logic [DIGITS-1:0]  two,
-  input  logic [DIGITS-1:0]  negate,
-  output logic [WIDTH-1:0]   sum,
-  output logic [WIDTH-1:1]   carry
+  input  logic [A_WIDTH-1:0]     a,
+  input  logic [1:0][DIGITS-1:0] one,
+  input  logic [1:0][DIGITS-1:0] two,
+  input  logic [1:0][DIGITS-1:0] negate,
+  output logic [WIDTH-1:0]       sum,
+  output logic [WIDTH-1:1]       carry
 );
 
   localparam int A_EXT = A_WIDTH + (A_SIGNED ? 0 : 1);
   localparam int ROW_WIDTH = A_EXT + 1;
+  localparam int LOW_BITS = ROW_WIDTH / 2;
 
   // Each row's sign bit is stored inverted and the constant row takes the offset back, so no row
   // needs sign extension (Fixed-point multiplication, section 3.2).
@@ -68,28 +69,37 @@ module booth_tree #(
   // Select the multiple of a for each digit. The +1 of a negated row goes into bit 2j of the next
   // row, which is free below that row's own start.
   for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+    logic [ROW_WIDTH-1:0] one_select;
+    logic [ROW_WIDTH-1:0] two_select;
+    logic [ROW_WIDTH-1:0] negate_select;
     logic [ROW_WIDTH-1:0] multiple;
     logic [ROW_WIDTH-1:0] row;
     logic [WIDTH-1:0]     placed;
 
-    assign multiple = ({ROW_WIDTH{one[j]}} & {a_ext[A_EXT-1], a_ext})
-                    | ({ROW_WIDTH{two[j]}} & {a_ext, 1'b0});
-    assign row = multiple ^ {ROW_WIDTH{negate[j]}};
+    // Copy 0 of each digit drives the low half of its row and copy 1 the high half, which halves
+    // the load on each digit register.
+    assign one_select = {{(ROW_WIDTH-LOW_BITS){one[1][j]}}, {LOW_BITS{one[0][j]}}};
+    assign two_select = {{(ROW_WIDTH-LOW_BITS){two[1][j]}}, {LOW_BITS{two[0][j]}}};
+    assign negate_select = {{(ROW_WIDTH-LOW_BITS){negate[1][j]}}, {LOW_BITS{negate[0][j]}}};
+
+    assign multiple = (one_select & {a_ext[A_EXT-1], a_ext})
+                    | (two_select & {a_ext, 1'b0});
+    assign row = multiple ^ negate_select;
     assign placed = WIDTH'({~row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]}) << (2 * j);
 
     if (j == 0) begin : g_first
       assign leaf[j] = placed;
     end else begin : g_next
-      assign leaf[j] = placed | (WIDTH'(negate[j-1]) << (2 * j - 2));
+      assign leaf[j] = placed | (WIDTH'(negate[0][j-1]) << (2 * j - 2));
     end
   end
 
   // last increment in a free bit of the constant row, or in a row of its own
   if (LAST_IN_CONSTANT) begin : g_shared
-    assign leaf[DIGITS] = CONSTANT | (WIDTH'(negate[DIGITS-1]) << (2 * DIGITS - 2));
+    assign leaf[DIGITS] = CONSTANT | (WIDTH'(negate[0][DIGITS-1]) << (2 * DIGITS - 2));
   end else begin : g_apart
     assign leaf[DIGITS] = CONSTANT;
-    assign leaf[DIGITS+1] = WIDTH'(negate[DIGITS-1]) << (2 * DIGITS - 2);
+    assign leaf[DIGITS+1] = WIDTH'(negate[0][DIGITS-1]) << (2 * DIGITS - 2);
   end
 
   // reduce with rows of full adders

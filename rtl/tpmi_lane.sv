@@ -155,13 +155,13 @@ module tpmi_lane
   logic [8:0]                          n2_one;
   logic [8:0]                          n2_two;
   logic [8:0]                          n2_negate;
-  logic [8:0]                          n1_one_q;
-  logic [8:0]                          n1_two_q;
-  logic [8:0]                          n1_negate_q;
+  logic [1:0][8:0]                     n1_one_q;
+  logic [1:0][8:0]                     n1_two_q;
+  logic [1:0][8:0]                     n1_negate_q;
   logic [RECIP_EXP_BITS-1:0]           n1_active_exp_q;
-  logic [8:0]                          n2_one_q;
-  logic [8:0]                          n2_two_q;
-  logic [8:0]                          n2_negate_q;
+  logic [1:0][8:0]                     n2_one_q;
+  logic [1:0][8:0]                     n2_two_q;
+  logic [1:0][8:0]                     n2_negate_q;
   logic [RECIP_EXP_BITS-1:0]           n2_active_exp_q;
 
   logic [TABLE_BITS-1:0]               table_data;
@@ -267,15 +267,16 @@ module tpmi_lane
     .negate(n2_negate)
   );
 
+  // Each digit is held twice, one copy for each half of its partial-product row.
   always_ff @(posedge gated_clk) begin
     if (valid_q[7] && ue_first_q[7]) begin
-      n1_one_q <= n1_one;
-      n1_two_q <= n1_two;
-      n1_negate_q <= n1_negate;
+      n1_one_q <= {n1_one, n1_one};
+      n1_two_q <= {n1_two, n1_two};
+      n1_negate_q <= {n1_negate, n1_negate};
       n1_active_exp_q <= n1_exp_q;
-      n2_one_q <= n2_one;
-      n2_two_q <= n2_two;
-      n2_negate_q <= n2_negate;
+      n2_one_q <= {n2_one, n2_one};
+      n2_two_q <= {n2_two, n2_two};
+      n2_negate_q <= {n2_negate, n2_negate};
       n2_active_exp_q <= n2_exp_q;
     end
   end

@@ -11,10 +11,10 @@ module trp_score
   input  logic [RECIP_EXP_BITS-1:0]       recip_exp,
   input  logic signed [FORM_BITS-1:0]     desired,
 
-  // noise reciprocal, recoded, for the pair in stage 9
-  input  logic [8:0]                      noise_one,
-  input  logic [8:0]                      noise_two,
-  input  logic [8:0]                      noise_negate,
+  // noise reciprocal, recoded in two copies, for the pair in stage 9
+  input  logic [1:0][8:0]                 noise_one,
+  input  logic [1:0][8:0]                 noise_two,
+  input  logic [1:0][8:0]                 noise_negate,
   input  logic [RECIP_EXP_BITS-1:0]       noise_exp,
 
   // stage 15 results
@@ -36,9 +36,9 @@ module trp_score
   logic [8:0]                     mant_one;
   logic [8:0]                     mant_two;
   logic [8:0]                     mant_negate;
-  logic [8:0]                     mant_one_q;
-  logic [8:0]                     mant_two_q;
-  logic [8:0]                     mant_negate_q;
+  logic [1:0][8:0]                mant_one_q;
+  logic [1:0][8:0]                mant_two_q;
+  logic [1:0][8:0]                mant_negate_q;
   logic [PRODUCT_BITS-1:0]        interference;
   logic signed [PRODUCT_BITS+1:0] margin;
   logic [NUM_BITS-1:0]            num_q;
@@ -104,11 +104,12 @@ module trp_score
     .negate(mant_negate)
   );
 
+  // Each digit is held twice, one copy for each half of its partial-product row.
   always_ff @(posedge clk) begin
     limited_q <= limited;
-    mant_one_q <= mant_one;
-    mant_two_q <= mant_two;
-    mant_negate_q <= mant_negate;
+    mant_one_q <= {mant_one, mant_one};
+    mant_two_q <= {mant_two, mant_two};
+    mant_negate_q <= {mant_negate, mant_negate};
   end
 
   // stages 6 and 7: Y = (P M) >> 16
@@ -222,9 +223,9 @@ module trp_score
   ) u_interpolate (
     .clk    (clk),
     .a      (fraction_13),
-    .one    (delta_one_q),
-    .two    (delta_two_q),
-    .negate (delta_negate_q),
+    .one    ({delta_one_q, delta_one_q}),
+    .two    ({delta_two_q, delta_two_q}),
+    .negate ({delta_negate_q, delta_negate_q}),
     .product(rounding)
   );
 
