@@ -21,10 +21,12 @@ module lane_argmax
   output logic                  found
 );
 
-  logic first_pair;
-  logic candidate;
-  logic greater;
-  logic take;
+  logic                  first_pair;
+  logic                  candidate;
+  logic                  greater;
+  logic                  take;
+  logic [SCORE_BITS-1:0] compare_score;
+  logic                  compare_found;
 
   // The first pair of the subband starts a new maximum, so nothing carries over between UEs.
   assign first_pair = (w1 == '0) && (j == '0);
@@ -34,19 +36,23 @@ module lane_argmax
     .WIDTH(SCORE_BITS)
   ) u_compare (
     .a      (sum),
-    .b      (best_score),
+    .b      (compare_score),
     .greater(greater)
   );
 
-  assign take = candidate && (first_pair || !found || greater);
+  assign take = candidate && (first_pair || !compare_found || greater);
 
+  // Keep the loop on copies of the maximum and its found bit, so that the registers that the
+  // result unit reads from across the die do not load the compare.
   always_ff @(posedge clk) begin
     if (reset) begin
       found <= 1'b0;
+      compare_found <= 1'b0;
       done <= 1'b0;
     end else begin
       if (valid && last_subband) begin
-        found <= allowed || (found && !first_pair);
+        found <= allowed || (compare_found && !first_pair);
+        compare_found <= allowed || (compare_found && !first_pair);
       end
       done <= valid && ue_last;
     end
@@ -56,6 +62,7 @@ module lane_argmax
   always_ff @(posedge clk) begin
     if (take) begin
       best_score <= sum;
+      compare_score <= sum;
       best_w1 <= w1;
       best_w2 <= 5'(LANE_INDEX + LANES * 32'(j));
     end

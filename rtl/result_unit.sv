@@ -73,9 +73,22 @@ module result_unit
     .gated_clk  (pair_clk)
   );
 
+  // Compare in log depth, since a rippled compare of the far lanes' keys misses the faster clock.
+  logic [LANES/2-1:0] pair_first_greater;
+
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
+    magnitude_compare #(
+      .WIDTH(KEY_BITS)
+    ) u_compare (
+      .a      (lane_key[2 * pair]),
+      .b      (lane_key[2 * pair + 1]),
+      .greater(pair_first_greater[pair])
+    );
+  end
+
   always_ff @(posedge pair_clk) begin
     for (int pair = 0; pair < LANES / 2; pair++) begin
-      pair_key_q[pair] <= (lane_key[2 * pair] > lane_key[2 * pair + 1]) ? lane_key[2 * pair] : lane_key[2 * pair + 1];
+      pair_key_q[pair] <= pair_first_greater[pair] ? lane_key[2 * pair] : lane_key[2 * pair + 1];
     end
   end
 
@@ -99,8 +112,18 @@ module result_unit
       .gated_clk  (final_clk)
     );
 
+    logic final_first_greater;
+
+    magnitude_compare #(
+      .WIDTH(KEY_BITS)
+    ) u_compare (
+      .a      (pair_key_q[0]),
+      .b      (pair_key_q[1]),
+      .greater(final_first_greater)
+    );
+
     always_ff @(posedge final_clk) begin
-      final_key_q <= (pair_key_q[0] > pair_key_q[1]) ? pair_key_q[0] : pair_key_q[1];
+      final_key_q <= final_first_greater ? pair_key_q[0] : pair_key_q[1];
     end
 
     assign winner_key = final_key_q;
