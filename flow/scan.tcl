@@ -40,24 +40,34 @@ proc scan_swap_flops {} {
   puts "scan: $swapped flops swapped, $kept kept off the chains"
 }
 
-# the port that clocks a pin, through clock gates, buffers and inverters
-proc scan_clock_port {iterm} {
+# the port that clocks a pin, through clock gates, buffers and inverters, and the gates on the way
+proc scan_clock_path {iterm} {
+  set gates {}
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    if {$net eq "NULL"} break
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gates] } }
     set driver ""
     foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate; break } }
-    if {$driver eq ""} { return "" }
+    if {$driver eq ""} break
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
     set iterm ""
     foreach pin {CLK A} {
       set next [$inst findITerm $pin]
       if {$next ne "NULL"} { set iterm $next; break }
     }
-    if {$iterm eq ""} { return "" }
+    if {$iterm eq ""} break
   }
-  return ""
+  return [list "" $gates]
+}
+
+# Rank of a flop as a chain end: 0 on an ungated leaf, 1 behind a lane or storage gate, 2 behind a
+# bank copy gate. Rank 2 never ends a chain: the product buffer's copy gates take their clock one
+# buffer up the tree, so their flops clock well off the mean arrival that the port budgets start from.
+proc scan_end_rank {gates} {
+  foreach gate $gates { if {[string match *_copy_gate* $gate]} { return 2 } }
+  return [expr {[llength $gates] ? 1 : 0}]
 }
 
 # output net of a flop, made if the flop drives nothing
@@ -90,18 +100,147 @@ proc scan_prune {net} {
   }
 }
 
+# middle of a box, in dbu
+proc scan_middle {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flop to end a chain at a port pin: the nearest free ungated one within 20 um of the pin, else the
+# nearest free one of any kind. Where no flop lies that near, an ungated one up to 20 um farther than
+# the nearest still wins. The places are {inst rank loads x y}; flops of rank 2 (copy-gated flops and
+# spares) never end a chain,
+# nor, where most_loads is given, flops of more loads than that.
+proc scan_pick_end {places taken bterm most_loads} {
+  lassign [scan_middle [$bterm getBBox]] pin_x pin_y
+  set reach [ord::microns_to_dbu 20]
+  set nearest ""
+  set ungated ""
+  foreach place $places {
+    lassign $place inst rank loads x y
+    if {$rank == 2 || [dict exists $taken $inst]} continue
+    if {$most_loads ne "" && $loads > $most_loads} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+    if {$rank == 0 && ($ungated eq "" || $distance < $ungated_distance)} {
+      set ungated $inst
+      set ungated_distance $distance
+    }
+  }
+  if {$nearest ne "" && $nearest_distance > $reach} { set reach [expr {$nearest_distance + $reach}] }
+  if {$ungated ne "" && $ungated_distance <= $reach} { return $ungated }
+  return $nearest
+}
+
+# Split one clock's flop sequence into chains first, first + 1 and so on. Each chain starts and
+# ends at the flops picked beside its scan_in and scan_out pins, and the rest of the sequence is
+# shared out between them in order.
+proc scan_plan_chains {block sequence ranks first count} {
+  set places {}
+  foreach inst $sequence {
+    set loads 0
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      incr loads [llength [$net getBTerms]]
+    }
+    # Keep spare flops off the ends, so that a metal change that uses one leaves the ports alone.
+    set rank [expr {[string match spare_* [$inst getName]] ? 2 : [dict get $ranks $inst]}]
+    lappend places [list $inst $rank $loads {*}[scan_middle [$inst getBBox]]]
+  }
+
+  # Chain ends beside the pins. A tail drives its port besides its own loads, so it is taken from
+  # the flops of at most two loads: on a wider net, repair puts the port at the end of a fanout tree.
+  set taken [dict create]
+  set ends {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    foreach {pin most_loads} [list "scan_in\[$index\]" "" "scan_out\[$index\]" 2] {
+      set inst [scan_pick_end $places $taken [$block findBTerm $pin] $most_loads]
+      if {$inst ne ""} { dict set taken $inst 1 }
+      lappend ends $inst
+    }
+  }
+
+  # the rest in equal shares between them
+  set rest [lmap inst $sequence { expr {[dict exists $taken $inst] ? [continue] : $inst} }]
+  set total [llength $rest]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set from [expr {$chain * $total / $count}]
+    set to [expr {($chain + 1) * $total / $count - 1}]
+    lassign [lrange $ends [expr {2 * $chain}] [expr {2 * $chain + 1}]] head tail
+    lappend chains [concat $head [lrange $rest $from $to] $tail]
+  }
+  return $chains
+}
+
+# one line on a chain: its length, and its head and tail with their distances to their pins
+proc scan_chain_line {block index port members} {
+  set line "scan: chain $index on $port, [llength $members] flops"
+  if {![llength $members]} { return $line }
+  foreach {role inst pin} [list head [lindex $members 0] "scan_in\[$index\]" tail [lindex $members end] "scan_out\[$index\]"] {
+    lassign [scan_middle [$inst getBBox]] x y
+    lassign [scan_middle [[$block findBTerm $pin] getBBox]] pin_x pin_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set gates [lindex [scan_clock_path [$inst findITerm CLK]] 1]
+    set clocking [expr {[llength $gates] ? "behind [lindex $gates 0]" : "ungated"}]
+    append line [format ", %s %s %.1f um from %s (%s)" $role [$inst getName] $distance $pin $clocking]
+  }
+  return $line
+}
+
+# Walk each chain from its first net to its last pin, and stop on an empty chain, a link that
+# feeds two scan inputs, or a scan flop on two chains or on none.
+proc scan_check_chains {block first_nets last_pins} {
+  set chain_of [dict create]
+  dict for {index net} $first_nets {
+    set length 0
+    while {1} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
+      }
+      if {![llength $next]} break
+      if {[llength $next] > 1} { error "scan: chain $index: net [$net getName] feeds [llength $next] scan inputs" }
+      set inst [lindex $next 0]
+      if {[dict exists $chain_of $inst]} {
+        error "scan: [$inst getName] is on chain [dict get $chain_of $inst] and again on chain $index"
+      }
+      dict set chain_of $inst $index
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$length == 0} { error "scan: chain $index is empty" }
+    if {[[dict get $last_pins $index] getNet] ne $net} { error "scan: chain $index does not reach scan_out\[$index\]" }
+  }
+
+  # every scan flop on a chain
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    incr total
+    if {![dict exists $chain_of $inst]} { error "scan: [$inst getName] is on no chain" }
+  }
+  puts "scan: $total scan flops checked, each on one of [dict size $first_nets] chains"
+}
+
 # Stitch the chains by location: the cfg_clk flops form the last chain, the clk flops share the others.
 proc scan_stitch_chains {} {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
   set band [ord::microns_to_dbu 5.4]
 
-  # flops by clock port
+  # flops by clock port, and their ranks as chain ends
   set flops [dict create clk {} cfg_clk {}]
+  set ranks [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set port [scan_clock_port [$inst findITerm CLK]]
+    lassign [scan_clock_path [$inst findITerm CLK]] port gates
     if {![dict exists $flops $port]} { error "scan: [$inst getName] is clocked from '$port'" }
+    dict set ranks $inst [scan_end_rank $gates]
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     # serpentine order: bands from the bottom, alternate bands right to left
@@ -110,14 +249,15 @@ proc scan_stitch_chains {} {
   }
 
   set plan [list clk [expr {$chains - 1}] 0 cfg_clk 1 [expr {$chains - 1}]]
+  set first_nets [dict create]
+  set last_pins [dict create]
   foreach {port count first} $plan {
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $port]]]
-    set total [llength $ordered]
+    set sequence [lmap entry $ordered { lindex $entry 2 }]
+    set planned [scan_plan_chains $block $sequence $ranks $first $count]
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
-      set from [expr {$chain * $total / $count}]
-      set to [expr {($chain + 1) * $total / $count - 1}]
-      set members [lmap entry [lrange $ordered $from $to] { lindex $entry 2 }]
+      set members [lindex $planned $chain]
 
       # scan_in to the first flop, each flop to the next
       set in_port [$block findBTerm "scan_in\[$index\]"]
@@ -126,6 +266,7 @@ proc scan_stitch_chains {} {
         set net [odb::dbNet_create $block "scan_in_$index"]
         $in_port connect $net
       }
+      dict set first_nets $index $net
       foreach inst $members {
         [$inst findITerm SI] connect $net
         set net [scan_output_net $block $inst]
@@ -139,9 +280,11 @@ proc scan_stitch_chains {} {
         scan_prune $old
       }
       $out_port connect $net
-      puts "scan: chain $index on $port, [llength $members] flops"
+      dict set last_pins $index $out_port
+      puts [scan_chain_line $block $index $port $members]
     }
   }
+  scan_check_chains $block $first_nets $last_pins
 }
 
 # first net of a chain: the scan_in port's net, or the output of its port buffer
@@ -170,30 +313,32 @@ proc scan_tail_pin {port} {
 
 # Restitch the chains after the clock tree, so that each link joins two flops on one clock leaf
 # wherever the order allows. Links between leaves carry the skew of the tree and need hold
-# buffers; links within a leaf do not.
+# buffers; links within a leaf do not. The ends are picked again beside the pins.
 proc scan_restitch_by_leaf {} {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
   set band [ord::microns_to_dbu 10.8]
 
-  # flops by clock port and leaf net
+  # flops by clock port and leaf net, and their ranks as chain ends
   set leaves [dict create clk [dict create] cfg_clk [dict create]]
+  set ranks [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock [$inst findITerm CLK]
-    set port [scan_clock_port $clock]
+    lassign [scan_clock_path $clock] port gates
     if {![dict exists $leaves $port]} { error "scan: [$inst getName] is clocked from '$port'" }
+    dict set ranks $inst [scan_end_rank $gates]
     dict with leaves { dict lappend $port [[$clock getNet] getName] $inst }
   }
 
   set plan [list clk [expr {$chains - 1}] 0 cfg_clk 1 [expr {$chains - 1}]]
-  set heads {}
-  set tails {}
+  set first_nets [dict create]
+  set last_pins [dict create]
   foreach {port count first} $plan {
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
-      dict set heads $index [scan_head_net [$block findBTerm "scan_in\[$index\]"]]
-      dict set tails $index [scan_tail_pin [$block findBTerm "scan_out\[$index\]"]]
+      dict set first_nets $index [scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+      dict set last_pins $index [scan_tail_pin [$block findBTerm "scan_out\[$index\]"]]
     }
   }
 
@@ -241,27 +386,27 @@ proc scan_restitch_by_leaf {} {
       }
     }
 
-    # cut the sequence into chains of equal length and link them
-    set total [llength $sequence]
+    # ends beside the pins, the rest in equal shares, and the links
+    set planned [scan_plan_chains $block $sequence $ranks $first $count]
     set crossings 0
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
-      set from [expr {$chain * $total / $count}]
-      set to [expr {($chain + 1) * $total / $count - 1}]
-      set net [dict get $heads $index]
+      set members [lindex $planned $chain]
+      set net [dict get $first_nets $index]
       set previous ""
-      foreach inst [lrange $sequence $from $to] {
+      foreach inst $members {
         [$inst findITerm SI] connect $net
         set leaf [[[$inst findITerm CLK] getNet] getName]
         if {$previous ne "" && $leaf ne $previous} { incr crossings }
         set previous $leaf
         set net [scan_output_net $block $inst]
       }
-      set tail [dict get $tails $index]
+      set tail [dict get $last_pins $index]
       $tail disconnect
       $tail connect $net
+      puts [scan_chain_line $block $index $port $members]
     }
-    puts "scan: $port chains restitched, $total flops on [dict size [dict get $leaves $port]] leaves, $crossings links between leaves"
+    puts "scan: $port chains restitched, [llength $sequence] flops on [dict size [dict get $leaves $port]] leaves, $crossings links between leaves"
   }
 
   # remove the buffers and nets left driving nothing
@@ -286,4 +431,6 @@ proc scan_restitch_by_leaf {} {
     }
   }
   puts "scan: $removed buffers left without loads removed"
+
+  scan_check_chains $block $first_nets $last_pins
 }
