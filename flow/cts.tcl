@@ -173,9 +173,8 @@ scan_restitch_by_leaf
 
 # propagated clocks, and port budgets from the registers' mean arrival
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+read_constraints_over {estimate_parasitics -placement}
 
 # match the cfg_clk tree to the clk tree's insertion delay
 source flow/balance.tcl

@@ -13,6 +13,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # extracted parasitics of the routed layout
 foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
+read_constraints_over {foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/route.spef }}
 report_stage_timing eco_before
 
 # note every cell's master and every net's pin count, to find the edits afterwards
@@ -122,4 +123,5 @@ set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
+read_constraints_over {foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }}
 report_stage_timing eco

@@ -22,6 +22,7 @@ set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+read_constraints_over {foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/final.spef }}
 
 report_stage_timing final
 foreach corner {slow fast} {

@@ -72,4 +72,14 @@ proc repair_hold {margin} {
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 }
 
+# Read the constraints again once the clock wires have parasitics, and then the parasitics again
+# for the loads that the constraints set. The port budgets take their reference register at the
+# mean clock arrival when the constraints are read, and sign-off reads its SPEF first.
+# Read over bare clock wires, they gave the flow other port budgets than sign-off.
+proc read_constraints_over {load_parasitics} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  uplevel #0 $load_parasitics
+}
+
 if {[file exists $::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global route and repair on its wires
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints_over {estimate_parasitics -global_routing}
 repair_design
 repair_setup
 repair_hold $::env(HOLD_SLACK_MARGIN)
