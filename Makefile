@@ -53,12 +53,13 @@ export SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
 
 # floorplan
 # UTILIZATION sizes the L-shaped core from the netlist and the spare groups when DIE_WIDTH and
-# DIE_HEIGHT are empty. The outline is fixed at the freeze of release 1.3, where UTILIZATION 63 gave
-# this die. Release 1.0 used 228.528 by 228.96, releases 1.1 and 1.2 216.864 by 218.16.
+# DIE_HEIGHT are empty. The outline is fixed at the RTL freeze of release 2.0, where UTILIZATION 63
+# gave this die from the netlist synthesized at the faster grade. Release 1.0 used 228.528 by
+# 228.96, releases 1.1 and 1.2 216.864 by 218.16, releases 1.3 and 1.4 217.728 by 218.16.
 export UTILIZATION ?= 63
 export ASPECT      ?= 1.0
-export DIE_WIDTH   ?= 217.728
-export DIE_HEIGHT  ?= 218.16
+export DIE_WIDTH   ?= 220.32
+export DIE_HEIGHT  ?= 220.32
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
 export SCAN_CHAINS ?= 16
