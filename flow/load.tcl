@@ -54,9 +54,16 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 # Setup repair may swap SLVT cells in, and only it: it touches failing paths alone, so the
 # SLVT share stays with the paths that need it. Hold and electrical repair keep to LVT.
 proc repair_setup {args} {
+  set flavors L
   if {$::env(SLVT_SETUP_REPAIR) && $::env(SLVT_DONT_USE) ne ""} {
     unset_dont_use $::env(SLVT_DONT_USE)
     set_dont_use $::env(DONT_USE_CELLS)
+    lappend flavors SL
+  }
+  # Let setup repair size scan flops up, which the list bars with every SDF cell: a register that
+  # heads a wide operand fanout is otherwise an x1 flop with an 80 ps output slew.
+  foreach flavor $flavors {
+    unset_dont_use [lmap drive {2 3 4} { string cat SDFHx $drive _ASAP7_75t_ $flavor }]
   }
   repair_timing -setup {*}$args
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
