@@ -9,7 +9,7 @@ CI_PLACED ?= place
 CI_CONFIG := signoff/$(DESIGN).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_MODES  ?= func shift
-CI_STEPS  := ci-model ci-signoff ci-flow check-flow equiv ci-early check-floorplan check-floorplan-fails
+CI_STEPS  := ci-model ci-signoff ci-signoff-1597 ci-flow check-flow equiv ci-early check-floorplan check-floorplan-fails
 
 # equivalence in mission mode: both clocks, scan held off, scan outputs out of the comparison
 # Both resets are held for 8 ticks, which covers the minimum of 4 cycles of cfg_clk.
@@ -48,6 +48,12 @@ ci-model:
 # sources, bench and mutants; a run empties its own folder
 ci-signoff:
 	signoff run $(CI_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff
+
+# The faster grade's configuration reads the same RTL, bench and runs, so its mutants and coverage
+# would repeat those above: it runs the lock, the design and the bench.
+CI_CHECKS_1597 ?= lock,design,bench
+ci-signoff-1597:
+	signoff run signoff/$(DESIGN)_1597.toml --only $(CI_CHECKS_1597) -j $(THREADS) --out $(CI_DIR)/signoff_1597
 
 # layout at full size, as far as the flow goes
 ci-flow:
