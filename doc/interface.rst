@@ -11,7 +11,7 @@ Ports
 ===================  =====  ======  ========  ====================================
  Port                 Dir    Width   Clock     Function
 ===================  =====  ======  ========  ====================================
- ``clk``              in     1       --        core clock, 1474.56 MHz
+ ``clk``              in     1       --        core clock, 1474.56 or 1597.44 MHz
  ``rst_n``            in     1       async     reset of the ``clk`` domain, active low
  ``cfg_clk``          in     1       --        control clock, ``clk`` / 2, in phase
  ``cfg_rst_n``        in     1       async     reset of the ``cfg_clk`` domain, active low
@@ -105,8 +105,8 @@ as 0.
 ==========  ===================  =======  ============  ========================================
 
 ``ID`` bits 15:8 hold the version of the block's metal layers. Release 1.3
-reads 0x01 and release 1.4, its metal change, reads 0x02, so ``ID`` reads
-0x54500202 with two lanes.
+reads 0x01, and release 1.4 (its metal change) and release 2.0 read 0x02, so
+``ID`` reads 0x54500202 with two lanes.
 
 ``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
 A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
@@ -133,11 +133,12 @@ the ``cfg_clk`` edge on which ``bvalid`` rises. The specification (Masks)
 says which UE first uses them.
 
 Release 1.3 answered OKAY to every write up to 0x028. The table gives the
-write response by address in both releases. ``bresp`` depends on the
-address alone, never on ``wstrb`` or the data.
+write response by address in release 1.3 and from release 1.4 on. ``bresp``
+depends on the address alone, never on ``wstrb`` or the data.
 
 =============================================  ============  ============
  Write address                                  Release 1.3   Release 1.4
+                                                              and 2.0
 =============================================  ============  ============
  0x004 ``CTRL``, 0x00C ``COMMIT``,              OKAY          OKAY
  0x010 ``MASK1``, 0x014 ``MASK2``
@@ -148,7 +149,7 @@ address alone, never on ``wstrb`` or the data.
 =============================================  ============  ============
 
 A read of an address above 0x028 returns SLVERR with data 0, and any other
-read returns OKAY, in both releases.
+read returns OKAY, in every release.
 
 Order
 ~~~~~

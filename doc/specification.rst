@@ -985,7 +985,7 @@ layout and draws them (runs/layout_spares.png).
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 15:8 of the ``ID`` register hold the version, 0x01 in this release.
+Bits 15:8 of the ``ID`` register hold the version, 0x02 in this release.
 Each bit comes from a ``revision_tie`` cell that holds one kept tie-high
 and one kept tie-low cell (``u_axil.g_revision[N].u_tie.u_high`` and
 ``u_low``). Only the cell of the bit's value drives the bit's net, which
@@ -1001,106 +1001,18 @@ cell, on the lower metal layers, and no cell moves. Raise the version with every
 changes the function, so that software can tell the two apart from the
 ``ID`` register.
 
-Metal change of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 changes the write response and the version in metal alone, on
-the base layers of release 1.3. A write whose address is not ``CTRL``,
-``COMMIT``, ``MASK1`` or ``MASK2`` returns SLVERR, and ``ID`` bits 15:8
-read 0x02. Only bit 1 of the write-response register's next value changes.
-In release 1.3 it is the comparison ``aw_addr_q > 0x028``, which reaches
-input A3 of the AO32 in front of ``u_axil.bresp_q[1]`` (A1 is the inverted
-``reset_q``, A2 the write strobe, B1 and B2 the hold term). Release 1.4
-puts the inverse of the writable decode on that pin.
-
-With ``a`` for ``u_axil.aw_addr_q``, the four writable words are those
-with bits 11:5 and 1:0 clear and bits 4:2 at 001, 011, 100 or 101. Over
-bits 4:2 that is (!a4 & a2) | (a4 & !a3), whose inverse is
-(a4 & a3) | (!a4 & !a2). The RTL's other address decodes already give
-bits 11:8 clear and bits 1:0 clear as nets, each flop gives its bit
-inverted on QN, and inverters on QN give a3, a4 and a5 true, so six spare
-gates of the AXI4-Lite unit's group ``spare_axil_0`` form the decode. It
-lies about 10 um to the right of the address flops and holds every type
-needed. The group's other cells stay as spares.
-
-==========================  ===========  ================================  ==============================
- Spare cell                  Type         Inputs                            Output net
-==========================  ===========  ================================  ==============================
- ``spare_axil_0_mux2``       AO22         a4, a3, !a4, !a2                  ``eco1_word_not_writable``
- ``spare_axil_0_nand2_0``    NAND2        bits 11:8 clear, bits 1:0 clear   ``eco1_outer_bits_set``
- ``spare_axil_0_nand2_1``    NAND2        !a6, !a7                          ``eco1_bits_7_6_set``
- ``spare_axil_0_nor2_0``     NOR2         the two NAND outputs              ``eco1_upper_clear``
- ``spare_axil_0_nor2_1``     NOR2         ``eco1_word_not_writable``, a5    ``eco1_word_writable``
- ``spare_axil_0_aoi21``      AOI21        A1 ``eco1_word_writable``,        ``eco1_slverr``
-                                          A2 ``eco1_upper_clear``,
-                                          B stays on the group's tie-low
-==========================  ===========  ================================  ==============================
-
-``eco1_slverr`` is 1 for every address that is not writable, and it
-replaces the comparison on the AO32's A3, whose old driver is left without
-a load. The register's scan input and its place in the chain do not
-change. The longest path runs from the address flops through a base
-inverter, three spare gates and the AO32 within one ``cfg_clk`` cycle
-(1.356 ns), where the comparison took three gates and the AO32. Its
-shortest branch, for hold at FF, is the flops' clock-to-output, three
-spare gates and the AO32. Each input net gains one load and none exceeds
-six. The comparison's three cells (its NAND2, OA211 and AO32) stay in
-place with no load, so their faults can no longer be seen at a scan
-output. The ECO's run record gives the setup and hold of these
-paths before and after.
-
-The two revision bits move within their tie pairs. Bit 8 of ``ID``
-(``g_revision[0]``) moves its one load, input B1 of the read multiplexer's
-AO221, from the net of ``u_high`` to the free net of ``u_low``. Bit 9
-(``g_revision[1]``) moves from ``u_low`` to ``u_high``. Bits 15:10 stay.
-
-The nets that the router must wire again are counted below. That count is
-the limit on ``nets_rerouted`` in the ECO's sign-off configuration.
-
-===============================================================  =====
- Nets                                                             Count
-===============================================================  =====
- New nets of the six spare outputs                                6
- Input nets that gain a spare load: !a2, a3, a4, !a4, a5, !a6,    9
- !a7, bits 11:8 clear, bits 1:0 clear
- The comparison's output, which loses its load                    1
- ``spare_axil_0_high`` and ``spare_axil_0_low``, which lose the   2
- used inputs
- Revision nets: two lose their load and two gain one              4
- Total                                                            22
-===============================================================  =====
-
-No cell is added, removed, moved or resized, and the power grid stays. A
-problem on the new wires (hold or slew) must be fixed with spare cells
-and routing alone, since a hold cell or a diode would change the base
-layers. The kit's rules hold no antenna ratios, so no antenna check can
-fail on these wires, and the run record gives the longest new wire
-instead.
-
-The abstract of release 1.3 must stay valid for release 1.4, so that no
-wiring that the integrator placed over the block can meet a new wire. In
-this corner the abstract blocks M1 and M2 completely and M3 almost
-completely, but M4 to M7 only in part. The global router gets M2 and M3
-for the 22 nets, and the detailed router would still leave those layers
-for M4 where M2 is full. So the ECO blocks M3 to M7, during the detailed
-route only, wherever the released abstract leaves them free, over each
-touched net's cells and 2 um round them. The router treats a blockage as
-wide metal and keeps 0.072 um from it on M4 to M7, so the blockages stay
-0.075 um clear of the abstract's shapes there (0.03 um on M3), and no wire
-already in place breaks a rule against them. A new wire can then lie only where the
-abstract already blocks its layer. ``make eco-views`` compares the two
-abstracts.
-
-``make eco-layout`` runs the change (``eco/metal_eco1.tcl``) on the final
-database that ``make gds`` rebuilds, and stops unless its DEF has release
-1.3's checksum. It finds every object by query: the address flops by name,
-the inverters and AND gates by the nets they take, the response's AO32 from
-the register's D pin, the spares and the revision pairs by name. It then
-reconnects the pins, routes the touched nets again and extracts, and writes
-``build/tpmi_sel_eco1`` with the database, DEF, netlist and SPEF. The
-result is in runs/022: the 22 planned nets changed and no other, no cell
-changed, no rule violation, and the abstract of release 1.4 equals release
-1.3's.
+Release 1.4 made one change in metal alone, on release 1.3's layout: a
+write to an address that is not ``CTRL``, ``COMMIT``, ``MASK1`` or
+``MASK2`` returns SLVERR, and ``ID`` bits 15:8 read 0x02. Six spare cells of
+the AXI4-Lite unit's group formed the new decode, two revision bits moved
+within their tie pairs, and 22 nets were routed again (runs/022). The
+specification of commit 18a13a5 gives that change gate by gate. Release 2.0
+has the same function in its RTL, where the write response is
+``writable ? OKAY : SLVERR`` and the version is 0x02 from the tie pairs,
+and its layout holds all 48 spare groups unused again.
 
 Speed grade
 -----------
@@ -1268,22 +1180,18 @@ Sign-off
 --------
 
 The block is flat, so flat timing across a hierarchy does not apply. The
-sign-off configuration is ``signoff/tpmi_sel.toml``. The project's own
-scripts cover what the sign-off command does not measure: utilization over
-the L-shaped core, SLVT share, lane-register fanout after routing, the
-18-cycle latency in a gate-level run, pin sides, keep-outs, macro
-orientation, chains and routing layers, clock skew and insertion delay, a
-shift simulation through every chain, a four-state reset simulation, the
-spare cells and the revision field's tie pairs, and a read-back of the
-hand-off views. The macros' Liberty views are typical only,
+sign-off configurations are ``signoff/tpmi_sel.toml`` for the base grade
+and ``signoff/tpmi_sel_1597.toml`` for the faster one. They read the same
+RTL, bench and layout and differ in the constraints' period and the
+workload's clock. The project's own scripts cover what the sign-off command
+does not measure: utilization over the L-shaped core, SLVT share,
+lane-register fanout after routing, the 18-cycle latency in a gate-level
+run at each grade's period, pin sides, keep-outs, macro orientation, chains
+and routing layers, clock skew and insertion delay with each grade's
+constraints, a shift simulation through every chain, a four-state reset
+simulation, the spare cells and the revision field's tie pairs, and a
+read-back of the hand-off views. The macros' Liberty views are typical only,
 so every figure that rests on them is an estimate.
 
-Release 1.4 has a configuration of its own, ``signoff/tpmi_sel_eco1.toml``,
-with the same limits. It reads the patched RTL and bench and the metal
-change's layout, its [frozen] table starts from release 1.3's final DEF,
-and its goals allow no cell added, removed, moved or resized and at most
-the 22 nets of the plan rerouted (runs/022).
-
-The closing sign-off is recorded in runs/012, on the layout with the scan
-chains restitched by clock leaf, the delay cells for hold and the ECO stage
-after routing (runs/010).
+Release 2.0's whole sign-off is recorded in runs/025, and its release run on
+a fresh clone in runs/026.

@@ -45,7 +45,7 @@ puts "views: wrote $views/${grade}_$mode.sdc"
 # Stop here for the faster grade, whose only own views are its constraints: the timing models hold
 # no period, and the layout, abstract and netlist are shared.
 if {$grade ne "tpmi_sel"} {
-  return
+  exit 0
 }
 
 # timing model of the mission mode
