@@ -1,33 +1,33 @@
 name,figure,value
 tpmi_sel,bench_lanes,2
 tpmi_sel,bench_ue_cycles,12544
-tpmi_sel,cell_area_um2,15295.9
-tpmi_sel,core_area_um2,47499.5
-tpmi_sel,die_area_um2,47499.5
+tpmi_sel,cell_area_um2,15816.7
+tpmi_sel,core_area_um2,48540.9
+tpmi_sel,die_area_um2,48540.9
 tpmi_sel,excepted_endpoints,34
 tpmi_sel,exceptions,12
-tpmi_sel,hold_slack_ns,0.007333
+tpmi_sel,hold_slack_ns,0.010647
 tpmi_sel,lane_cycles_per_ue,25088
 tpmi_sel,max_delays_ns,0.678168
 tpmi_sel,period_ns,0.678168
-tpmi_sel,power_mw,128.059
-tpmi_sel,setup_slack_ns,0.022629
-tpmi_sel,synth_cells,82487
-tpmi_sel,timed_endpoints,82838
-tpmi_sel,wire_length_um,561596
-tpmi_sel_eco1,bench_lanes,2
-tpmi_sel_eco1,bench_ue_cycles,12544
-tpmi_sel_eco1,cell_area_um2,15295.9
-tpmi_sel_eco1,core_area_um2,47499.5
-tpmi_sel_eco1,die_area_um2,47499.5
-tpmi_sel_eco1,excepted_endpoints,34
-tpmi_sel_eco1,exceptions,12
-tpmi_sel_eco1,hold_slack_ns,0.006874
-tpmi_sel_eco1,lane_cycles_per_ue,25088
-tpmi_sel_eco1,max_delays_ns,0.678168
-tpmi_sel_eco1,period_ns,0.678168
-tpmi_sel_eco1,power_mw,128.059
-tpmi_sel_eco1,setup_slack_ns,0.022629
-tpmi_sel_eco1,synth_cells,82353
-tpmi_sel_eco1,timed_endpoints,82838
-tpmi_sel_eco1,wire_length_um,561702
+tpmi_sel,power_mw,129.144
+tpmi_sel,setup_slack_ns,0.067203
+tpmi_sel,synth_cells,87708
+tpmi_sel,timed_endpoints,83870
+tpmi_sel,wire_length_um,565956
+tpmi_sel_1597,bench_lanes,2
+tpmi_sel_1597,bench_ue_cycles,12544
+tpmi_sel_1597,cell_area_um2,15816.7
+tpmi_sel_1597,core_area_um2,48540.9
+tpmi_sel_1597,die_area_um2,48540.9
+tpmi_sel_1597,excepted_endpoints,34
+tpmi_sel_1597,exceptions,12
+tpmi_sel_1597,hold_slack_ns,0.010647
+tpmi_sel_1597,lane_cycles_per_ue,25088
+tpmi_sel_1597,max_delays_ns,0.626001
+tpmi_sel_1597,period_ns,0.626001
+tpmi_sel_1597,power_mw,138.426
+tpmi_sel_1597,setup_slack_ns,0.015036
+tpmi_sel_1597,synth_cells,87708
+tpmi_sel_1597,timed_endpoints,83870
+tpmi_sel_1597,wire_length_um,565956
