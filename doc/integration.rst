@@ -5,8 +5,10 @@ TPMI pair selector integration guide
 two TRPs, the pair of rank-1 precoders that maximizes the sum rate over both
 TRPs. It takes one UE's SRS channel estimates on the channel stream, scores
 all 784 TPMI pairs in 32 subbands, and returns the best pair and its score on
-the result stream. The block is hardened flat in ASAP7 at 1474.56 MHz, and
-the SoC carries four instances, one for each 100 MHz carrier. The frozen
+the result stream. The block is hardened flat in ASAP7, and one layout is
+signed off at two core clocks, 1474.56 MHz and 1597.44 MHz, so that you can
+run it at either. The SoC carries four instances, one for each 100 MHz
+carrier. The frozen
 design has two hypothesis lanes (``LANES`` = 2), which you can read from bits
 7:0 of the ``ID`` register and from ``lanes.txt`` among the hand-off views.
 
@@ -22,7 +24,9 @@ Throughput
 
 With two lanes a subband takes 392 cycles of ``clk``. In the bench's
 sustained workload the block returned one result every 12,544 cycles
-(runs/016), within the 13,000 cycles that two lanes are allowed. A UE that
+(runs/025), within the 13,000 cycles that two lanes are allowed: 8.51 us at
+1474.56 MHz and 7.85 us at 1597.44 MHz, about 58 and 63 UEs in a 0.5 ms
+slot. A UE that
 arrives at an idle block gives its result a fixed number of cycles after its
 last beat, which the interface description gives (Latency).
 
@@ -38,9 +42,9 @@ space.
 ===================  ========================================================  ==========
  Figure               Value                                                     Run
 ===================  ========================================================  ==========
- Bounding box         217.728 by 218.160 um (47,500 um2)                        runs/020
- Notch                98.064 by 142.560 um, lower left at (119.664, 75.600)     runs/020
- Block area, the L    33,520 um2                                                runs/020
+ Bounding box         220.320 by 220.320 um (48,541 um2)                        runs/025
+ Notch                99.360 by 144.720 um, lower left at (120.960, 75.600)     runs/025
+ Block area, the L    34,162 um2                                                runs/025
 ===================  ========================================================  ==========
 
 Coordinates are from the lower left corner of the bounding box, in the
@@ -52,22 +56,22 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in runs/020's routed layout
+group along its edge, from the lower left corner, in runs/025's routed layout
 (``final.def``).
 
 ========  =======  ==================================================  =======  ====================
  Edge      Layer    Pins                                                Count    Span (um)
 ========  =======  ==================================================  =======  ====================
  left      M4       ``clk``, at the height of the notch's lower edge    1        75.612
- left      M4       ``rst_n``, ``cfg_clk``                              2        82.716 to 82.812
- left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        87.804 to 88.284
+ left      M4       ``rst_n``, ``cfg_clk``                              2        83.580 to 83.676
+ left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        88.668 to 89.148
                     outputs that it gates
- left      M4       other ``s_axil_*`` pins                             101      89.532 to 109.020
- left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      133.116 to 179.676
+ left      M4       other ``s_axil_*`` pins                             101      90.396 to 110.076
+ left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      114.588 to 186.492
                     ``ch_data``
- bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.588 to 70.908
+ bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.684 to 77.724
                     ``scan_mode``
- bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       91.452 to 117.660
+ bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       92.604 to 122.940
 ========  =======  ==================================================  =======  ====================
 
 The bottom edge has no pins where the accumulator macros stand or where the
@@ -89,8 +93,8 @@ straps reach 9 nm past the top and bottom edges of the bounding box
 =====  ===========  =============  =================  ==========
  Net    M9 straps    Full height    Under the notch    Run
 =====  ===========  =============  =================  ==========
- VDD    20           11             9                  runs/020
- VSS    20           11             9                  runs/020
+ VDD    20           11             9                  runs/025
+ VSS    20           11             9                  runs/025
 =====  ===========  =============  =================  ==========
 
 Inside the block the grid runs from the row rails on M1 and M2 through straps
@@ -99,19 +103,22 @@ connect to every M9 strap of both nets along its length and hold it at the
 supply, because the block's IR-drop figure takes each M9 pin shape as an
 ideal supply. The drop in your own grid adds to the block's.
 
-======  ==================  =======  ==========
+======  ==================  =======  =======================
  Rail    Static drop         Limit    Run
-======  ==================  =======  ==========
- VDD     2.15% (estimate)    3%       runs/020
- VSS     2.29% (estimate)    3%       runs/020
-======  ==================  =======  ==========
+======  ==================  =======  =======================
+ VDD     2.41% (estimate)    3%       runs/025, 1474.56 MHz
+ VDD     2.58% (estimate)    3%       runs/025, 1597.44 MHz
+ VSS     2.17% (estimate)    3%       runs/025, 1474.56 MHz
+ VSS     2.32% (estimate)    3%       runs/025, 1597.44 MHz
+======  ==================  =======  =======================
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
 
 Clocks
 ------
 
-``clk`` runs at 1474.56 MHz (678.168 ps). ``cfg_clk`` must come from the same
+``clk`` runs at 1474.56 MHz (678.168 ps) or, in the faster grade, at
+1597.44 MHz (626.001 ps). ``cfg_clk`` must come from the same
 source, divided by two in the SoC's clock controller, with every rising edge
 of ``cfg_clk`` on a rising edge of ``clk`` at the block's pins. Paths between
 the two clocks are timed as ordinary single-cycle paths, so you must deliver
@@ -127,16 +134,17 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        19,923    296.7        245.1       317.0       runs/020 (own check)
- cfg_clk    SS        205       291.7        289.8       293.6       runs/020 (own check)
- clk        TT        19,923    219.7        180.8       235.9       runs/020 (own check)
- cfg_clk    TT        205       213.2        211.5       214.4       runs/020 (own check)
- clk        FF        19,923    175.8        144.4       191.0       runs/020 (own check)
- cfg_clk    FF        205       166.9        165.4       168.1       runs/020 (own check)
+ clk        SS        20,185    294.2        260.5       327.4       runs/025 (own check)
+ cfg_clk    SS        205       292.2        291.0       293.0       runs/025 (own check)
+ clk        TT        20,185    215.7        191.9       240.3       runs/025 (own check)
+ cfg_clk    TT        205       214.2        213.2       214.9       runs/025 (own check)
+ clk        FF        20,185    171.2        153.0       191.9       runs/025 (own check)
+ cfg_clk    FF        205       168.2        167.2       169.1       runs/025 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
 reads the routed layout's SPEF and writes ``build/own/clocks.rpt``. The
+trees are the same at both grades. The
 earliest ``clk`` pins belong to the product buffer's active bank, which is
 clocked one buffer ahead of the rest on purpose (specification, Clock
 trees).
@@ -165,10 +173,12 @@ clocks must run while a reset is low. No order is required between the two.
 ===============  ===================================  =====================================================
  Pin              Minimum low time                     Clears
 ===============  ===================================  =====================================================
- ``rst_n``        8 cycles of ``clk`` (5.43 ns)        channel input, bank states, search, lanes, result
+ ``rst_n``        8 cycles of ``clk`` (5.43 ns, 5.01   channel input, bank states, search, lanes, result
+                  ns at 1597.44 MHz)
                                                        queue, and the counters ``RESULT_COUNT``,
                                                        ``DROP_COUNT`` and ``UE_COUNT``
- ``cfg_rst_n``    4 cycles of ``cfg_clk`` (5.43 ns)    AXI4-Lite slave, ``CTRL`` (to 0) and the shadow and
+ ``cfg_rst_n``    4 cycles of ``cfg_clk`` (the same    AXI4-Lite slave, ``CTRL`` (to 0) and the shadow and
+                  time)
                                                        working masks (to all ones)
 ===============  ===================================  =====================================================
 
@@ -226,6 +236,11 @@ input and output delays are 0 on every port.
  Scan, chain 15                       ``cfg_clk``    340            ``scan_in[15]``, ``scan_out[15]``
 ===================================  =============  =============  ============================================
 
+The budgets are the same in ps at both grades, so your side keeps what it
+had and the block's side has 52.2 ps less at 1597.44 MHz. The registers on
+port paths lie within 13.7 ps of their clock's mean arrival (runs/025),
+against sign-off's bound of 5% of the period, 33.9 ps and 31.3 ps.
+
 The budgets assume that a BUFx2_ASAP7_75t_L drives every input and that every
 output drives 4 fF. The reset pins have no budget. Only the wire from each
 reset pin to its synchronizer is bounded, at one ``clk`` period, inside the
@@ -264,9 +279,9 @@ The shift constraints (``constraints/shift.sdc``) give every port a budget of
 ==================================  =============  =======  ===============  ==========
  Chains                              Clock          Flops    Polarity         Run
 ==================================  =============  =======  ===============  ==========
- 0 to 2, 4 to 6, 8 to 10, 12, 13     ``clk``        1,327    inverting        runs/020
- 3, 7, 11, 14                        ``clk``        1,328    non-inverting    runs/020
- 15                                  ``cfg_clk``    203      inverting        runs/020
+ 1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk``        1,345    inverting        runs/025
+ 0, 3, 7, 11                         ``clk``        1,344    non-inverting    runs/025
+ 15                                  ``cfg_clk``    203      inverting        runs/025
 ==================================  =============  =======  ===============  ==========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
@@ -298,123 +313,123 @@ block's database and must stay that way.
 =============================  ===========  ==========
  Figure                         Value        Run
 =============================  ===========  ==========
- Spare cells                    816          runs/020
- Placed cells with spares       93,481       runs/020
- Placed cells without spares    92,665       runs/020
+ Spare cells                    816          runs/025
+ Placed cells with spares       98,837       runs/025
+ Placed cells without spares    98,021       runs/025
 =============================  ===========  ==========
 
 runs/layout_spares.png shows the groups on the routed layout.
 
 Bits 15:8 of the ``ID`` register give the version of the metal layers,
-0x01 in release 1.3 and 0x02 in release 1.4. Each bit is driven by one of
+0x01 in release 1.3 and 0x02 in releases 1.4 and 2.0. Each bit is driven by one of
 a side-by-side pair of tie cells (``u_axil.g_revision[N].u_tie.u_high``
 and ``u_low``), and an ECO that changes the function raises the version by
 moving a bit's connection from one cell of its pair to the other in metal.
 Read the version at boot, so that software can tell the releases apart.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 is release 1.3 with one change made in metal alone. A write
-to an address that is not ``CTRL``, ``COMMIT``, ``MASK1`` or ``MASK2``
-now returns SLVERR and changes nothing, where release 1.3 returned OKAY up
-to 0x028, and ``ID`` reads 0x54500202 with two lanes. The interface
-description gives the write response by address for both releases.
-Software that writes a read-only register, or an address that no register
-holds, now sees SLVERR, and software that tells the releases apart reads
-the version from ``ID``.
-
-The change rewires six spare cells of group ``spare_axil_0`` and two
-revision bits, and routes 22 nets again on M1 to M5. No cell is added,
-removed, moved or resized, the power grid is untouched, and the new wires
-lie only where the released abstract already blocks each layer.
+Release 2.0 is a new base, laid out afresh and signed off at two core
+clocks on one layout. Its function is release 1.4's, now in the RTL: a
+write to an address that is not ``CTRL``, ``COMMIT``, ``MASK1`` or
+``MASK2`` returns SLVERR and changes nothing, and ``ID`` reads 0x54500202
+with two lanes. The layout is closed at 626.001 ps, so the base grade has
+52.2 ps more on every core-clock path.
 
 ==============================  =========================================================
- For the integrator              Release 1.4 against release 1.3
+ For the integrator              Release 2.0 against release 1.4
 ==============================  =========================================================
- Register behaviour              SLVERR for a write to any address but the four writable
-                                 registers, version 0x02 in ``ID``; reads unchanged
- Abstract (``tpmi_sel.lef``)     Equal, byte for byte
- Pins, outline, notch            Unchanged
- Supplies and power grid         Unchanged
- Cells and placement             Unchanged, six spare cells now in use
- Timing models, netlist, SPEF    New, from the changed layout (runs/023 gives the
-                                 checksums)
- Constraints                     The same budgets. The AXI4-Lite ports' delays refer to
-                                 ``mask2_shadow_q[12]`` in place of ``mask2_shadow_q[14]``,
-                                 the register nearest the ``cfg_clk`` tree's mean arrival,
-                                 which the new wires' coupling moved slightly
- Port budgets and clock trees    No clock or port net was rerouted (runs/022 gives the
-                                 port register skew and tree figures)
+ Register behaviour              Unchanged: SLVERR for a write to any address but the four
+                                 writable registers, version 0x02 in ``ID``
+ Pins, edges, order, supplies    Unchanged, and the pin map's order along each edge is
+                                 the same
+ Function and ports              Unchanged, and so are the latency and the throughput in
+                                 cycles
+ Outline                         220.320 by 220.320 um, against 217.728 by 218.160 um,
+                                 from the 63% rule on the new netlist. The notch keeps its
+                                 proportions and the pins their edges and order, at new
+                                 coordinates
+ Netlist and views               New, from a new layout. The spare cells are all unused
+                                 again
+ Constraints                     The same budgets in ps. For 1597.44 MHz use
+                                 ``tpmi_sel_1597_func.sdc`` and ``tpmi_sel_1597_shift.sdc``
+ Power                           Given for each grade below
 ==============================  =========================================================
 
-Take the release 1.4 views from ``build/tpmi_sel_eco1/views``, which
-``make eco-views`` writes. The timing models change only inside the AXI4-
-Lite unit, whose paths from the write address to the response register
-are not port arcs, so a top that was closed on release 1.3's models needs
-no new timing closure, but sign it off with release 1.4's.
+Sign your top off with the views of release 2.0 and the constraints of the
+grade that you run.
 
 Power
 -----
 
 The power figure comes from the bench's sustained workload (``+test=workload``),
 eight UEs back to back with ``res_ready`` held at 1, so that each channel
-buffer bank is used four times. Both clocks run at full rate, and the
-activity of 68.7 us of that run is applied at TT. The activity comes from a
-run without cell delays, so glitch power is left out. The macro power rests
-on the macros' typical-only Liberty views and the per-macro figures of the
-sign-off limits, so the whole figure is an estimate. The parts split the
-sign-off's power by instance: clock buffers and clock gates, flops, the
-other cells, and the macros with the rest of the total.
+buffer bank is used four times. Both clocks run at full rate, at each
+grade's period, and the activity of that run is applied at TT. The activity
+comes from a run without cell delays, so glitch power is left out. The macro
+power rests on the macros' typical-only Liberty views and the per-macro
+figures of the sign-off limits, so every figure is an estimate. The parts
+split the sign-off's power by instance: clock buffers and clock gates,
+flops, the other cells, and the macros with the rest of the total.
 
-===============  ==================  ==========
- Part             Power (estimate)    Run
-===============  ==================  ==========
- Clock network    11.4 mW             runs/020
- Registers        21.3 mW             runs/020
- Logic            15.0 mW             runs/020
- Macros           80.4 mW             runs/020
- Total            128.1 mW            runs/020
-===============  ==================  ==========
+===============  ===============  ===============  ==========
+ Part             1474.56 MHz      1597.44 MHz      Run
+===============  ===============  ===============  ==========
+ Clock network    10.6 mW          11.4 mW          runs/025
+ Registers        22.8 mW          24.6 mW          runs/025
+ Logic            15.5 mW          16.7 mW          runs/025
+ Macros           80.4 mW          85.6 mW          runs/025
+ Total            129.1 mW         138.4 mW         runs/025
+===============  ===============  ===============  ==========
+
+At that power the static IR drop is 2.41% on VDD and 2.17% on VSS at the
+base grade, and 2.58% and 2.32% at the faster one (runs/025), so take your
+share of the drop from the grade that you run.
 
 Hand-off views
 --------------
 
-The hand-off is release 1.4. ``make eco-views`` writes its views into
-``build/tpmi_sel_eco1/views`` from the metal change's database, in the same
-way as ``make views`` writes release 1.3's into ``build/tpmi_sel/views``
-from the final database of ``make gds`` (``final.odb``, ``final.spef`` and
-``final.gds``), which the ECO stage after routing leaves. The timing models and constraints
-are written without the driving cell, because a driver would count its own
-delay into every arc.
+The hand-off is release 2.0. ``make views`` writes its views into
+``build/tpmi_sel/views`` from the final database of ``make gds``
+(``final.odb``, ``final.spef`` and ``final.gds``), which the ECO stage
+after routing leaves. The timing models and constraints are written without
+the driving cell, because a driver would count its own delay into every
+arc. The timing models hold no period, so they serve both grades, and each
+grade has its own constraints.
 
-========================  =================================================================
- File                      Content and how it is made
-========================  =================================================================
- ``tpmi_sel.lef``          Abstract with the pins, the M9 supply straps and obstructions,
-                           with the notch free, from the routed layout
- ``tpmi_sel_slow.lib``     Timing model of the mission mode at SS, from the routed layout,
-                           its SPEF and the SS libraries alone
- ``tpmi_sel_fast.lib``     The same at FF
- ``tpmi_sel.v``            Routed netlist with the scan chains stitched
- ``tpmi_sel.spef``         Parasitics of the routed layout, a copy of ``final.spef``
- ``tpmi_sel_func.sdc``     Mission-mode constraints, with the port budgets referred to a
-                           register at the mean clock arrival
- ``tpmi_sel_shift.sdc``    Shift-mode constraints, written the same way
- ``tpmi_sel.gds``          Layout, a copy of ``final.gds``, with the cells merged in and
-                           the two SRAM macros as empty cells
- ``lanes.txt``             The lane count, read from ``rtl/tpmi_sel.sv``
-========================  =================================================================
+============================  =============================================================
+ File                          Content and how it is made
+============================  =============================================================
+ ``tpmi_sel.lef``              Abstract with the pins, the M9 supply straps and obstructions,
+                               with the notch free, from the routed layout
+ ``tpmi_sel_slow.lib``         Timing model of the mission mode at SS, from the routed
+                               layout, its SPEF and the SS libraries alone
+ ``tpmi_sel_fast.lib``         The same at FF
+ ``tpmi_sel.v``                Routed netlist with the scan chains stitched
+ ``tpmi_sel.spef``             Parasitics of the routed layout, a copy of ``final.spef``
+ ``tpmi_sel_func.sdc``         Mission-mode constraints at 1474.56 MHz, with the port
+                               budgets referred to a register at the mean clock arrival
+ ``tpmi_sel_shift.sdc``        Shift-mode constraints of that grade, written the same way
+ ``tpmi_sel_1597_func.sdc``    Mission-mode constraints at 1597.44 MHz, the same budgets
+                               in ps
+ ``tpmi_sel_1597_shift.sdc``   Shift-mode constraints of that grade
+ ``tpmi_sel.gds``              Layout, a copy of ``final.gds``, with the cells merged in and
+                               the two SRAM macros as empty cells. It holds no write time,
+                               so two builds of one commit give the same file
+ ``lanes.txt``                 The lane count, read from ``rtl/tpmi_sel.sv``
+============================  =============================================================
 
 ``make views-check`` reads the views back. It checks every file against the
 layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/020). runs/021 lists the
-checksums of the views of release 1.3, runs/019 those of release 1.2,
-runs/017 those of release 1.1 and runs/013 those of release 1.0, so
-that you can check a rebuild or a copy against them.
+reads them back among its own checks (runs/025). runs/026 lists the
+checksums of the views of release 2.0, runs/023 those of release 1.4,
+runs/021 those of release 1.3, runs/019 those of release 1.2, runs/017
+those of release 1.1 and runs/013 those of release 1.0, so that you can
+check a rebuild or a copy against them.
 
 The kit has no layout of the two SRAM macros, so their cells in the GDS are
 empty and the layout check takes them as their LEF pins.
@@ -435,36 +450,30 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     516.4 ps    542.3 ps    542.6 ps    runs/020
- clk to res_valid     FF, early    254.2 ps    241.5 ps    241.6 ps    runs/020
+ clk to res_valid     SS, late     469.8 ps    493.3 ps    493.1 ps    runs/025
+ clk to res_valid     FF, early    254.3 ps    241.6 ps    241.7 ps    runs/025
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
-With the derate, all 14 came within 0.3 ps of the layout's, against a limit
-of 2 ps (runs/020).
+With the derate, all 14 came within 0.4 ps of the layout's, against a limit
+of 2 ps (runs/025).
 
 What is open
 ------------
 
-Release 1.4 is release 1.3 with the write response and the version
-changed in metal. Its whole sign-off passed with every own check
-(runs/022) and its release run on a fresh clone of commit 18a13a5
-(runs/023). Release 1.3 is release 1.2 (commit 996f00e) with the bank
-copy's hold exception removed, the active bank gated in the fill bank's
-groups, 48 groups of spare cells, a version field from tie cells, and a
-die 0.864 um wider (runs/020, runs/021). The routed utilization is 65.7% of
-the L, against 63% within 3 points. These points remain open:
+Release 2.0 is signed off at both grades on one layout, and its release run
+on a fresh clone is recorded in runs/026. These points remain open:
 
-* The sign-off's mutant check still counts three mutants as survivors,
-  although a unit or lane test now fails on each of them (tb/README.rst).
+* The routed utilization is 66.0% of the L core, against 63% within 3
+  points in the project's own check, about 12 um2 over. The release keeps
+  the layout. Count the block by its area and outline above, which the
+  miss does not change.
+* Two mutants of the sign-off's draw and one of its control draw survive,
+  although a unit or lane test fails on each (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
   them.
-* The block holds 93,520 placed cells without its 816 spares (82,487
-  synthesized), under the recovery's target of 95,000 and above the plan's
-  82,000 for four lanes.
-* The old address comparison's three cells stay in release 1.4 without a
-  load, so a scan test can no longer see their faults, and no scan
-  capture pattern was simulated on either release.
-* Of the 48 spare groups only ``spare_axil_0`` is in use, so the router's
-  reach to the others in a later change is not shown (runs/022).
+* The timing models carry no on-chip variation (section above).
+* No scan capture pattern was simulated.
+* The block holds 98,021 placed cells without its 816 spares (87,708
+  synthesized), above the plan's 82,000.

@@ -712,26 +712,29 @@ cells and macros at 63% utilization (``UTILIZATION``). The floorplan step
 counts the netlist's flops at the size of their scan twins and the spare
 groups that placement adds, takes a square die, and rounds W up to 0.432 um
 and H up to 2.16 um, where the rows and the M4 tracks meet. The notch corner
-is rounded down to the same grids, so the notch is 0.450 W by 0.653 H. The
-outline was set at each RTL freeze. Release 1.0 had a 228.528 by 228.960 um
-die, and releases 1.1 and 1.2 a 216.864 by 218.160 um die from the recovered
-netlist's cells. With the spares in, a layout on that outline routed at
-66.1% (runs/020), past the bound of 66%, so for release 1.3 the rule was
-applied again with the 48 spare groups (94.5 um2) counted as part of the
-netlist. It gives 217.728 by 218.160 um, which the Makefile fixes
-(``DIE_WIDTH`` and ``DIE_HEIGHT``). The L, the notch's proportions, the pin
-edges, the supplies on M8 and M9 and the order of the macros are unchanged.
+is rounded down to the same grids. The outline is set at each RTL freeze.
+Release 1.0 had a 228.528 by 228.960 um die, releases 1.1 and 1.2 a 216.864
+by 218.160 um die from the recovered netlist's cells, and releases 1.3 and
+1.4 a 217.728 by 218.160 um die, the first with the 48 spare groups (94.5
+um2) counted as part of the netlist. For release 2.0 the rule was applied
+again at the RTL freeze (bfeb7ba), to the netlist synthesized at the faster
+grade's period with the spare groups counted. Its 14,872 um2 of cells at
+scan size and 6,742 um2 of macros give a 220.320 by 220.320 um die, more
+than a row and a site from release 1.3's outline, so the outline changes.
+The Makefile fixes it (``DIE_WIDTH`` and ``DIE_HEIGHT``). The L, the notch's
+proportions, the pin edges and order, the supplies on M8 and M9 and the
+order of the macros are those of release 1.3.
 
 ==================================  ===============================================  =====================================
  Figure                              Value                                            Run
 ==================================  ===============================================  =====================================
- Bounding box, W by H                217.728 by 218.160 um (47,500 um2)               runs/020
- Notch                               98.064 by 142.560 um, from (119.664, 75.600)     runs/020 (floorplan check)
- Core over the L                     33,520 um2                                       runs/020 (floorplan check)
- Cells at the floorplan              14,327 um2 at scan size with spares, macros      runs/020 (floorplan log)
+ Bounding box, W by H                220.320 by 220.320 um (48,541 um2)               runs/025
+ Notch                               99.360 by 144.720 um, from (120.960, 75.600)     runs/025 (floorplan log)
+ Core over the L                     34,162 um2                                       runs/025 (floorplan check)
+ Cells at the floorplan              14,872 um2 at scan size with spares, macros      runs/025 (floorplan log)
                                      aside
- Utilization after placement         @UP@                                            runs/020 (floorplan check)
- Utilization after routing           @UR@, against 63% within 3 points               runs/020 (own checks)
+ Utilization after placement         64.5%                                            runs/025 (floorplan check)
+ Utilization after routing           66.0%, against 63% within 3 points (a miss)      runs/025 (own checks)
 ==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
@@ -973,10 +976,10 @@ change nothing there.
 ==================================  ====================  ==========
  Figure                              Value                 Run
 ==================================  ====================  ==========
- Spare cells                         816 (0.86%)           runs/020
- Placed cells with spares            94,336                runs/020
- Placed cells without spares         93,520                runs/020
- Widest group                        3.8 um                runs/020
+ Spare cells                         816 (0.83%)           runs/025
+ Placed cells with spares            98,837                runs/025
+ Placed cells without spares         98,021                runs/025
+ Widest group                        3.8 um                runs/025
 ==================================  ====================  ==========
 
 ``make spares`` counts the spares by type and unit region on the final
