@@ -1179,6 +1179,27 @@ configuration therefore runs the bench's workload at 0.626001 ns, and its
 power and IR drop are its own (about 137 mW and 2.5% on VSS by scaling
 release 1.4's dynamic power).
 
+Outcome
+~~~~~~~
+
+The three RTL changes and the result unit's compare went in without a
+cycle (the pipeline stays at 17 cycles on the RTL and on the routed
+netlist). Two more changes came from the layouts on the way. The lane's
+running compare reads its own copies of the maximum and its found bit, since
+the registers that the result unit reads across the die had loaded the loop
+(-77.4 ps after placement), and setup repair may size scan flops up, since
+the Gram MAC's operand registers head wide fanouts. The flow reads the
+constraints again once the clock wires have parasitics, so that its port
+budgets match sign-off's.
+
+After placement the release layout comes within 27.0 ps of the faster
+period (4.3%), in the Gram MAC's operand fanout, and after routing sign-off
+gives +15.0 ps at 1597.44 MHz and +67.2 ps at 1474.56 MHz, with 14.3% SLVT
+cells. Hold at FF is +10.6 ps, at an SRAM data input, and the port
+registers lie within 13.7 ps of the mean arrival (runs/025). The routed
+cells, 6.4% above the floorplan's count, bring the utilization to 66.0%,
+just over the own check's bound.
+
 Sign-off
 --------
 

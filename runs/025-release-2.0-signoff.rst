@@ -57,25 +57,25 @@ Worst paths
 
 From sign-off's reports. Names leave out the registers' cell suffixes.
 
-=========  ======  ======  ===========================  ===========================================  ===========
- Grade      Mode    Check   Start                        End                                          Slack (ps)
-=========  ======  ======  ===========================  ===========================================  ===========
- 1474.56    func    setup   ``res_ready``                ``u_result.head_q[24]``                      +67.2
- 1474.56    func    setup   ``res_ready``                ``u_result.head_q[23]``                      +69.0
- 1474.56    func    setup   ``res_ready``                ``u_result.head_q[7]``                       +70.7
- 1474.56    shift   setup   ``rst_n``                    ``g_lane[0].u_lane.reset_q``                 +468.6
- 1474.56    shift   setup   ``rst_n``                    ``g_lane[1].u_lane.reset_q``                 +468.9
- 1474.56    shift   setup   ``rst_n``                    ``u_chan_in.ready_q``                        +498.4
- 1597.44    func    setup   ``res_ready``                ``u_result.head_q[24]``                      +15.0
- 1597.44    func    setup   ``res_ready``                ``u_result.head_q[23]``                      +16.8
- 1597.44    func    setup   ``res_ready``                ``u_result.head_q[7]``                       +18.5
- 1597.44    shift   setup   ``rst_n``                    ``g_lane[0].u_lane.reset_q``                 +416.4
- 1597.44    shift   setup   ``rst_n``                    ``g_lane[1].u_lane.reset_q``                 +416.8
- 1597.44    shift   setup   ``rst_n``                    ``u_chan_in.ready_q``                        +446.2
- both       both    hold    ``u_chan_in.wr_data_q[33]``  ``g_chan_buf[2].g_bank[1].u_buf.u_macro``    +10.6
- both       both    hold    ``u_chan_in.wr_data_q[17]``  ``g_chan_buf[2].g_bank[0].u_buf.u_macro``    +11.7
- both       both    hold    ``u_chan_in.wr_data_q[47]``  ``u_search.u_gram.u_store.u_rot.in_q_q[4]``  +11.7
-=========  ======  ======  ===========================  ===========================================  ===========
+=========  =======  =======  =============================  =============================================  ============
+ Grade      Mode     Check    Start                          End                                            Slack (ps)
+=========  =======  =======  =============================  =============================================  ============
+ 1474.56    func     setup    ``res_ready``                  ``u_result.head_q[24]``                        +67.2
+ 1474.56    func     setup    ``res_ready``                  ``u_result.head_q[23]``                        +69.0
+ 1474.56    func     setup    ``res_ready``                  ``u_result.head_q[7]``                         +70.7
+ 1474.56    shift    setup    ``rst_n``                      ``g_lane[0].u_lane.reset_q``                   +468.6
+ 1474.56    shift    setup    ``rst_n``                      ``g_lane[1].u_lane.reset_q``                   +468.9
+ 1474.56    shift    setup    ``rst_n``                      ``u_chan_in.ready_q``                          +498.4
+ 1597.44    func     setup    ``res_ready``                  ``u_result.head_q[24]``                        +15.0
+ 1597.44    func     setup    ``res_ready``                  ``u_result.head_q[23]``                        +16.8
+ 1597.44    func     setup    ``res_ready``                  ``u_result.head_q[7]``                         +18.5
+ 1597.44    shift    setup    ``rst_n``                      ``g_lane[0].u_lane.reset_q``                   +416.4
+ 1597.44    shift    setup    ``rst_n``                      ``g_lane[1].u_lane.reset_q``                   +416.8
+ 1597.44    shift    setup    ``rst_n``                      ``u_chan_in.ready_q``                          +446.2
+ both       both     hold     ``u_chan_in.wr_data_q[33]``    ``g_chan_buf[2].g_bank[1].u_buf.u_macro``      +10.6
+ both       both     hold     ``u_chan_in.wr_data_q[17]``    ``g_chan_buf[2].g_bank[0].u_buf.u_macro``      +11.7
+ both       both     hold     ``u_chan_in.wr_data_q[47]``    ``u_search.u_gram.u_store.u_rot.in_q_q[4]``    +11.7
+=========  =======  =======  =============================  =============================================  ============
 
 Hold does not depend on the period, so both grades give the same paths at
 FF, in both modes. The worst hold path is now an SRAM data input, at
@@ -99,14 +99,14 @@ Clock trees, power and IR drop
 From ``make clock-tree`` on the final SPEF, the same with either grade's
 constraints:
 
-=========  ======  ========  =========  ========  ========  ========
- Clock      Corner  Flops     Mean ps    Min ps    Max ps    Skew ps
-=========  ======  ========  =========  ========  ========  ========
- clk        SS      20,185    294.2      260.5     327.4     66.9
- cfg_clk    SS      205       292.2      291.0     293.0     2.0
- clk        FF      20,185    171.2      153.0     191.9     38.9
- cfg_clk    FF      205       168.2      167.2     169.1     1.8
-=========  ======  ========  =========  ========  ========  ========
+=========  =======  ========  =========  ========  ========  ========
+ Clock      Corner   Flops     Mean ps    Min ps    Max ps    Skew ps
+=========  =======  ========  =========  ========  ========  ========
+ clk        SS       20,185    294.2      260.5     327.4     66.9
+ cfg_clk    SS       205       292.2      291.0     293.0     2.0
+ clk        FF       20,185    171.2      153.0     191.9     38.9
+ cfg_clk    FF       205       168.2      167.2     169.1     1.8
+=========  =======  ========  =========  ========  ========  ========
 
 The two trees' mean arrivals lie 2.0 ps apart at SS, 1.5 ps at TT and
 3.0 ps at FF (limit 20 ps). Sign-off's port-register skew is 13.7 ps at
