@@ -150,10 +150,13 @@ The routed cells take 15,817 um2, 6.4% more than the 14,872 um2 that sized
 the outline at the RTL freeze, and with the macros that is 66.0% of the L
 core, about 12 um2 over the bound. The growth is the repair at 626 ps: 3,814
 hold cells, 13,536 setup repair buffers and the scan flops sized up. The
-release keeps this layout, and the miss stands in signoff/pending. A die
-one step wider, or a hold margin that leaves fewer hold cells, would bring
-it under the bound, but either gives a new layout, which needs its own
-whole sign-off.
+release keeps this layout, and the miss stands in signoff/pending. A trial
+layout with the die one step (0.432 um) wider, built beside the release run
+from the same netlist, read 66.1% (15,889 um2 of cells over 34,257 um2):
+its repair added 72 um2 more than the 95 um2 of core that the step gave, and
+it routed at +6.6 ps with the router's own SPEF. The fix therefore has to
+take area out of the repair, such as fewer hold cells or setup buffers,
+and it gives a new layout, which needs its own whole sign-off.
 
 The picture runs/layout_units.png shows this layout coloured by unit, and
 runs/layout_spares.png its spare cells.
