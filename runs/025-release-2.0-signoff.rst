@@ -154,9 +154,13 @@ release keeps this layout, and the miss stands in signoff/pending. A trial
 layout with the die one step (0.432 um) wider, built beside the release run
 from the same netlist, read 66.1% (15,889 um2 of cells over 34,257 um2):
 its repair added 72 um2 more than the 95 um2 of core that the step gave, and
-it routed at +6.6 ps with the router's own SPEF. The fix therefore has to
-take area out of the repair, such as fewer hold cells or setup buffers,
-and it gives a new layout, which needs its own whole sign-off.
+it routed at +6.6 ps with the router's own SPEF. A second trial kept the
+outline and set the hold repair's margin (``HOLD_SLACK_MARGIN``) to 10 ps
+in place of 15 ps. It read 65.8% (15,729 um2), with 2,781 hold cells
+against 3,814, and routed at +9.8 ps at 626 ps with the router's SPEF, but
+the flow's own hold at FF fell from +14.2 ps to +8.4 ps. Neither trial was
+signed off: each is a new layout, which needs its own whole sign-off, and
+the second gives back hold margin that this release gained.
 
 The picture runs/layout_units.png shows this layout coloured by unit, and
 runs/layout_spares.png its spare cells.
