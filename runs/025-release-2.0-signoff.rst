@@ -7,7 +7,7 @@ built with ``make gds`` on eight threads, closed at the faster grade's
 sign-off command gave SIGNOFF PASS for tpmi_sel at 1474.56 MHz and for
 tpmi_sel_1597 at 1597.44 MHz on that one layout, 28 checks passed each. Of
 the own checks every one passed but ``utilization``, which read 66.0%
-against 63% within 3 points and stands in signoff/pending.
+against 63% within 3 points.
 
 ::
 
@@ -150,7 +150,9 @@ The routed cells take 15,817 um2, 6.4% more than the 14,872 um2 that sized
 the outline at the RTL freeze, and with the macros that is 66.0% of the L
 core, about 12 um2 over the bound. The growth is the repair at 626 ps: 3,814
 hold cells, 13,536 setup repair buffers and the scan flops sized up. The
-release keeps this layout, and the miss stands in signoff/pending. A trial
+release keeps this layout with the miss. It is not in signoff/pending:
+the locked list of open items admits only rows of the sign-off command's
+own checks, and a row under another key fails the lock check. A trial
 layout with the die one step (0.432 um) wider, built beside the release run
 from the same netlist, read 66.1% (15,889 um2 of cells over 34,257 um2):
 its repair added 72 um2 more than the 95 um2 of core that the step gave, and
