@@ -101,7 +101,7 @@ The nets whose pins changed are the 22 of the plan, and no other: the nine
 input nets with one spare pin more, the six new nets, the comparison's
 output with its load gone, the group's two tie nets with the used pins
 gone, and the four revision nets. ``make eco-equiv`` lists them from the
-two DEFs, and eqcheck proved the change's routed netlist (mission mode,
+two DEFs, and the equivalence tool proved the change's routed netlist (mission mode,
 the spares not in use left out) equivalent to the patched RTL in 26 s.
 ``make eco-equiv-fails`` proved release 1.3's netlist not equivalent to it
 (exit 1, 161 s).
