@@ -77,8 +77,10 @@ export SPARE_GROUPS ?= 48
 # From above, the active bank is clocked one buffer ahead of the fill bank, which meets the copy's
 # hold without hold cells (see the specification's section on clock trees).
 export COPY_GATE_FEED ?= above
-# hold slack that repair keeps in hand after the tree, in ps
-export HOLD_SLACK_MARGIN ?= 15
+# Hold slack that repair keeps in hand after the tree and after global routing, in ps. Scan links
+# within one clock leaf have no skew and 8 to 15 ps of hold slack of their own, so a larger margin
+# pads about a thousand of them for nothing. The ECO stage repairs the rest on extracted wires.
+export HOLD_SLACK_MARGIN ?= 10
 # Hold slack that the ECO keeps in hand on the extracted wires, in ps. At the 200 worst hold
 # endpoints the flow read hold at most 3.5 ps better than sign-off, at SRAM data inputs, and within
 # 1 ps elsewhere (runs/010), so 5 ps covers the difference.
