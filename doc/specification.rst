@@ -734,7 +734,7 @@ order of the macros are those of release 1.3.
  Cells at the floorplan              14,872 um2 at scan size with spares, macros      runs/025 (floorplan log)
                                      aside
  Utilization after placement         64.5%                                            runs/025 (floorplan check)
- Utilization after routing           66.0%, against 63% within 3 points (a miss)      runs/025 (own checks)
+ Utilization after routing           65.8%, against 63% within 3 points               runs/027 (own checks)
 ==================================  ===============================================  =====================================
 
 Data flows from the upper left to the bottom edge. The stream enters on the
@@ -976,10 +976,10 @@ change nothing there.
 ==================================  ====================  ==========
  Figure                              Value                 Run
 ==================================  ====================  ==========
- Spare cells                         816 (0.83%)           runs/025
- Placed cells with spares            98,837                runs/025
- Placed cells without spares         98,021                runs/025
- Widest group                        3.8 um                runs/025
+ Spare cells                         816 (0.84%)           runs/027
+ Placed cells with spares            97,672                runs/027
+ Placed cells without spares         96,856                runs/027
+ Widest group                        3.8 um                runs/027
 ==================================  ====================  ==========
 
 ``make spares`` counts the spares by type and unit region on the final
@@ -1194,11 +1194,19 @@ budgets match sign-off's.
 
 After placement the release layout comes within 27.0 ps of the faster
 period (4.3%), in the Gram MAC's operand fanout, and after routing sign-off
-gives +15.0 ps at 1597.44 MHz and +67.2 ps at 1474.56 MHz, with 14.3% SLVT
-cells. Hold at FF is +10.6 ps, at an SRAM data input, and the port
-registers lie within 13.7 ps of the mean arrival (runs/025). The routed
-cells, 6.4% above the floorplan's count, bring the utilization to 66.0%,
-just over the own check's bound.
+gives +14.5 ps at 1597.44 MHz and +66.7 ps at 1474.56 MHz, with 13.5% SLVT
+cells. Hold at FF is +6.8 ps, at an SRAM data input, and the port registers
+lie within 12.7 ps of the mean arrival (runs/027).
+
+The routed cells grow 5.8% above the floorplan's count, and the hold cells
+are about a fifth of that growth. The first layout of release 2.0 (f9ce817,
+runs/025) repaired hold with 15 ps in hand and reached 66.0%, just over the
+own check's bound. Its scan links within one clock leaf have no skew and
+at least 8 ps of hold slack of their own, yet 1,015 of them had a
+delay cell for the margin alone. With 10 ps in hand after the tree and
+after global routing, and the ECO stage's 5 ps on the extracted wires, the
+layout holds 2,781 hold cells instead of 3,814 and reaches 65.8%
+(runs/027).
 
 Sign-off
 --------
@@ -1217,5 +1225,6 @@ simulation, the spare cells and the revision field's tie pairs, and a
 read-back of the hand-off views. The macros' Liberty views are typical only,
 so every figure that rests on them is an estimate.
 
-Release 2.0's whole sign-off is recorded in runs/025, and its release run on
-a fresh clone in runs/026.
+Release 2.0's whole sign-off is recorded in runs/027, and its release run on
+a fresh clone in runs/028. Runs/025 and runs/026 record the first layout,
+which missed the utilization bound.
