@@ -106,10 +106,10 @@ ideal supply. The drop in your own grid adds to the block's.
 ======  ==================  =======  =======================
  Rail    Static drop         Limit    Run
 ======  ==================  =======  =======================
- VDD     2.41% (estimate)    3%       runs/025, 1474.56 MHz
- VDD     2.58% (estimate)    3%       runs/025, 1597.44 MHz
- VSS     2.17% (estimate)    3%       runs/025, 1474.56 MHz
- VSS     2.32% (estimate)    3%       runs/025, 1597.44 MHz
+ VDD     2.41% (estimate)    3%       runs/027, 1474.56 MHz
+ VDD     2.58% (estimate)    3%       runs/027, 1597.44 MHz
+ VSS     2.17% (estimate)    3%       runs/027, 1474.56 MHz
+ VSS     2.32% (estimate)    3%       runs/027, 1597.44 MHz
 ======  ==================  =======  =======================
 
 The worst drop of each rail lies at an accumulator macro on the bottom edge.
@@ -134,12 +134,12 @@ takes in.
 =========  ========  ========  ===========  ==========  ==========  ======================
  Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
 =========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        20,185    294.2        260.5       327.4       runs/025 (own check)
- cfg_clk    SS        205       292.2        291.0       293.0       runs/025 (own check)
- clk        TT        20,185    215.7        191.9       240.3       runs/025 (own check)
- cfg_clk    TT        205       214.2        213.2       214.9       runs/025 (own check)
- clk        FF        20,185    171.2        153.0       191.9       runs/025 (own check)
- cfg_clk    FF        205       168.2        167.2       169.1       runs/025 (own check)
+ clk        SS        20,185    293.0        258.5       325.8       runs/027 (own check)
+ cfg_clk    SS        205       292.3        291.0       293.1       runs/027 (own check)
+ clk        TT        20,185    214.9        190.4       239.1       runs/027 (own check)
+ cfg_clk    TT        205       214.3        213.2       214.9       runs/027 (own check)
+ clk        FF        20,185    170.6        151.8       190.9       runs/027 (own check)
+ cfg_clk    FF        205       168.2        167.3       169.1       runs/027 (own check)
 =========  ========  ========  ===========  ==========  ==========  ======================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -238,7 +238,7 @@ input and output delays are 0 on every port.
 
 The budgets are the same in ps at both grades, so your side keeps what it
 had and the block's side has 52.2 ps less at 1597.44 MHz. The registers on
-port paths lie within 13.7 ps of their clock's mean arrival (runs/025),
+port paths lie within 12.7 ps of their clock's mean arrival (runs/027),
 against sign-off's bound of 5% of the period, 33.9 ps and 31.3 ps.
 
 The budgets assume that a BUFx2_ASAP7_75t_L drives every input and that every
@@ -313,9 +313,9 @@ block's database and must stay that way.
 =============================  ===========  ==========
  Figure                         Value        Run
 =============================  ===========  ==========
- Spare cells                    816          runs/025
- Placed cells with spares       98,837       runs/025
- Placed cells without spares    98,021       runs/025
+ Spare cells                    816          runs/027
+ Placed cells with spares       97,672       runs/027
+ Placed cells without spares    96,856       runs/027
 =============================  ===========  ==========
 
 runs/layout_spares.png shows the groups on the routed layout.
@@ -376,15 +376,15 @@ flops, the other cells, and the macros with the rest of the total.
 ===============  ===============  ===============  ==========
  Part             1474.56 MHz      1597.44 MHz      Run
 ===============  ===============  ===============  ==========
- Clock network    10.6 mW          11.4 mW          runs/025
- Registers        22.8 mW          24.6 mW          runs/025
- Logic            15.5 mW          16.7 mW          runs/025
- Macros           80.4 mW          85.6 mW          runs/025
- Total            129.1 mW         138.4 mW         runs/025
+ Clock network    10.6 mW          11.4 mW          runs/027
+ Registers        22.7 mW          24.6 mW          runs/027
+ Logic            15.3 mW          16.5 mW          runs/027
+ Macros           80.4 mW          85.6 mW          runs/027
+ Total            128.9 mW         138.2 mW         runs/027
 ===============  ===============  ===============  ==========
 
 At that power the static IR drop is 2.41% on VDD and 2.17% on VSS at the
-base grade, and 2.58% and 2.32% at the faster one (runs/025), so take your
+base grade, and 2.58% and 2.32% at the faster one (runs/027), so take your
 share of the drop from the grade that you run.
 
 Hand-off views
@@ -425,7 +425,7 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/025). runs/026 lists the
+reads them back among its own checks (runs/027). runs/028 lists the
 checksums of the views of release 2.0, runs/023 those of release 1.4,
 runs/021 those of release 1.3, runs/019 those of release 1.2, runs/017
 those of release 1.1 and runs/013 those of release 1.0, so that you can
@@ -450,24 +450,20 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     469.8 ps    493.3 ps    493.1 ps    runs/025
- clk to res_valid     FF, early    254.3 ps    241.6 ps    241.7 ps    runs/025
+ clk to res_valid     SS, late     467.4 ps    490.8 ps    490.6 ps    runs/027
+ clk to res_valid     FF, early    253.2 ps    240.6 ps    240.7 ps    runs/027
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
 With the derate, all 14 came within 0.4 ps of the layout's, against a limit
-of 2 ps (runs/025).
+of 2 ps (runs/027).
 
 What is open
 ------------
 
 Release 2.0 is signed off at both grades on one layout, and its release run
-on a fresh clone is recorded in runs/026. These points remain open:
+on a fresh clone is recorded in runs/028. These points remain open:
 
-* The routed utilization is 66.0% of the L core, against 63% within 3
-  points in the project's own check, about 12 um2 over. The release keeps
-  the layout. Count the block by its area and outline above, which the
-  miss does not change.
 * Two mutants of the sign-off's draw and one of its control draw survive,
   although a unit or lane test fails on each (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
@@ -475,5 +471,5 @@ on a fresh clone is recorded in runs/026. These points remain open:
   them.
 * The timing models carry no on-chip variation (section above).
 * No scan capture pattern was simulated.
-* The block holds 98,021 placed cells without its 816 spares (87,708
+* The block holds 96,856 placed cells without its 816 spares (87,708
   synthesized), above the plan's 82,000.

@@ -12,32 +12,38 @@ tpmi_sel_1597). The SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout of release 2.0 (runs/025) with its cells
+The picture shows the routed layout of release 2.0 (runs/027) with its cells
 coloured by unit: the channel buffers and front end in the left column, the
 product buffer at the inner corner of the L, and the two lanes with their
 accumulators along the bottom edge. runs/layout_units.png is a larger copy.
 
-Release 2.0, commit f9ce817, is the hand-off. It has release 1.4's function in
+Release 2.0, commit 4c5b0f8, is the hand-off. It has release 1.4's function in
 its RTL, closes its layout at the faster grade's 626.001 ps, and is signed
-off at both grades on that one layout. On a fresh clone of f9ce817, `make signoff SIGNOFF_ARGS=--release` rebuilt the layout and gave SIGNOFF PASS with the release bars for tpmi_sel and for tpmi_sel_1597, and every own check passed but the utilization check, which reads 66.0% against 63% within 3 points (runs/026). The design is therefore signed off at both grades, with that own check open. The figures below are from
-runs/025 unless the last column names another run.
+off at both grades on that one layout. On a fresh clone of 4c5b0f8, `make
+signoff SIGNOFF_ARGS=--release` rebuilt the layout and gave SIGNOFF PASS
+with the release bars for tpmi_sel and for tpmi_sel_1597, and every own
+check passed (runs/028). The first layout of release 2.0, at f9ce817
+(runs/025, runs/026), missed the own utilization check at 66.0%. The hold
+repair now keeps 10 ps in hand instead of 15, which takes 1,033 hold cells
+out and brings the utilization to 65.8% (runs/027). The figures below are
+from runs/027 unless the last column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
 |---|---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +67.2 ps at SS, hold +10.6 ps at FF, in both modes | setup +15.0 ps at SS, hold +10.6 ps at FF, in both modes | runs/025 |
-| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 294.2 ps and 292.2 ps at SS, gap 2.0 ps (limit 20) | the same trees | runs/025 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 13.7 ps (limit 33.9) | met, port register skew 13.7 ps (limit 31.3) | runs/025 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/025 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +66.7 ps at SS, hold +6.8 ps at FF, in both modes | setup +14.5 ps at SS, hold +6.8 ps at FF, in both modes | runs/027 |
+| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 293.0 ps and 292.3 ps at SS, gap 0.7 ps (limit 20) | the same trees | runs/027 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 12.7 ps (limit 33.9) | met, port register skew 12.7 ps (limit 31.3) | runs/027 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/027 (bench) |
 | Lanes | 2 to 4 | 2 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/025 (own check) |
-| Cells | about 82,000 placed | 87,708 synthesized, 98,021 placed and 816 spares, none in use | one layout | runs/025 |
-| Utilization | 63% at RTL freeze | 64.5% placed, 66.0% routed with the spares, 0.03 points over the own check's bound of 66% (open) | one layout | runs/025 (own check) |
-| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/025 |
-| SLVT share | at most 28% of cells | 14.30% | one layout | runs/025 (own check) |
-| Static IR drop | at most 3% per rail | 2.41% on VDD, 2.17% on VSS (estimate) | 2.58% on VDD, 2.32% on VSS (estimate) | runs/025 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 3 on the broadcast registers | one layout | runs/025 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/025 |
-| Power | -- | 129.1 mW over the sustained workload (estimate) | 138.4 mW over the same workload at 0.626 ns (estimate) | runs/025 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/027 (own check) |
+| Cells | about 82,000 placed | 87,708 synthesized, 96,856 placed and 816 spares, none in use | one layout | runs/027 |
+| Utilization | 63% at RTL freeze | 64.5% placed (runs/025), 65.8% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/027 (own check) |
+| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/027 |
+| SLVT share | at most 28% of cells | 13.52% | one layout | runs/027 (own check) |
+| Static IR drop | at most 3% per rail | 2.41% on VDD, 2.17% on VSS (estimate) | 2.58% on VDD, 2.32% on VSS (estimate) | runs/027 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 3 on the broadcast registers | one layout | runs/027 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/027 |
+| Power | -- | 128.9 mW over the sustained workload (estimate) | 138.2 mW over the same workload at 0.626 ns (estimate) | runs/027 |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -63,28 +69,30 @@ metal alone (runs/022). Release 2.0 makes that change in the RTL, shortens
 the argmax compares, the column terms' final add and the Booth digits'
 fanout without a cycle added, ends the scan chains beside their pins, and is
 closed at 626.001 ps on a new outline from the 63% rule (specification,
-Speed grade, and runs/024, runs/025).
+Speed grade, and runs/024, runs/025). Its hold repair keeps 10 ps in hand
+instead of 15, which took the first layout's routed utilization from
+66.0% to 65.8% (runs/027).
 
 | Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/025 |
-| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 98,021 | runs/025 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,816.7 um2 | runs/025 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/025 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 66.0% | runs/025 |
-| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 129.1 mW | runs/025 |
-| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.4 mW | runs/025 |
-| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +67.2 ps | runs/025 |
-| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +15.0 ps | runs/025 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +10.6 ps | runs/025 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/025 |
-| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/025 |
-| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 3,814, 0 | runs/025 |
-| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/025 |
-| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline | runs/025 |
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 |
+| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 |
+| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 |
+| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 |
+| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 |
+| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 |
+| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 |
+| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 |
+| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 |
+| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 |
 | Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- |
 | Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- |
-| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/025 |
+| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 |
 
 Each release builds from its own commit. In a fresh clone of this
 repository run, for example for release 1.0:
@@ -99,19 +107,14 @@ builds with `make gds` (runs/021). Release 1.4 is commit 18a13a5, where
 `make eco-views` builds release 1.3's layout, makes the metal change on it
 and writes release 1.4's views into build/tpmi_sel_eco1/views (runs/023).
 Release 1.4's base can't be rebuilt from a later commit, since its RTL and
-scripts have changed.
+scripts have changed. Release 2.0 is commit 4c5b0f8 and builds with `make
+gds` (runs/028). Its first layout, built from f9ce817, missed the
+utilization check (runs/025, runs/026).
 
 What is open:
 
-- The routed utilization is 66.0% of the L core, against the own check's
-  63% within 3 points, about 12 um2 of cells over the bound. Repair at
-  626 ps grew the cells 6.4% past the count that sized the outline, and
-  the release keeps this layout (runs/025). The locked list of open items
-  admits no row of an own check, so the miss is listed here and not in
-  signoff/pending. A trial with
-  the die one step wider read 66.1%, and one with the hold repair's margin
-  at 10 ps in place of 15 read 65.8% with less hold margin. Neither was
-  signed off.
+- Worst hold at FF is +6.8 ps at a channel buffer's data input, against
+  +10.6 ps with the 15 ps repair margin of the first layout (runs/027).
 - The Gram MAC's launch and capture registers still hang on subtrees that
   part near the root, and three tries at a subtree of their own were worse
   than the tree builder's tree (runs/024). The MAC meets both grades by
@@ -139,7 +142,7 @@ What is open:
 Release 2.0's views are the hand-off. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
-2.0 changes for you. runs/026 gives the checksums of release 2.0's views
+2.0 changes for you. runs/028 gives the checksums of release 2.0's views
 from two builds of its commit, which are equal, since the GDS no longer
 holds its write time (runs/023 gives those of 1.4, runs/021 of 1.3,
 runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
@@ -197,7 +200,7 @@ stage at the grade's period (`GRADE_STAGE`, and `GRADE_SPEF=placement` or
 the spare cells (runs/layout_spares.png), and `make copy-clocks` reports the
 clock arrivals and hold of the product buffer's bank copy. `make signoff`
 runs the sign-off command on tpmi_sel and on tpmi_sel_1597, one after the
-other, then the own checks (1 h 22 min in runs/026; `SIGNOFF_ARGS=--record` writes the
+other, then the own checks (1 h 49 min in runs/028; `SIGNOFF_ARGS=--record` writes the
 figures to runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the
 release bars).
 
@@ -210,7 +213,7 @@ Run every test with:
 CI runs the same command through `.ci/run` in a fresh clone. The script
 installs any missing Debian package, checks that the tools are on the path
 and calls `make ci`. Every step runs even after one fails, the target fails
-at the end, and the summary goes to build/ci/summary.txt. A clean run of commit f9ce817 passed all nine steps in 11.5 minutes on 15 cores, beside a release run on the same machine. CI builds
+at the end, and the summary goes to build/ci/summary.txt. A clean run of commit 4c5b0f8 passed all nine steps in 14.4 minutes on 15 cores, beside a release run on the same machine, and the times below are from that run. CI builds
 the layout but signs it off at neither grade: the whole sign-off runs
 outside CI, in `make signoff`. The faster grade's configuration reads the
 same RTL, bench and runs as the base grade's, so CI runs its lock, design
@@ -219,15 +222,15 @@ base grade's.
 
 | Step | Target | What it checks | Time |
 |---|---|---|---|
-| Model | `ci-model` | The reference model's self-test | 3 s |
-| Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage of tpmi_sel | 5.1 min |
-| Sign-off, faster grade | `ci-signoff-1597` | Lock, design and bench of tpmi_sel_1597 | 44 s |
-| Layout | `ci-flow` | The flow at full size through routing and GDS, at 626.001 ps | 2.7 min |
-| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners at 626.001 ps unless signoff/pending lists it | 5 s |
-| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 32 s |
-| Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.2 min |
+| Model | `ci-model` | The reference model's self-test | 4 s |
+| Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage of tpmi_sel | 6.6 min |
+| Sign-off, faster grade | `ci-signoff-1597` | Lock, design and bench of tpmi_sel_1597 | 55 s |
+| Layout | `ci-flow` | The flow at full size through routing and GDS, at 626.001 ps | 3.3 min |
+| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners at 626.001 ps unless signoff/pending lists it | 6 s |
+| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 36 s |
+| Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.8 min |
 | Floorplan | `check-floorplan` | Utilization over the L-shaped core, the notch, pin sides, macros, keep-outs, scan chains, routing layers and lane density | 1 s |
-| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 1 s |
+| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 2 s |
 
 `make equiv-steps` proves the same in two steps, the synthesized netlist
 against the RTL and the routed netlist against the synthesized one register
