@@ -11,7 +11,7 @@ export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(MACR
 
 SIM_MACROS  := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 OWN_CHECKS  := scan-shift reset-x slvt-share utilization lane-fanout latency latency-1597 clock-tree clock-tree-1597 \
-               spares views-check
+               spares views-check power-table power-table-1597
 OWN_FAILS   := $(addsuffix -fails,$(filter-out %-1597,$(OWN_CHECKS)))
 BAD         := $(OWN_DIR)/bad
 
@@ -216,6 +216,106 @@ spares-fails:
 	  echo "spares-fails: FAILED, the check passed revision tie cells 5 um apart"; exit 1; \
 	fi; grep "FAIL" $(BAD)/revision_apart.log
 	@echo "spares-fails: PASSED, the check rejected a moved spare cell, a missing group, missing inverters and a split revision pair"
+
+# macro port duty, and loads and clock edges of every register group wider than 64 bits, over the
+# sustained workload on the RTL, with the groups and their clocks read from the synthesized netlist
+DUTY_DIR     ?= $(OWN_DIR)/duty
+DUTY_NETLIST ?= $(BUILD_DIR)/synth.v
+DUTY_TEST    ?= workload
+.PHONY: duty duty-fails
+duty:
+	@mkdir -p $(DUTY_DIR)
+	python3 scripts/register_groups.py $(DUTY_NETLIST) -o $(DUTY_DIR)/duty_probe.sv --groups $(DUTY_DIR)/groups.json
+	@echo "duty: +test=$(DUTY_TEST) on the RTL"; \
+	if ! $(SIM) run --top tpmi_sel_tb $(RTL_FILES) tb/models/*.sv tb/tpmi_sel_tb.sv $(DUTY_DIR)/duty_probe.sv \
+	       +test=$(DUTY_TEST) > $(DUTY_DIR)/run.log 2>&1; then \
+	  grep -m8 "error\|FAIL" $(DUTY_DIR)/run.log; echo "duty: FAILED, see $(DUTY_DIR)/run.log"; exit 1; \
+	fi
+	python3 scripts/duty_report.py $(DUTY_DIR)/groups.json $(DUTY_DIR)/run.log -o $(DUTY_DIR)/duty.rpt
+
+# A netlist that names a register the RTL lacks or a lane it does not have, a netlist whose flops
+# name no register, a failing bench and a run that lost a probe count must all fail.
+duty-fails:
+	@mkdir -p $(BAD)/duty
+	sed 's/\\u_chan_in\.beat_data_q\[/\\u_chan_in.beat_copy_q[/' $(DUTY_NETLIST) > $(BAD)/duty/renamed.v
+	@if cmp -s $(DUTY_NETLIST) $(BAD)/duty/renamed.v; then echo "duty-fails: FAILED, no register was renamed"; exit 1; fi
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory duty DUTY_NETLIST=$(BAD)/duty/renamed.v \
+	     DUTY_DIR=$(BAD)/duty/renamed > $(BAD)/duty/renamed.log 2>&1; then \
+	  echo "duty-fails: FAILED, the check passed a register that the RTL does not have"; exit 1; \
+	fi; grep -m1 "error: .*beat_copy_q" $(BAD)/duty/renamed.log || { echo "duty-fails: FAILED, beat_copy_q was not named"; exit 1; }
+	sed 's/\\g_lane\[1\]\.u_lane\.j_q\[/\\g_lane[2].u_lane.j_q[/' $(DUTY_NETLIST) > $(BAD)/duty/lane.v
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory duty DUTY_NETLIST=$(BAD)/duty/lane.v \
+	     DUTY_DIR=$(BAD)/duty/lane > $(BAD)/duty/lane.log 2>&1; then \
+	  echo "duty-fails: FAILED, the check passed a register of a lane that the RTL does not have"; exit 1; \
+	fi; grep -m1 "error: .*g_lane" $(BAD)/duty/lane.log || { echo "duty-fails: FAILED, g_lane[2] was not named"; exit 1; }
+	sed -E 's/^( *DFFH[A-Za-z0-9_]+ )\\[^ ]+ /\1_unnamed /' $(DUTY_NETLIST) > $(BAD)/duty/unnamed.v
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory duty DUTY_NETLIST=$(BAD)/duty/unnamed.v \
+	     DUTY_DIR=$(BAD)/duty/unnamed > $(BAD)/duty/unnamed.log 2>&1; then \
+	  echo "duty-fails: FAILED, the check passed a netlist without register names"; exit 1; \
+	fi; grep "FAIL" $(BAD)/duty/unnamed.log
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory duty DUTY_TEST=no_such_test \
+	     DUTY_DIR=$(BAD)/duty/bench > $(BAD)/duty/bench.log 2>&1; then \
+	  echo "duty-fails: FAILED, the check passed a run whose bench failed"; exit 1; \
+	fi; grep -m2 "FAIL" $(BAD)/duty/bench.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory duty DUTY_DIR=$(BAD)/duty/good > $(BAD)/duty/good.log 2>&1
+	grep -v "^DUTY group 3 " $(BAD)/duty/good/run.log > $(BAD)/duty/lost_count.log
+	@if python3 scripts/duty_report.py $(BAD)/duty/good/groups.json $(BAD)/duty/lost_count.log -o $(BAD)/duty/lost_count.rpt \
+	     > $(BAD)/duty/lost_count.txt 2>&1; then \
+	  echo "duty-fails: FAILED, the report passed a run without the count of group 3"; exit 1; \
+	fi; grep "FAIL" $(BAD)/duty/lost_count.txt
+	@echo "duty-fails: PASSED, the check rejected an unknown register and lane, a netlist without registers, a failed bench and a lost count"
+
+# power of a sign-off run by unit and kind, against the grade's power targets
+POWER_TABLE = python3 scripts/power_table.py --lib-dir $(LIB_DIR)
+power-table power-table-fails: POWER_RUN ?= build/signoff/$(DESIGN)
+power-table-1597: POWER_RUN ?= build/signoff/$(DESIGN)_1597
+power-table:
+	@mkdir -p $(OWN_DIR)
+	$(POWER_TABLE) $(POWER_RUN) --limits signoff/$(DESIGN).limits.toml --max-power 95.0 --max-cell-power 46.1 \
+	  -o $(OWN_DIR)/power_$(DESIGN).txt
+
+# the same for the faster grade's run
+power-table-1597:
+	@mkdir -p $(OWN_DIR)
+	$(POWER_TABLE) $(POWER_RUN) --limits signoff/$(DESIGN)_1597.limits.toml --max-power 102.0 --max-cell-power 50.0 \
+	  -o $(OWN_DIR)/power_$(DESIGN)_1597.txt
+
+# A run without its activity file, with a power table line short of a field, with rows that miss
+# report.json's power_mw by 1 mW, with a hold cell gone from the netlist or with a macro clock pin
+# without activity must fail, each with its own message. The other files of a damaged run are links
+# to the good run's.
+POWER_DAMAGES = missing:no.file.*activity.tcl short:5.fields sums:add.up.to absent:is.not.in idle:no.activity
+power-table-fails:
+	@rm -rf $(BAD)/power_*
+	@for damage in $(foreach damage,$(POWER_DAMAGES),$(firstword $(subst :, ,$(damage)))); do \
+	  for file in report.json power/instances.tsv activity/activity.tcl layout/final.v \
+	      $$(cd $(POWER_RUN) && ls power/macro*.lib 2> /dev/null); do \
+	    mkdir -p $$(dirname $(BAD)/power_$$damage/$$file) && ln -s $(abspath $(POWER_RUN))/$$file $(BAD)/power_$$damage/$$file || exit 1; \
+	  done; \
+	done
+	rm $(BAD)/power_missing/activity/activity.tcl
+	rm $(BAD)/power_short/power/instances.tsv
+	awk -F'\t' -v OFS='\t' '!cut && /^hold/ { $$0 = $$1 OFS $$2 OFS $$3 OFS $$5 OFS $$6; cut = 1 } { print }' \
+	  $(POWER_RUN)/power/instances.tsv > $(BAD)/power_short/power/instances.tsv
+	rm $(BAD)/power_sums/report.json
+	awk '/"power_mw":/ && !raised { sub(/[0-9.]+/, $$2 + 1); raised = 1 } { print }' $(POWER_RUN)/report.json \
+	  > $(BAD)/power_sums/report.json
+	rm $(BAD)/power_absent/layout/final.v
+	awk '!gone && /^ [A-Za-z0-9_]+ hold[0-9]+ \(/ { skip = 1; gone = 1 } skip { if (/;$$/) skip = 0; next } { print }' \
+	  $(POWER_RUN)/layout/final.v > $(BAD)/power_absent/layout/final.v
+	rm $(BAD)/power_idle/activity/activity.tcl
+	awk '!gone && /u_macro\.clk\)"/ { gone = 1; next } { print }' $(POWER_RUN)/activity/activity.tcl \
+	  > $(BAD)/power_idle/activity/activity.tcl
+	@for pair in $(POWER_DAMAGES); do \
+	  damage=$${pair%%:*}; \
+	  $(POWER_TABLE) $(BAD)/power_$$damage --limits signoff/$(DESIGN).limits.toml --max-power 95.0 --max-cell-power 46.1 \
+	    > $(BAD)/power_$$damage.log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ] || ! grep -q "FAIL, .*$${pair#*:}" $(BAD)/power_$$damage.log; then \
+	    echo "power-table-fails: FAILED, the table did not reject the $$damage run (exit status $$status)"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(BAD)/power_$$damage.log; \
+	done
+	@echo "power-table-fails: PASSED, the table rejected a missing activity file, a short line, rows off power_mw, a hold cell missing from the netlist and an idle macro clock pin"
 
 # whole sign-off from the sources: the layout to GDS and its hand-off views, then the sign-off command
 # at each grade on that one layout and the own checks, those that read the period at each grade
