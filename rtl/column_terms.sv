@@ -3,6 +3,9 @@ module column_terms
   import tpmi_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                scan_en,
+  input  logic                                reset,
+  input  logic                                bank_load,
   input  logic [15:0][GRAM_BITS-1:0]          c1_re,
   input  logic [15:0][GRAM_BITS-1:0]          c1_im,
   input  logic [15:0][GRAM_BITS-1:0]          c2_re,
@@ -16,6 +19,50 @@ module column_terms
 );
 
   logic [3:0][3:0] take_imag, negate, enabled;
+
+  logic [11:0] select, select_q;
+  logic        select_load, terms_load, total_load;
+  logic        select_load_q, bank_load_q, terms_load_q;
+  logic        select_clk, terms_clk, total_clk;
+
+  // Each stage loads only when its inputs change: the selects when the next precoder differs from
+  // the one they hold, the sums after new selects or a new active bank, the totals after new sums.
+  // Reset opens every stage.
+  assign select = {next_nonzero, next_phase};
+  assign select_load = reset || select != select_q;
+  assign terms_load = reset || select_load_q || bank_load_q;
+  assign total_load = reset || terms_load_q;
+
+  always_ff @(posedge clk) begin
+    select_load_q <= select_load;
+    bank_load_q <= bank_load;
+    terms_load_q <= terms_load;
+  end
+
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (select_load),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  clock_gate u_terms_gate (
+    .clk        (clk),
+    .enable     (terms_load),
+    .test_enable(scan_en),
+    .gated_clk  (terms_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk        (clk),
+    .enable     (total_load),
+    .test_enable(scan_en),
+    .gated_clk  (total_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_q <= select;
+  end
 
   // term selects of the next precoder for v_re, v_im, u_re, u_im
   for (genvar part = 0; part < 4; part++) begin : g_select
@@ -47,7 +94,7 @@ module column_terms
         endcase
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge select_clk) begin
         take_imag[part][column] <= imag;
         negate[part][column] <= flip & next_nonzero[column];
         enabled[part][column] <= next_nonzero[column];
@@ -92,7 +139,7 @@ module column_terms
         .carry (tree_carry)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge terms_clk) begin
         sum_q <= tree_sum;
         carry_q <= tree_carry;
       end
@@ -108,13 +155,13 @@ module column_terms
       );
 
       if (part == 0) begin : g_v_re
-        always_ff @(posedge clk) v_re[port] <= total;
+        always_ff @(posedge total_clk) v_re[port] <= total;
       end else if (part == 1) begin : g_v_im
-        always_ff @(posedge clk) v_im[port] <= total;
+        always_ff @(posedge total_clk) v_im[port] <= total;
       end else if (part == 2) begin : g_u_re
-        always_ff @(posedge clk) u_re[port] <= total;
+        always_ff @(posedge total_clk) u_re[port] <= total;
       end else begin : g_u_im
-        always_ff @(posedge clk) u_im[port] <= total;
+        always_ff @(posedge total_clk) u_im[port] <= total;
       end
     end
   end

@@ -5,6 +5,7 @@ module gram_mac
   parameter int TAG_BITS = 7
 ) (
   input  logic                            clk,
+  input  logic                            scan_en,
   input  logic                            reset,
   input  logic                            in_valid,
   input  logic [TAG_BITS-1:0]             in_tag,
@@ -31,8 +32,18 @@ module gram_mac
   logic [STAGES-1:0]            valid_pipe;
   logic [TAG_BITS-1:0]          tag_pipe [STAGES];
 
+  logic                         mac_clk;
+
+  // Clock the MACs only while an entry is in flight, and through reset, which clears the valid bits.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (in_valid || (|valid_pipe) || reset),
+    .test_enable(scan_en),
+    .gated_clk  (mac_clk)
+  );
+
   // register the operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mac_clk) begin
     x_i_q <= x_i;
     x_q_q <= x_q;
     y_i_q <= y_i;
@@ -82,7 +93,7 @@ module gram_mac
     .DIGITS  (DIGITS),
     .OUT_BITS(GRAM_BITS)
   ) u_re (
-    .clk   (clk),
+    .clk   (mac_clk),
     .a     (re_a),
     .one   (re_one),
     .two   (re_two),
@@ -95,7 +106,7 @@ module gram_mac
     .DIGITS  (DIGITS),
     .OUT_BITS(GRAM_BITS)
   ) u_im (
-    .clk   (clk),
+    .clk   (mac_clk),
     .a     (im_a),
     .one   (im_one),
     .two   (im_two),
@@ -104,7 +115,7 @@ module gram_mac
   );
 
   // entry tag alongside the data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mac_clk) begin
     if (reset) begin
       valid_pipe <= '0;
     end else begin

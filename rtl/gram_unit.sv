@@ -98,6 +98,7 @@ module gram_unit
 
   gram_mac #(.TAG_BITS(7)) u_mac (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (reset),
     .in_valid  (entry_valid),
     .in_tag    ({entry_matrix, entry_row, entry_column}),

@@ -404,6 +404,9 @@ module product_buffer
   // v, u and q_d1 of the issued w1 reach the broadcast register with the pair
   column_terms u_columns (
     .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (reset),
+    .bank_load (take_fill),
     .c1_re   (active.c1_re),
     .c1_im   (active.c1_im),
     .c2_re   (active.c2_re),

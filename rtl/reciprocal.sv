@@ -6,6 +6,7 @@ module reciprocal
   input  logic                       reset,
   input  logic                       in_valid,
   input  logic [22:0]                in_value,
+  output logic                       busy,
   output logic                       out_valid,
   output logic [RECIP_MANT_BITS-1:0] out_mant,
   output logic [RECIP_EXP_BITS-1:0]  out_exp
@@ -26,6 +27,14 @@ module reciprocal
   logic [21:0]               step_divisor  [STEPS+1];
   logic [RECIP_EXP_BITS-1:0] step_exp      [STEPS+1];
   logic [STEPS:0]            step_quotient [STEPS+1];
+
+  // a value in flight, for the clock gate outside
+  always_comb begin
+    busy = value_valid || lead_valid;
+    for (int stage = 0; stage <= STEPS; stage++) begin
+      busy = busy || step_valid[stage];
+    end
+  end
 
   // register the input
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Score accumulator memory wrapper
 module score_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -10,12 +11,30 @@ module score_ram (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // clock each port only on its accesses
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_enable),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(test_enable),
+    .gated_clk  (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk     (clk),
+    .rclk     (read_clk),
     .ren_in   (read_enable),
     .raddr_in (read_address),
     .rdata_out(read_data),
-    .wclk     (clk),
+    .wclk     (write_clk),
     .wen_in   (write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),

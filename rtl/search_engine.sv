@@ -87,6 +87,8 @@ module search_engine
   logic [22:0]                 divide_value;
   logic signed [FORM_BITS-1:0] desired_form;
 
+  logic                        recip_clk;
+  logic                        recip_busy;
   logic                        recip_valid;
   logic [RECIP_MANT_BITS-1:0]  recip_mant;
   logic [RECIP_EXP_BITS-1:0]   recip_exp;
@@ -180,11 +182,20 @@ module search_engine
     .desired_form      (desired_form)
   );
 
+  // Clock the divider only while a value is in flight, and through reset, which clears its valid bits.
+  clock_gate u_recip_gate (
+    .clk        (clk),
+    .enable     (divide_valid || recip_busy || reset_q),
+    .test_enable(scan_en),
+    .gated_clk  (recip_clk)
+  );
+
   reciprocal u_recip (
-    .clk       (clk),
+    .clk       (recip_clk),
     .reset     (reset_q),
     .in_valid  (divide_valid),
     .in_value  (divide_value),
+    .busy      (recip_busy),
     .out_valid (recip_valid),
     .out_mant  (recip_mant),
     .out_exp   (recip_exp)

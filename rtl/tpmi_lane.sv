@@ -451,7 +451,8 @@ module tpmi_lane
     );
 
     score_ram u_ram (
-      .clk          (gated_clk),
+      .clk          (clk),
+      .test_enable  (scan_en),
       .read_enable  (valid_q[15] && !first_sb_q[15] && (macro_q[15] == 1'(h))),
       .read_address (word_q[15]),
       .read_data    (stored),

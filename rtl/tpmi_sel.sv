@@ -175,12 +175,13 @@ module tpmi_sel
       assign addr = wr_ce[bank][channel] ? wr_addr : buf_rd_addr;
 
       chan_buf_ram u_buf (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (wr_ce[bank][channel]),
-        .addr  (addr),
-        .wdata (wr_data),
-        .rdata (buf_bank_data[bank][channel])
+        .clk        (clk),
+        .test_enable(scan_en),
+        .ce         (ce),
+        .we         (wr_ce[bank][channel]),
+        .addr       (addr),
+        .wdata      (wr_data),
+        .rdata      (buf_bank_data[bank][channel])
       );
     end
   end
