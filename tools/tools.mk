@@ -16,6 +16,11 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # pictures from DEF, since the viewer can't read the router's database
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit
 
+# Extraction of each routed stage's DEF in a session of its own. The router's extractor put 3 to 4%
+# more capacitance than sign-off's on long nets, so the flow read hold at SRAM inputs up to 4.9 ps
+# better than sign-off (runs/029); this extractor, with the same rules, gives sign-off's SPEF.
+export EXTRACT_RUN = $(VIEW_TOOL) -no_init -no_splash -threads 1 -exit
+
 # router settings that stock OpenROAD lacks, sourced by the stage scripts when present
 export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
