@@ -67,6 +67,9 @@ export SCAN_CHAINS ?= 16
 export LANE_UTILIZATION ?= 55
 # reset synchronizer flops stay off the chains
 export SCAN_EXCLUDE ?= *u_rst_sync*
+# Width of the window along a band in which the chains take the clock leaves from the latest to the
+# earliest, in um. A window spans a few leaves, so the links stay short.
+export SCAN_LEAF_WINDOW ?= 21.6
 
 # placement
 export PLACE_DENSITY ?= 0.70
@@ -77,14 +80,19 @@ export SPARE_GROUPS ?= 48
 # From above, the active bank is clocked one buffer ahead of the fill bank, which meets the copy's
 # hold without hold cells (see the specification's section on clock trees).
 export COPY_GATE_FEED ?= above
+# Tree levels above the nearest register leaf from which each SRAM clock gate is fed. The gate and the
+# buffer at the SRAM pin take the place of that many tree buffers.
+export MACRO_GATE_FEED ?= 2
 # Hold slack that repair keeps in hand after the tree and after global routing, in ps. Scan links
 # within one clock leaf have no skew and 8 to 15 ps of hold slack of their own, so a larger margin
 # pads about a thousand of them for nothing. The ECO stage repairs the rest on extracted wires.
 export HOLD_SLACK_MARGIN ?= 10
-# Hold slack that the ECO keeps in hand on the extracted wires, in ps. At the 200 worst hold
-# endpoints the flow read hold at most 3.5 ps better than sign-off, at SRAM data inputs, and within
-# 1 ps elsewhere (runs/010), so 5 ps covers the difference.
-export ECO_HOLD_MARGIN ?= 5
+# Setup and hold slack that the ECO keeps in hand on the extracted wires, in ps. The stages extract as
+# sign-off does, and the flow's timer then reads hold at the SRAM inputs at most 0.8 ps better than
+# sign-off's (runs/029), so these margins hold sign-off at the faster grade to release 2.0's +14.5 ps
+# of setup and +6.8 ps of hold.
+export ECO_SETUP_MARGIN ?= 16
+export ECO_HOLD_MARGIN ?= 8
 # delay cells that hold repair may use
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
@@ -92,7 +100,7 @@ STAGES := floorplan place cts route eco final
 STAMP   = $(BUILD_DIR)/stamps
 LOGS    = $(BUILD_DIR)/logs
 
-FLOW_COMMON := flow/load.tcl flow/save.tcl $(SDC_FUNC) tools/pnr_hooks.tcl
+FLOW_COMMON := flow/load.tcl flow/save.tcl flow/extract.tcl $(SDC_FUNC) tools/pnr_hooks.tcl
 
 # content stamps: a stamp is rewritten only when the hash of its inputs and settings changes
 # The grade's period is a setting of every stage, since each reads the constraints.
@@ -142,11 +150,11 @@ $(STAMP)/floorplan: FORCE $(BUILD_DIR)/synth.v
 $(STAMP)/place: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE $(BUILD_DIR)/place.odb
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(MACRO_GATE_FEED) $(SCAN_LEAF_WINDOW) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE $(BUILD_DIR)/cts.odb
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/eco: FORCE $(BUILD_DIR)/route.odb
-	$(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(ECO_HOLD_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/balance.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS))
 $(STAMP)/final: FORCE $(BUILD_DIR)/eco.odb
 	$(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl flow/balance.tcl $(FLOW_COMMON),)
 

@@ -15,7 +15,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# move each clock gate to the middle of its registers, so that its branch starts there
+# Move each clock gate to the middle of its registers, so that its branch starts there, and each
+# SRAM clock gate to the clock pin that it drives.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -24,14 +25,18 @@ foreach inst [$block getInsts] {
   set sum_y 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     incr count
     incr sum_x $x
     incr sum_y $y
   }
   if {$count == 0} continue
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  puts [format "flow: %s moved to (%.1f, %.1f) among %d registers" [$inst getName] \
+  puts [format "flow: %s moved to (%.1f, %.1f) among %d loads" [$inst getName] \
     [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]] $count]
 }
 
@@ -60,19 +65,25 @@ foreach {fill copy} $copy_pairs {
 puts "flow: [expr {[llength $copy_pairs] / 2}] bank copy gates beside their fill gates"
 detailed_placement
 
-# Take the SRAM clock pins off the tree builder, which would give them a tree of their own clocked well
-# ahead of the flops, and hang them on the register tree afterwards.
-set sram_clocks {}
+# Take the SRAM clock gates off the tree builder, which would give them a tree of their own clocked
+# well ahead of the flops, and hang them on the register tree afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "flow: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $gate $iterm [$gate_clock getNet]
+    $gate_clock disconnect
   }
 }
-puts "flow: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held back"
+puts "flow: [expr {[llength $sram_gates] / 3}] SRAM clock gates held back"
 
 clock_tree_synthesis -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -100,36 +111,114 @@ foreach inst [$block getInsts] {
   }
   if {$feeds_gate} continue
   set input [[$inst findITerm A] getNet]
-  lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation]]
+  lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation] [[$inst findITerm Y] getNet]]
 }
 
-# give each SRAM a buffer of its own beside its clock pins, fed from the level above the nearest leaf
-set sram_pins [dict create]
-foreach {iterm root} $sram_clocks { dict lappend sram_pins [[$iterm getInst] getName] $iterm $root }
-dict for {name entries} $sram_pins {
-  lassign [lindex $entries 0] iterm
-  lassign [[lindex $entries 0] getAvgXY] found x y
-  set root [lindex $entries 1]
+# Feed each SRAM clock gate from MACRO_GATE_FEED levels above the leaf nearest its pin, and give its
+# pin a buffer of its own. The gate and the buffer then stand in for the levels that the registers'
+# branch has below that net, which puts the SRAM clock pin near the registers' arrival.
+proc feed_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set sram_leaves [dict create]
+foreach {gate iterm root} $sram_gates {
+  lassign [$iterm getAvgXY] found x y
   set feed $root
   set best_distance -1
   foreach leaf $leaves {
-    lassign $leaf leaf_root net bx by
+    lassign $leaf leaf_root net bx by leaf_net
     if {$leaf_root ne [$root getName]} continue
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} { set feed $net; set best_distance $distance }
+    if {$best_distance < 0 || $distance < $best_distance} { set feed $net; set best_distance $distance; dict set sram_leaves $gate $leaf_net }
   }
-  set pins {}
-  foreach {iterm root} $entries {
-    $iterm connect $feed
-    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-  }
-  # Each clock pin of these views loads 25 fF, so the two of an accumulator need the stronger buffer
-  # to keep the pin slew under 60 ps at the typical corner.
-  set cell [expr {[llength $pins] > 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
-  insert_buffer -buffer_cell $cell -load_pins $pins \
+  set feed [feed_above $feed [expr {$::env(MACRO_GATE_FEED) - 1}]]
+  [$gate findITerm CLK] connect $feed
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  # Each clock pin of these views loads 25 fF, so the buffer keeps the pin slew under 60 ps at the
+  # typical corner, which the gate alone would not.
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/$pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
+  puts "flow: [$gate getName] fed from [$feed getName]"
 }
 detailed_placement
+
+# Move each SRAM clock gate up or down the branch of its nearest leaf, to the net from which its pin
+# arrives nearest the mean arrival of the registers that drive the SRAM's inputs at the fast corner.
+# The accumulators' registers sit below the lane gates, and the channel buffers' below none, so one
+# level above the leaf suits neither exactly, and a late SRAM clock costs hold cells on the data
+# inputs that the read, add and write path then carries.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc pin_arrival {name} { get_property [sta::find_pin $name] arrival_min_rise }
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+proc launch_clock_pins {macro} {
+  set pins [dict create]
+  set seen [dict create]
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set pins "[$inst getName]/CLK" 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $pins]
+}
+foreach {gate iterm root} $sram_gates {
+  set macro [$iterm getInst]
+  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  set launch [launch_clock_pins $macro]
+  if {![llength $launch]} { error "flow: no register drives [$macro getName]" }
+  set target 0.0
+  foreach name $launch { set target [expr {$target + [pin_arrival $name]}] }
+  set target [expr {$target / [llength $launch]}]
+  set feed [[$gate findITerm CLK] getNet]
+  set below [expr {[pin_arrival $pin_name] - [net_arrival $feed]}]
+  set best $feed
+  set best_error -1
+  set net [dict get $sram_leaves $gate]
+  while {$net ne "NULL"} {
+    set error [expr {abs([net_arrival $net] + $below - $target)}]
+    if {$best_error < 0 || $error < $best_error} { set best $net; set best_error $error }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$best ne $feed} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+  }
+  puts [format "flow: %s fed from %s, %.1f ps from %d launching registers" [$gate getName] [$best getName] \
+    [expr {[net_arrival $best] + $below - $target}] [llength $launch]]
+}
+estimate_parasitics -placement
 
 # Feed each bank copy gate from the tree net of its fill gate, so that the copy's launch and capture
 # clocks share their path down to the two gates. With COPY_GATE_FEED = above it takes the net one
@@ -168,7 +257,9 @@ foreach {fill copy} $copy_pairs {
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
-# restitch the chains along the clock leaves
+# restitch the chains along the clock leaves, in the order of their arrival within a window
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 scan_restitch_by_leaf
 
 # propagated clocks, and port budgets from the registers' mean arrival

@@ -10,6 +10,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # extracted parasitics of the routed layout
 foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
@@ -30,10 +31,10 @@ foreach net [$block getNets] {
 
 # what is left to fix
 set trees_apart [expr {[worst_gap [clock_gaps]] > $::balance_tolerance}]
-set setup_misses [expr {[worst_slack -max -corner slow] < 0}]
+set setup_misses [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_misses [expr {[worst_slack -min -corner fast] < $hold_margin}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "eco: trees apart $trees_apart, setup misses $setup_misses, hold under the margin $hold_misses, electrical violations $electrical"
+puts "eco: trees apart $trees_apart, setup under the margin $setup_misses, hold under the margin $hold_misses, electrical violations $electrical"
 if {!$trees_apart && !$setup_misses && !$hold_misses && !$electrical} {
   puts "eco: nothing to fix, the routed layout is kept unchanged"
   save_stage eco
@@ -56,7 +57,7 @@ if {$trees_apart} { balance_clocks {} }
 
 # repair on the extracted wires
 if {$electrical} { repair_design }
-if {$setup_misses} { repair_setup }
+if {$setup_misses} { repair_setup -setup_margin $setup_margin }
 # Hold is repaired to a small margin here, since this timing matches sign-off's: see the margin's
 # reason where it is set.
 repair_hold $hold_margin
@@ -115,13 +116,11 @@ check_placement -verbose
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_wiring
 
-# Write the layout before extraction, which drops the router's patches from the database.
+# write the layout, which the extraction reads
 save_stage eco
 
 # timing after the ECO on its own extraction
-set_cut_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+extract_stage eco
 foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
 read_constraints_over {foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }}
 report_stage_timing eco

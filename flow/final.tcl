@@ -10,7 +10,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Write the layout before extraction, which drops the router's patches from the database.
+# write the layout, which the extraction reads
 save_stage final
 write_verilog $build/final.v
 
@@ -18,9 +18,7 @@ write_verilog $build/final.v
 drt::check_drc -output_file $reports/final_drc.rpt
 
 # parasitics from the routed wires, read back at each corner
-set_cut_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+extract_stage final
 foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
 read_constraints_over {foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/final.spef }}
 

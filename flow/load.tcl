@@ -34,20 +34,6 @@ set_false_path -from [get_ports scan_en]
 set_max_fanout 24 [current_design]
 source $platform/setRC.tcl
 
-# Give the database the via resistances of the kit's RC settings (kilohms there, ohms here), since
-# the extractor reads them from the database, where the technology leaves them at zero. Sign-off
-# extracts with them, and without them the flow read hold at macro inputs up to 3 ps better.
-proc set_cut_resistance {} {
-  set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set tech [ord::get_db_tech]
-  while {[gets $settings line] >= 0} {
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
-      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-    }
-  }
-  close $settings
-}
-
 # cells that repair may not use
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 

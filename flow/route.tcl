@@ -38,8 +38,6 @@ check_wiring
 save_stage route
 
 # extracted parasitics for the ECO stage, once the database is written
-set_cut_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/route.spef
+extract_stage route
 foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/route.spef }
 report_stage_timing route

@@ -35,3 +35,14 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
   puts "flow: wrote $build/$name.odb and $build/$name.def"
 }
+
+# Extract a stage's DEF in a session of its own, with the extractor and settings that sign-off uses.
+proc extract_stage {name} {
+  set build $::env(BUILD_DIR)
+  set ::env(EXTRACT_DEF) $build/$name.def
+  set ::env(EXTRACT_SPEF) $build/$name.spef
+  exec {*}$::env(EXTRACT_RUN) flow/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $build/$name.spef] || [file mtime $build/$name.spef] < [file mtime $build/$name.def]} {
+    error "flow: no parasitics extracted from $build/$name.def"
+  }
+}

@@ -347,30 +347,39 @@ proc scan_restitch_by_leaf {} {
     if {[string match SDF* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
   }
 
+  # Leaves go in serpentine order of their centres, bands from the bottom, and within each window of
+  # SCAN_LEAF_WINDOW along a band from the latest clock arrival to the earliest. A link between two
+  # leaves of one window is then captured no later than it is launched, and needs no hold cell.
+  set window [ord::microns_to_dbu $::env(SCAN_LEAF_WINDOW)]
+  set leaf_arrival [dict create]
   foreach {port count first} $plan {
-    # leaves in serpentine order of their centres, bands from the bottom
     set order {}
     dict for {leaf members} [dict get $leaves $port] {
       set sum_x 0
       set sum_y 0
+      set arrival 0.0
       foreach inst $members {
         lassign [$inst getLocation] x y
         incr sum_x $x
         incr sum_y $y
+        set arrival [expr {$arrival + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_min_rise]}]
       }
       set x [expr {$sum_x / [llength $members]}]
       set y [expr {$sum_y / [llength $members]}]
       set row [expr {$y / $band}]
-      lappend order [list $row [expr {$row % 2 ? -$x : $x}] $members]
+      set along [expr {$row % 2 ? -$x : $x}]
+      set slot [expr {int(floor(double($along) / $window))}]
+      dict set leaf_arrival $leaf [expr {$arrival / [llength $members]}]
+      lappend order [list $row $slot [expr {$arrival / [llength $members]}] $along $members]
     }
-    set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+    set order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -decreasing -index 2 $order]]]
 
     # flops of each leaf nearest first, starting beside the last flop of the leaf before
     set sequence {}
     set last_x 0
     set last_y 0
     foreach entry $order {
-      set left [lindex $entry 2]
+      set left [lindex $entry 4]
       while {[llength $left]} {
         set best 0
         set best_distance -1
@@ -389,6 +398,7 @@ proc scan_restitch_by_leaf {} {
     # ends beside the pins, the rest in equal shares, and the links
     set planned [scan_plan_chains $block $sequence $ranks $first $count]
     set crossings 0
+    set later 0
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
       set members [lindex $planned $chain]
@@ -397,7 +407,10 @@ proc scan_restitch_by_leaf {} {
       foreach inst $members {
         [$inst findITerm SI] connect $net
         set leaf [[[$inst findITerm CLK] getNet] getName]
-        if {$previous ne "" && $leaf ne $previous} { incr crossings }
+        if {$previous ne "" && $leaf ne $previous} {
+          incr crossings
+          if {[dict get $leaf_arrival $leaf] > [dict get $leaf_arrival $previous]} { incr later }
+        }
         set previous $leaf
         set net [scan_output_net $block $inst]
       }
@@ -406,7 +419,7 @@ proc scan_restitch_by_leaf {} {
       $tail connect $net
       puts [scan_chain_line $block $index $port $members]
     }
-    puts "scan: $port chains restitched, [llength $sequence] flops on [dict size [dict get $leaves $port]] leaves, $crossings links between leaves"
+    puts "scan: $port chains restitched, [llength $sequence] flops on [dict size [dict get $leaves $port]] leaves, $crossings links between leaves, $later of them into a later leaf"
   }
 
   # remove the buffers and nets left driving nothing
