@@ -68,22 +68,26 @@ reset-x:
 	  $(SIGNOFF_NETLIST) tb/reset_x_tb.sv || status=1; \
 	exit $$status
 
-# A valid bit and bvalid that capture X on every edge must show up by name.
+# A lane valid bit, bvalid, a channel buffer write enable and a divider valid bit that capture X on
+# every edge must show up by name, the last two at the clock gates that they open.
 reset-x-fails:
 	@mkdir -p $(BAD)
 	python3 scripts/cell_models.py --kit $(CELL_KIT) --netlist $(SIGNOFF_NETLIST) -o $(BAD)/cells.v
 	python3 scripts/reset_probes.py $(SIGNOFF_NETLIST) -o $(BAD)/reset_probes.svh
 	python3 scripts/damage_netlist.py $(SIGNOFF_NETLIST) open_reset --instance '\g_lane[1].u_lane.valid_q[2]$$_DFF_P_' -o $(BAD)/open_valid.v
-	python3 scripts/damage_netlist.py $(BAD)/open_valid.v open_reset --instance '\u_axil.bvalid_q$$_DFF_P_' -o $(BAD)/open_reset.v
+	python3 scripts/damage_netlist.py $(BAD)/open_valid.v open_reset --instance '\u_axil.bvalid_q$$_DFF_P_' -o $(BAD)/open_bvalid.v
+	python3 scripts/damage_netlist.py $(BAD)/open_bvalid.v open_reset --instance '\u_chan_in.wr_ce_q[0]$$_DFFE_PP_' -o $(BAD)/open_write.v
+	python3 scripts/damage_netlist.py $(BAD)/open_write.v open_reset --instance '\u_search.u_recip.step_valid[15]$$_DFF_P_' -o $(BAD)/open_reset.v
 	@$(SIM) run --top reset_x_tb -DGATE +incdir+$(BAD) $(BAD)/cells.v $(SIM_MACROS) $(BAD)/open_reset.v tb/reset_x_tb.sv \
 	  > $(BAD)/reset_x.log 2>&1; \
 	grep "unknown at" $(BAD)/reset_x.log; \
-	for name in 'g_lane\[1\].u_lane.valid_q\[2\]' 's_axil_bvalid'; do \
+	for name in 'g_lane\[1\].u_lane.valid_q\[2\]' 's_axil_bvalid' 'g_chan_buf\[0\].g_bank\[0\].u_buf.u_clock_gate.u_icg' \
+	    'u_search.u_recip_gate.u_icg'; do \
 	  if ! grep -q "^reset: $$name unknown at" $(BAD)/reset_x.log; then \
 	    echo "reset-x-fails: FAILED, $$name was not caught (see $(BAD)/reset_x.log)"; exit 1; \
 	  fi; \
 	done; \
-	echo "reset-x-fails: PASSED, the check named both damaged registers"
+	echo "reset-x-fails: PASSED, the check named the damaged valid bit, bvalid, channel buffer gate and divider gate"
 
 # SLVT share of the standard cells
 slvt-share:
@@ -164,7 +168,8 @@ clock-tree-1597:
 	env CORE_PERIOD=$(CORE_PERIOD_FAST) CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_REPORT=$(OWN_DIR)/clocks_1597.rpt \
 	  $(OWN_RUN) scripts/report_clocks.tcl
 
-# A cfg_clk tree eight buffers late must fail.
+# A cfg_clk tree eight buffers late, an SRAM clock pin driven by a delay cell and an SRAM clock gate
+# four buffers late must fail.
 clock-tree-fails:
 	@mkdir -p $(BAD)
 	env CHECK_STAGE=$(SIGNOFF_STAGE) DAMAGE=clock DAMAGED_DB=$(BAD)/clock.odb $(OWN_RUN) scripts/damage_database.tcl
@@ -173,7 +178,11 @@ clock-tree-fails:
 	  echo "clock-tree-fails: FAILED, the check passed a late cfg_clk tree"; exit 1; \
 	fi; \
 	grep "tree gap" $(BAD)/clocks.log; \
-	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree"
+	grep -q "FAIL$$" $(BAD)/clocks.log || { echo "clock-tree-fails: FAILED, the late trees were not named"; exit 1; }; \
+	grep "u_macro/.* slew" $(BAD)/clocks.log || { echo "clock-tree-fails: FAILED, the slow SRAM clock pin was not named"; exit 1; }; \
+	grep "g_lane\[0\].u_lane.g_acc\[0\].u_ram.u_macro/wclk .*FAIL" $(BAD)/clocks.log || \
+	  { echo "clock-tree-fails: FAILED, the late SRAM clock was not named"; exit 1; }; \
+	echo "clock-tree-fails: PASSED, the check rejected the late cfg_clk tree, the slow SRAM clock pin and the late SRAM clock"
 
 # spare cells: count by type and unit region, the groups kept together, the spares in use against
 # the plan of a metal change (none without one), the revision field's value, and their picture
@@ -330,3 +339,68 @@ signoff: gds views
 	done; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# The top bench with the macro clock assertions must reject RTL copies with a channel buffer gate that
+# is always open, an accumulator write gate that opens one cycle late, an accumulator read gate on the
+# write enable, clock gates without their latch and a channel buffer macro on the inverted clock, each
+# by the assertion's own message, and pass the RTL. The bench's own checks pass the first and the
+# third copy.
+MACRO_CLOCK_DIR  ?= $(BAD)/macro_clock
+MACRO_CLOCK_GOOD  = "+test=directed" "+test=workload" "+test=core_reset" \
+                    "+test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+MACRO_CLOCK_DAMAGES = open_gate:chan_buf_ram:u_clk:.clk.rose.on.the.clk.edge.*.with.ce.0 \
+                      late_write:score_ram:u_wclk:.wen_in.at.1.on.the.clk.edge.*.did.not.reach.wclk \
+                      read_by_write:score_ram:u_rclk:.rclk.rose.on.the.clk.edge.*.with.read_enable.0 \
+                      no_latch:clock_gate:clk.rose.at.*.after.the.clk.edge \
+                      inverted_clock:chan_buf_ram:u_clk:.clk.rose.at.*.while.clk.was.low
+MACRO_CLOCK_BENCH = $(wildcard tb/models/*.sv) tb/tpmi_sel_tb.sv tb/macro_clock_checks.sv
+.PHONY: macro-clock-checks-fails
+macro-clock-checks-fails:
+	@rm -rf $(MACRO_CLOCK_DIR)
+	@mkdir -p $(foreach damage,$(MACRO_CLOCK_DAMAGES),$(MACRO_CLOCK_DIR)/$(firstword $(subst :, ,$(damage))))
+	sed "s/\.enable \{1,\}(ce)/.enable     (1'b1)/" rtl/chan_buf_ram.sv > $(MACRO_CLOCK_DIR)/open_gate/chan_buf_ram.sv
+	sed -e 's/\.enable \{1,\}(write_enable)/.enable     (write_late)/' \
+	  -e '/^  logic write_clk;$$/a\  logic write_late;\n  always @(posedge clk) write_late <= write_enable;' \
+	  rtl/score_ram.sv > $(MACRO_CLOCK_DIR)/late_write/score_ram.sv
+	sed 's/\.enable \{1,\}(read_enable)/.enable     (write_enable)/' rtl/score_ram.sv \
+	  > $(MACRO_CLOCK_DIR)/read_by_write/score_ram.sv
+	sed -e '/ICGx1/,/);/d' -e '/^endmodule/i\  assign gated_clk = clk & (enable | test_enable);' rtl/clock_gate.sv \
+	  > $(MACRO_CLOCK_DIR)/no_latch/clock_gate.sv
+	sed 's/\.clk \{1,\}(macro_clk)/.clk     (~macro_clk)/' rtl/chan_buf_ram.sv \
+	  > $(MACRO_CLOCK_DIR)/inverted_clock/chan_buf_ram.sv
+	@for run in $(MACRO_CLOCK_GOOD); do \
+	  log=$(MACRO_CLOCK_DIR)/good_$$(echo "$$run" | sed 's/^+test=//; s/ .*//').log; \
+	  $(SIM) run --top tpmi_sel_tb $(RTL_FILES) $(MACRO_CLOCK_BENCH) $$run > $$log 2>&1; status=$$?; \
+	  macros=$$(grep -o '^[^ ]*\.u_clock_check:' $$log | sort -u | wc -l); \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	    echo "macro-clock-checks-fails: FAILED, the RTL failed $$run (see $$log)"; exit 1; \
+	  fi; \
+	  if [ $$macros -ne 12 ]; then \
+	    echo "macro-clock-checks-fails: FAILED, $$run reported $$macros macros, not 8 channel buffers and 4 accumulators"; \
+	    exit 1; \
+	  fi; \
+	  echo "RTL, $$run: BENCH PASS, $$macros macros reported"; \
+	done
+	@set -f; for entry in $(MACRO_CLOCK_DAMAGES); do \
+	  damage=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; pattern=$${rest#*:}; \
+	  copy=$(MACRO_CLOCK_DIR)/$$damage/$$file.sv; \
+	  if cmp -s rtl/$$file.sv $$copy; then \
+	    echo "macro-clock-checks-fails: FAILED, $$damage left $$file.sv unchanged"; exit 1; \
+	  fi; \
+	  files=$$(echo " $(RTL_FILES) " | sed "s# rtl/$$file.sv # $$copy #"); \
+	  case "$$files" in \
+	    *" $$copy "*) ;; \
+	    *) echo "macro-clock-checks-fails: FAILED, rtl/$$file.sv is not a source"; exit 1;; \
+	  esac; \
+	  for test in directed workload; do \
+	    log=$(MACRO_CLOCK_DIR)/$$damage/$$test.log; \
+	    if $(SIM) run --top tpmi_sel_tb $$files $(MACRO_CLOCK_BENCH) +test=$$test > $$log 2>&1; then \
+	      echo "macro-clock-checks-fails: FAILED, +test=$$test passed the RTL with $$damage"; exit 1; \
+	    fi; \
+	    message=$$(grep -m1 "$$pattern" $$log) || \
+	      { echo "macro-clock-checks-fails: FAILED, $$damage failed +test=$$test without its message (see $$log)"; exit 1; }; \
+	    echo "$$damage, +test=$$test: $${message#*: }"; \
+	  done; \
+	done
+	@echo "macro-clock-checks-fails: PASSED, the assertions rejected an open gate, a late write gate, a read gate on" \
+	  "the write enable, gates without a latch and an inverted macro clock"

@@ -84,6 +84,35 @@ switch $damage {
       set net $next
     }
     puts "damage: eight buffers behind cfg_clk"
+
+    # drive the first SRAM clock pin through the weakest delay cell
+    set sram_buffers {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_sram* [$inst getName]]} { lappend sram_buffers [$inst getName] }
+    }
+    if {![llength $sram_buffers]} { puts "damage: FAIL, no SRAM clock buffer"; exit 1 }
+    set sram_buffer [lindex [lsort $sram_buffers] 0]
+    [$block findInst $sram_buffer] swapMaster [$db findMaster HB1xp67_ASAP7_75t_L]
+    puts "damage: $sram_buffer is an HB1xp67 delay cell"
+
+    # put four buffers ahead of one accumulator's write clock gate
+    set gate [$block findInst {g_lane\[0\].u_lane.g_acc\[0\].u_ram.u_write_gate.u_icg}]
+    if {$gate eq "NULL"} { puts "damage: FAIL, no write clock gate"; exit 1 }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < 4} {incr index} {
+      set next [odb::dbNet_create $block damage_sram_clk_$index]
+      set inst [odb::dbInst_create $block $buffer damage_sram_clk_buffer_$index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $next
+      set net $next
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "damage: four buffers ahead of [$gate getName]"
   }
   default {
     puts "damage: FAIL, unknown damage $damage"

@@ -5,6 +5,10 @@ set stage  $::env(CHECK_STAGE)
 set report $::env(CLOCK_REPORT)
 # limit on the gap between the two trees' mean insertion delay, in ps (R7)
 set tree_gap_limit 20.0
+# limit on the slew at any clock pin at the typical corner, and on the distance of each SRAM clock
+# pin's arrival from the mean arrival of the registers that drive the SRAM, at SS, in ps
+set pin_slew_limit 60.0
+set sram_offset_limit 20.0
 set corners {ss tt ff}
 
 # kit views and the stage's database
@@ -100,10 +104,76 @@ foreach corner $corners {
   puts $handle $text
   close $handle
 }
+
+# slew at every register, clock gate and SRAM clock pin, typical corner
+set sram_clock_pins [get_pins -quiet {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+set clock_pins {}
+set named [dict create]
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet *u_icg/CLK] $sram_clock_pins] {
+  if {[dict exists $named [get_full_name $pin]]} continue
+  dict set named [get_full_name $pin] 1
+  lappend clock_pins $pin
+}
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+proc typical_slew {pin} {
+  with_output_to_variable text [list report_slews -scenes tt -digits 2 $pin]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "clocks: no slew at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+foreach pin $clock_pins {
+  set slew [typical_slew $pin]
+  if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [get_full_name $pin] }
+  if {$slew > $pin_slew_limit} {
+    incr slow_pins
+    puts [format "clocks: %s slew %.1f ps at tt" [get_full_name $pin] $slew]
+  }
+}
+set handle [open $report a]
+set line [format "clock pin slew at tt: %d pins, worst %.1f ps at %s, limit %.0f ps" [llength $clock_pins] $worst_slew $worst_pin $pin_slew_limit]
+puts $handle $line
+puts "clocks: $line"
+if {[llength $clock_pins] == 0} { puts "clocks: FAIL, no clock pins found"; exit 1 }
+if {$slow_pins} { incr failures }
+
+# each SRAM clock pin against the registers that drive the SRAM's inputs, SS
+proc clock_arrival {pin corner} {
+  set head "(clk ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clocks: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+if {[llength $sram_clock_pins] != 16} { puts "clocks: FAIL, [llength $sram_clock_pins] SRAM clock pins, not 16"; exit 1 }
+set far_pins 0
+foreach pin $sram_clock_pins {
+  set macro [file dirname [get_full_name $pin]]
+  set inputs [get_pins [list $macro/*_in* $macro/*_in]]
+  set launch {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} { lappend launch [clock_arrival $clock_pin ss] }
+  }
+  if {![llength $launch]} { puts "clocks: FAIL, no register drives $macro"; exit 1 }
+  set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set offset [expr {[clock_arrival $pin ss] - $mean}]
+  set ok [expr {abs($offset) <= $sram_offset_limit}]
+  if {!$ok} { incr far_pins }
+  set line [format "%-58s ss %+6.1f ps from %3d registers: %s" [get_full_name $pin] $offset [llength $launch] [expr {$ok ? "pass" : "FAIL"}]]
+  puts $handle $line
+  puts "clocks: $line"
+}
+if {$far_pins} { incr failures }
+close $handle
 puts "clocks: wrote $report"
 
 if {$failures} {
-  puts "clocks: FAIL, the two trees' mean insertion delays differ by more than $tree_gap_limit ps at $failures corners"
+  puts "clocks: FAIL, $failures of the tree gap at each corner, the clock pin slew and the SRAM clock arrivals"
   exit 1
 }
-puts "clocks: PASS, clk and cfg_clk within $tree_gap_limit ps at every corner"
+puts "clocks: PASS, clk and cfg_clk within $tree_gap_limit ps at every corner, clock pins within $pin_slew_limit ps of slew, SRAM clocks within $sram_offset_limit ps of their registers"

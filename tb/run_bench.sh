@@ -31,12 +31,12 @@ if [ -z "$RUNS" ]; then
 +test=ties"
 fi
 
-# build the top bench, with the lane, buffer and bank copy assertions bound in, and the unit benches
+# build the top bench, with the lane, buffer, bank copy and SRAM clock assertions bound in, and the unit benches
 mkdir -p "$build"
 echo "building in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
   --top-module tpmi_sel_tb --Mdir "$build/top" -o tpmi_sel_tb $FILES \
-  tb/tpmi_sel_tb.sv tb/lane_checks.sv tb/buffer_checks.sv tb/pbuf_checks.sv \
+  tb/tpmi_sel_tb.sv tb/lane_checks.sv tb/buffer_checks.sv tb/pbuf_checks.sv tb/macro_clock_checks.sv \
   > "$build/build_top.log" 2>&1 || { grep -A4 %Error "$build/build_top.log" | head -40; exit 1; }
 for unit in $UNITS; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
