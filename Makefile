@@ -80,6 +80,10 @@ export SPARE_GROUPS ?= 48
 # From above, the active bank is clocked one buffer ahead of the fill bank, which meets the copy's
 # hold without hold cells (see the specification's section on clock trees).
 export COPY_GATE_FEED ?= above
+# Sinks a leaf buffer of the clock tree drives at most. The tree builder otherwise takes the limit of
+# 24 loads that the lane registers need, which no clock net does, and the gated pipelines' small
+# clusters then cost 350 tree buffers (specification, Layout of the gates).
+export CTS_CLUSTER_SIZE ?= 40
 # Tree levels above the nearest register leaf from which each SRAM clock gate is fed. The gate and the
 # buffer at the SRAM pin take the place of that many tree buffers.
 export MACRO_GATE_FEED ?= 2
@@ -118,6 +122,8 @@ define run_stage
 	@cat $(LOGS)/$(1).time
 endef
 SHELL := /bin/bash
+# A stage that fails leaves no database behind for the next one to read.
+.DELETE_ON_ERROR:
 
 .PHONY: grade-timing spares-picture copy-clocks synth-units views views-check views-check-fails readme-picture units-picture all synth floorplan place cts route final gds layout picture floorplan-picture versions clean script FORCE
 all: gds
@@ -150,7 +156,7 @@ $(STAMP)/floorplan: FORCE $(BUILD_DIR)/synth.v
 $(STAMP)/place: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE $(BUILD_DIR)/place.odb
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(MACRO_GATE_FEED) $(SCAN_LEAF_WINDOW) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(MACRO_GATE_FEED) $(SCAN_LEAF_WINDOW) $(CTS_CLUSTER_SIZE) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE $(BUILD_DIR)/cts.odb
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/eco: FORCE $(BUILD_DIR)/route.odb

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [expr {[llength $sram_gates] / 3}] SRAM clock gates held back"
 
-clock_tree_synthesis -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -max_skew 25 -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # tree cells and the root net above each
 proc tree_root {net} {

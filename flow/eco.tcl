@@ -60,7 +60,7 @@ if {$electrical} { repair_design }
 if {$setup_misses} { repair_setup -setup_margin $setup_margin }
 # Hold is repaired to a small margin here, since this timing matches sign-off's: see the margin's
 # reason where it is set.
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 
 detailed_placement
 foreach name $fixed {

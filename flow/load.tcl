@@ -58,9 +58,9 @@ proc repair_setup {args} {
 # Hold repair may use the kit's delay cells, which the list above bars with the other thin cells:
 # one delay cell replaces a string of buffers on a link that lacks a few tens of ps.
 # The weakest of them can't drive a macro's pins, so electrical repair follows.
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0}} {
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   repair_design
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 }

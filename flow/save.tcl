@@ -37,12 +37,15 @@ proc save_stage {name} {
 }
 
 # Extract a stage's DEF in a session of its own, with the extractor and settings that sign-off uses.
+# A failed extraction takes the stage's database with it, so that make runs the stage again rather
+# than let the next stage read an older SPEF.
 proc extract_stage {name} {
   set build $::env(BUILD_DIR)
   set ::env(EXTRACT_DEF) $build/$name.def
   set ::env(EXTRACT_SPEF) $build/$name.spef
-  exec {*}$::env(EXTRACT_RUN) flow/extract.tcl >@ stdout 2>@ stderr
-  if {![file exists $build/$name.spef] || [file mtime $build/$name.spef] < [file mtime $build/$name.def]} {
-    error "flow: no parasitics extracted from $build/$name.def"
+  file delete -force $build/$name.spef
+  if {[catch {exec {*}$::env(EXTRACT_RUN) flow/extract.tcl >@ stdout 2>@ stderr} message] || ![file exists $build/$name.spef]} {
+    file delete -force $build/$name.odb
+    error "flow: no parasitics extracted from $build/$name.def: $message"
   }
 }

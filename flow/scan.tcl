@@ -348,8 +348,9 @@ proc scan_restitch_by_leaf {} {
   }
 
   # Leaves go in serpentine order of their centres, bands from the bottom, and within each window of
-  # SCAN_LEAF_WINDOW along a band from the latest clock arrival to the earliest. A link between two
-  # leaves of one window is then captured no later than it is launched, and needs no hold cell.
+  # SCAN_LEAF_WINDOW along a band from the latest clock arrival to the earliest, so that a link
+  # between two leaves of one window is captured no later than it is launched, as far as the
+  # arrivals before routing tell.
   set window [ord::microns_to_dbu $::env(SCAN_LEAF_WINDOW)]
   set leaf_arrival [dict create]
   foreach {port count first} $plan {
