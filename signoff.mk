@@ -404,3 +404,32 @@ macro-clock-checks-fails:
 	done
 	@echo "macro-clock-checks-fails: PASSED, the assertions rejected an open gate, a late write gate, a read gate on" \
 	  "the write enable, gates without a latch and an inverted macro clock"
+
+# The top bench with the column terms' comparison must pass the RTL and reject a copy whose sum stage
+# misses a bank copy while the selects are held, which the bench's own checks pass.
+COLUMN_TERMS_DIR   ?= $(BAD)/column_terms
+COLUMN_TERMS_BENCH  = $(wildcard tb/models/*.sv) tb/tpmi_sel_tb.sv tb/column_terms_checks.sv
+.PHONY: column-terms-checks-fails
+column-terms-checks-fails:
+	@rm -rf $(COLUMN_TERMS_DIR)
+	@mkdir -p $(COLUMN_TERMS_DIR)
+	sed 's/select_load_q || bank_load_q/select_load_q/' rtl/column_terms.sv > $(COLUMN_TERMS_DIR)/column_terms.sv
+	@if cmp -s rtl/column_terms.sv $(COLUMN_TERMS_DIR)/column_terms.sv; then \
+	  echo "column-terms-checks-fails: FAILED, the copy is unchanged"; exit 1; \
+	fi
+	@files=$$(echo " $(RTL_FILES) " | sed "s# rtl/column_terms.sv # $(COLUMN_TERMS_DIR)/column_terms.sv #"); \
+	for test in directed workload; do \
+	  if ! $(SIM) run --top tpmi_sel_tb $(RTL_FILES) $(COLUMN_TERMS_BENCH) +test=$$test \
+	       > $(COLUMN_TERMS_DIR)/good_$$test.log 2>&1 || [ "$$(tail -1 $(COLUMN_TERMS_DIR)/good_$$test.log)" != "BENCH PASS" ]; then \
+	    echo "column-terms-checks-fails: FAILED, the RTL failed +test=$$test"; exit 1; \
+	  fi; \
+	  grep -q "column terms checked on" $(COLUMN_TERMS_DIR)/good_$$test.log || \
+	    { echo "column-terms-checks-fails: FAILED, +test=$$test compared no column terms"; exit 1; }; \
+	  echo "RTL, +test=$$test: BENCH PASS"; \
+	  if $(SIM) run --top tpmi_sel_tb $$files $(COLUMN_TERMS_BENCH) +test=$$test > $(COLUMN_TERMS_DIR)/bad_$$test.log 2>&1; then \
+	    echo "column-terms-checks-fails: FAILED, +test=$$test passed the copy without the bank copy term"; exit 1; \
+	  fi; \
+	  grep -m1 "column terms differ" $(COLUMN_TERMS_DIR)/bad_$$test.log || \
+	    { echo "column-terms-checks-fails: FAILED, the copy failed +test=$$test without the comparison's message"; exit 1; }; \
+	done
+	@echo "column-terms-checks-fails: PASSED, the comparison rejected the sum stage that misses a bank copy"

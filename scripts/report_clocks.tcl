@@ -136,7 +136,9 @@ set handle [open $report a]
 set line [format "clock pin slew at tt: %d pins, worst %.1f ps at %s, limit %.0f ps" [llength $clock_pins] $worst_slew $worst_pin $pin_slew_limit]
 puts $handle $line
 puts "clocks: $line"
-if {[llength $clock_pins] == 0} { puts "clocks: FAIL, no clock pins found"; exit 1 }
+set gate_pins [llength [get_pins -quiet *u_icg/CLK]]
+puts $handle "clock gates: $gate_pins"
+if {[llength $clock_pins] == 0 || $gate_pins < 16} { puts "clocks: FAIL, $gate_pins clock gates and [llength $clock_pins] clock pins found"; exit 1 }
 if {$slow_pins} { incr failures }
 
 # each SRAM clock pin against the registers that drive the SRAM's inputs, SS

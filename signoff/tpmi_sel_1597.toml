@@ -53,11 +53,11 @@ top = "tpmi_sel_tb"
 files = ["tb/tpmi_sel_tb.sv", "tb/lane_checks.sv"]
 plusargs = ["+test=directed", "+test=core_reset", "+test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
 
-# The SRAM clock assertions are bound into the memory wrappers, which a flat netlist does not have,
-# so they run with the top bench here.
+# The SRAM clock assertions and the column terms' comparison are bound into the memory wrappers and
+# the product buffer, which a flat netlist does not have, so they run with the top bench here.
 [[extra_bench]]
 top = "tpmi_sel_tb"
-files = ["tb/tpmi_sel_tb.sv", "tb/macro_clock_checks.sv"]
+files = ["tb/tpmi_sel_tb.sv", "tb/macro_clock_checks.sv", "tb/column_terms_checks.sv"]
 plusargs = ["+test=directed", "+test=workload", "+test=core_reset", "+test=min_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
 
 # scan chains and their ports are stitched after placement

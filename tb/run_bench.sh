@@ -36,7 +36,7 @@ mkdir -p "$build"
 echo "building in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
   --top-module tpmi_sel_tb --Mdir "$build/top" -o tpmi_sel_tb $FILES \
-  tb/tpmi_sel_tb.sv tb/lane_checks.sv tb/buffer_checks.sv tb/pbuf_checks.sv tb/macro_clock_checks.sv \
+  tb/tpmi_sel_tb.sv tb/lane_checks.sv tb/buffer_checks.sv tb/pbuf_checks.sv tb/macro_clock_checks.sv tb/column_terms_checks.sv \
   > "$build/build_top.log" 2>&1 || { grep -A4 %Error "$build/build_top.log" | head -40; exit 1; }
 for unit in $UNITS; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
