@@ -128,14 +128,16 @@ proc feed_above {net levels} {
 set sram_leaves [dict create]
 foreach {gate iterm root} $sram_gates {
   lassign [$iterm getAvgXY] found x y
-  set feed $root
-  set best_distance -1
+  set nearest {}
   foreach leaf $leaves {
     lassign $leaf leaf_root net bx by leaf_net
     if {$leaf_root ne [$root getName]} continue
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} { set feed $net; set best_distance $distance; dict set sram_leaves $gate $leaf_net }
+    lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $leaf_net]
   }
+  if {![llength $nearest]} { error "flow: no leaf of [$root getName] for [$gate getName]" }
+  set nearest [lsort -integer -index 0 $nearest]
+  set feed [lindex $nearest 0 1]
+  dict set sram_leaves $gate [lindex $nearest 0 2]
   set feed [feed_above $feed [expr {$::env(MACRO_GATE_FEED) - 1}]]
   [$gate findITerm CLK] connect $feed
   set name [[$iterm getInst] getName]
@@ -148,11 +150,11 @@ foreach {gate iterm root} $sram_gates {
 }
 detailed_placement
 
-# Move each SRAM clock gate up or down the branch of its nearest leaf, to the net from which its pin
-# arrives nearest the mean arrival of the registers that drive the SRAM's inputs at the fast corner.
-# The accumulators' registers sit below the lane gates, and the channel buffers' below none, so one
-# level above the leaf suits neither exactly, and a late SRAM clock costs hold cells on the data
-# inputs that the read, add and write path then carries.
+# Move each SRAM clock gate up or down the branch of the leaf nearest its pin, to the net from which
+# its pin arrives nearest the mean arrival of the registers that drive the SRAM's inputs at the
+# fast corner. The accumulators' registers sit below the lane gates, and the channel buffers' below
+# none, so one level above the leaf suits neither exactly, and a late SRAM clock costs hold cells on
+# the data inputs that the read, add and write path then carries.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc pin_arrival {name} { get_property [sta::find_pin $name] arrival_min_rise }
@@ -191,6 +193,7 @@ proc launch_clock_pins {macro} {
   }
   return [dict keys $pins]
 }
+set gates_on [dict create]
 foreach {gate iterm root} $sram_gates {
   set macro [$iterm getInst]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
@@ -215,8 +218,20 @@ foreach {gate iterm root} $sram_gates {
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $best
   }
+  dict lappend gates_on [$best getName] $best
   puts [format "flow: %s fed from %s, %.1f ps from %d launching registers" [$gate getName] [$best getName] \
     [expr {[net_arrival $best] + $below - $target}] [llength $launch]]
+}
+
+# Give a tree net that now feeds three SRAM gates or more the strongest tree buffer. Six of them
+# along a row of channel buffers on one BUFx6f saw up to 70 ps of clock slew at TT, over the 60 ps
+# of the clock tree table.
+dict for {name nets} $gates_on {
+  if {[llength $nets] < 3} continue
+  set driver [[lindex $nets 0] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates on $name as a BUFx12"
 }
 estimate_parasitics -placement
 
