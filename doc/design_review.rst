@@ -541,3 +541,175 @@ depend on the period, the throughput of 12,544 cycles, the result queue's
 credit, the lane clock gate's enable over the duplicated digit registers,
 which need no reset and are on the chains, and the 17 cycles of the
 pipeline after the three RTL changes.
+
+Review of the power recovery of release 2.1
+-------------------------------------------
+
+The plan in the specification's section on power was given, with the RTL
+changes for the SRAM clock gates and the divider and Gram MAC gates, the
+flow's change to the clock tree stage and a trial layout of them, to one
+reviewer who had no part in them, before the RTL changes landed. The
+reviewer worked the gates' enable timing at 626.001 ps, read data held
+while a clock is stopped, the accumulator's switch from its first macro to
+its second and subband 0, the channel buffers' bank switch, both resets,
+scan shift and capture, hold at the SRAM inputs, the balance of the new
+leaves, equivalence, the power check's activity and the divider and MAC
+gates. Three faults and one error in the documents came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each SRAM gate was fed from two tree levels above the nearest
+       leaf, and the gate and the pin buffer are slower than those levels.
+       The SRAM clock pins arrived 11.7 to 40.2 ps after the mean of the
+       registers that drive them at SS, against 6.6 to 18.7 ps in release
+       2.0. An accumulator's write clock at 198.8 ps against ``score_q`` at
+       154.1 ps at FF took hold cells on its write data (``hold9803``,
+       82 ps at SS), which the read, add and write loop carries: +13.5 ps
+       at SS at 626.001 ps against release 2.0's +14.5 ps.
+     - medium
+     - Each SRAM gate is hung from the net on its nearest leaf's branch
+       whose arrival best matches the mean arrival of the registers that
+       drive the SRAM, at the fast corner.
+     - The clock-tree check holds every SRAM clock pin within 20 ps of its
+       registers at SS and fails on a gate four buffers late. The loop's
+       slack at 626.001 ps in runs/029 and runs/030.
+   * - P2
+     - Five SRAM gates hung on one net of nine loads, up to 89 um from its
+       driver, saw 74.6 ps of clock slew at TT, over the 60 ps of the
+       clock tree table, and 32 bank copy gates of the rebuilt tree were
+       over it too. No check measured the slew at clock pins.
+     - medium
+     - The gates hang from nets found by arrival, and a tree net that
+       feeds three SRAM gates or more gets a BUFx12. The clock-tree check
+       measures the slew at every register, gate and SRAM clock pin at TT.
+     - The clock-tree check, which found 70.3 ps at four channel buffer
+       gates on one BUFx6f in the first sign-off of runs/030 and passes
+       the release layout, and fails on an SRAM pin driven by a delay
+       cell.
+   * - P3
+     - The four-state reset check probed only the lane gates and valid
+       bits. A netlist whose MAC and divider valid bits or channel input
+       write enables take X on every edge still passed, with the new gates'
+       enables and the SRAM clocks unknown after reset.
+     - low
+     - The check probes the enables of the sixteen SRAM gates and of the
+       five pipeline gates.
+     - ``make reset-x-fails`` with a channel input write enable and a
+       divider valid bit that capture X: both gates are named.
+   * - P4
+     - The specification counted the newly gated flops wrong and gave the
+       sixteen clock pins as 63.5 mW beside a table with 63.18 mW.
+     - low
+     - Corrected in the specification.
+     - --
+
+The reviewer found sound the gates' enable timing (+149.1 ps at the SRAM
+gates, +118.6 ps at the MAC gate and +177.2 ps at the divider's at SS, hold
++50.4 ps at FF), the held read data, checked by assertions over ten bench
+runs (every stage-16 add uses the word that its macro read on the edge
+before, every channel store capture follows a read of the selected bank),
+the switch from pair 195 to 196 (the first macro writes word 97 while the
+second reads word 0) and subband 0 (no read, 784 writes a lane), the bank
+switch, both resets, the gates' test enables in shift and capture (scan
+shift passed, shift-mode hold +25.8 ps at SS), equivalence of the routed
+netlist with the RTL, the power check's activity (every pin annotated, the
+gated clock rates equal to the RTL's counts) and the divider and MAC gates,
+whose consumers all read the valid bit. The reviewer did not run the IR
+drop, the faster grade's power, the mutants, the gate-level runs, DRC or
+LVS, and reviewed the working tree of the time, before the column terms'
+gates and the scan and extraction changes.
+
+A second reviewer who had no part in the work took the later parts of the
+plan before the release layout: the column terms' gates, the order of the
+scan links, the SRAM gates' feed by arrival, the extraction in a session of
+its own with the ECO's margins, and the new clock and reset checks. Two
+faults of medium severity and six minor ones came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A copy of the column terms whose sum stage misses a bank copy while
+       the selects are held (the first subband after an idle gap, with w1
+       at 0) passes every run of the bench, so no test saw the claim that
+       the gated terms equal release 2.0's.
+     - medium
+     - The bench compares the broadcast terms on every edge with the same
+       unit held open by its test enable (``tb/column_terms_checks.sv``),
+       in ``tb/run_bench.sh`` and in the further bench of the sign-off.
+     - ``make column-terms-checks-fails``: the RTL passes, the damaged copy
+       fails ``directed`` and ``workload`` on the comparison.
+   * - Q2
+     - A failed extraction left the stage's database in place, so the
+       next ``make`` took the stage as done and the ECO read an older
+       run's ``route.spef``.
+     - medium
+     - A failed extraction deletes its stage's database and SPEF, and make
+       deletes the target of a failed stage (``.DELETE_ON_ERROR``).
+     - By construction; the stage scripts stop on the extractor's exit
+       status.
+   * - Q3
+     - The ECO's hold repair could spend setup below the 16 ps margin.
+     - low
+     - The hold repair keeps the setup margin too.
+     - runs/030.
+   * - Q4
+     - The comment on the scan order claimed that a link inside a window
+       needs no hold cell. In r22, 394 of 859 such links still had one.
+     - low
+     - The comment says what the order aims at, and runs/029 gives what
+       it gained.
+     - runs/029.
+   * - Q5
+     - A scan capture edge can load the column terms differently from
+       release 2.0, since the selects it holds were shifted in.
+     - low
+     - The specification limits the claim to mission mode from the third
+       edge of a reset.
+     - --
+   * - Q6
+     - The clock-tree check counted the SRAM clock pins twice and would
+       pass silently if no clock gate matched its pattern.
+     - low
+     - Each pin is counted once, and fewer than 16 clock gates fail the
+       check.
+     - The clock-tree check's output.
+   * - Q7
+     - The flow's search for the registers that drive an SRAM (four cells
+       deep) finds 35 to 41 of the check's 42 for the accumulators.
+     - low
+     - None. The flow's figure only picks a net, and the check holds the
+       result to 20 ps.
+     - The clock-tree check.
+   * - Q8
+     - r24 was built with a clock tree script whose printed offsets were
+       scaled by 10^12.
+     - low
+     - Noted in runs/029. Its feed nets equal r25's.
+     - runs/029.
+
+The second reviewer found sound the column terms in mission mode (0
+mismatches over 454,624 compared cycles in seven two-state runs and 128,824
+in three four-state runs, with the gates closed on about 94% of the
+cycles), the chains after the restitch (every flop on one chain, no chain
+mixing the clocks, 15 chains of 1,345 or 1,346 flops and one of 203), the
+SRAM gates' feed (r23 to r24: SRAM clocks from +13.3 to +46.3 ps to -6.7 to
++15.8 ps at SS, 49 fewer hold cells at SRAM inputs), the extraction (r25's
+``final.spef`` equals sign-off's SS SPEF but for its date), and the clock
+and reset checks' corners and counts. The reviewer did not simulate scan
+capture and did not review the clock leaves of 40 sinks.
+

@@ -56,23 +56,23 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in runs/025's routed layout
-(``final.def``).
+group along its edge, from the lower left corner, in release 2.1's routed
+layout (runs/030, ``final.def``).
 
-========  =======  ==================================================  =======  ====================
- Edge      Layer    Pins                                                Count    Span (um)
-========  =======  ==================================================  =======  ====================
- left      M4       ``clk``, at the height of the notch's lower edge    1        75.612
- left      M4       ``rst_n``, ``cfg_clk``                              2        83.580 to 83.676
- left      M4       ``cfg_rst_n`` and the AXI4-Lite ready and valid     6        88.668 to 89.148
-                    outputs that it gates
- left      M4       other ``s_axil_*`` pins                             101      90.396 to 110.076
- left      M4       ``ch_ready``, ``ch_valid``, ``ch_last``,            195      114.588 to 186.492
-                    ``ch_data``
- bottom    M5       ``scan_in``, ``scan_out``, ``scan_en``,             34       6.684 to 77.724
-                    ``scan_mode``
- bottom    M5       ``res_valid``, ``res_ready``, ``res_data``          66       92.604 to 122.940
-========  =======  ==================================================  =======  ====================
+=======  ======  =================================================  ======  ===================
+ Edge     Layer   Pins                                               Count   Span (um)
+=======  ======  =================================================  ======  ===================
+ left     M4      ``clk``, at the height of the notch's lower edge   1       75.612
+ left     M4      ``rst_n``, ``cfg_clk``                             2       83.580 to 83.676
+ left     M4      ``cfg_rst_n`` and the AXI4-Lite ready and valid    6       88.668 to 89.148
+                  outputs that it gates
+ left     M4      other ``s_axil_*`` pins                            101     90.396 to 110.076
+ left     M4      ``ch_ready``, ``ch_valid``, ``ch_last``,           195     154.428 to 184.668
+                  ``ch_data``
+ bottom   M5      ``scan_in``, ``scan_out``, ``scan_en``,            34      6.684 to 77.724
+                  ``scan_mode``
+ bottom   M5      ``res_valid``, ``res_ready``, ``res_data``         66      92.604 to 125.436
+=======  ======  =================================================  ======  ===================
 
 The bottom edge has no pins where the accumulator macros stand or where the
 block's M5 straps reach the edge. The channel stream's budget (Port budgets)
@@ -103,16 +103,17 @@ connect to every M9 strap of both nets along its length and hold it at the
 supply, because the block's IR-drop figure takes each M9 pin shape as an
 ideal supply. The drop in your own grid adds to the block's.
 
-======  ==================  =======  =======================
- Rail    Static drop         Limit    Run
-======  ==================  =======  =======================
- VDD     2.41% (estimate)    3%       runs/027, 1474.56 MHz
- VDD     2.58% (estimate)    3%       runs/027, 1597.44 MHz
- VSS     2.17% (estimate)    3%       runs/027, 1474.56 MHz
- VSS     2.32% (estimate)    3%       runs/027, 1597.44 MHz
-======  ==================  =======  =======================
+=====  =================  ======  ======================
+ Rail   Static drop        Limit   Run
+=====  =================  ======  ======================
+ VDD    1.44% (estimate)   3%      runs/030, 1474.56 MHz
+ VDD    1.52% (estimate)   3%      runs/030, 1597.44 MHz
+ VSS    1.43% (estimate)   3%      runs/030, 1474.56 MHz
+ VSS    1.55% (estimate)   3%      runs/030, 1597.44 MHz
+=====  =================  ======  ======================
 
-The worst drop of each rail lies at an accumulator macro on the bottom edge.
+The worst drop on VDD lies at an accumulator macro on the bottom edge, and on
+VSS at a clock buffer near the bottom edge.
 
 Clocks
 ------
@@ -131,16 +132,16 @@ insertion delays below as the latency from each clock pin to the block's
 registers. The pin column counts the register clock pins that each mean
 takes in.
 
-=========  ========  ========  ===========  ==========  ==========  ======================
- Clock      Corner    Pins      Mean (ps)    Min (ps)    Max (ps)    Run
-=========  ========  ========  ===========  ==========  ==========  ======================
- clk        SS        20,185    293.0        258.5       325.8       runs/027 (own check)
- cfg_clk    SS        205       292.3        291.0       293.1       runs/027 (own check)
- clk        TT        20,185    214.9        190.4       239.1       runs/027 (own check)
- cfg_clk    TT        205       214.3        213.2       214.9       runs/027 (own check)
- clk        FF        20,185    170.6        151.8       190.9       runs/027 (own check)
- cfg_clk    FF        205       168.2        167.3       169.1       runs/027 (own check)
-=========  ========  ========  ===========  ==========  ==========  ======================
+========  =======  =======  ==========  =========  =========  =====================
+ Clock     Corner   Pins     Mean (ps)   Min (ps)   Max (ps)   Run
+========  =======  =======  ==========  =========  =========  =====================
+ clk       SS       20,200   302.6       264.9      332.2      runs/030 (own check)
+ cfg_clk   SS       205      307.1       305.5      310.1      runs/030 (own check)
+ clk       TT       20,200   223.4       194.3      245.0      runs/030 (own check)
+ cfg_clk   TT       205      225.2       224.5      226.8      runs/030 (own check)
+ clk       FF       20,200   178.5       154.0      196.4      runs/030 (own check)
+ cfg_clk   FF       205      176.9       176.1      177.9      runs/030 (own check)
+========  =======  =======  ==========  =========  =========  =====================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
 reads the routed layout's SPEF and writes ``build/own/clocks.rpt``. The
@@ -238,7 +239,7 @@ input and output delays are 0 on every port.
 
 The budgets are the same in ps at both grades, so your side keeps what it
 had and the block's side has 52.2 ps less at 1597.44 MHz. The registers on
-port paths lie within 12.7 ps of their clock's mean arrival (runs/027),
+port paths lie within 19.0 ps of their clock's mean arrival (runs/030),
 against sign-off's bound of 5% of the period, 33.9 ps and 31.3 ps.
 
 The budgets assume that a BUFx2_ASAP7_75t_L drives every input and that every
@@ -276,13 +277,13 @@ the pins.
 The shift constraints (``constraints/shift.sdc``) give every port a budget of
 2 ns on each side at 100 MHz.
 
-==================================  =============  =======  ===============  ==========
- Chains                              Clock          Flops    Polarity         Run
-==================================  =============  =======  ===============  ==========
- 1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk``        1,345    inverting        runs/025
- 0, 3, 7, 11                         ``clk``        1,344    non-inverting    runs/025
- 15                                  ``cfg_clk``    203      inverting        runs/025
-==================================  =============  =======  ===============  ==========
+================================  ============  ======  ==============  =========
+ Chains                            Clock         Flops   Polarity        Run
+================================  ============  ======  ==============  =========
+ 1, 2, 4 to 6, 8 to 10, 12 to 14   ``clk``       1,346   non-inverting   runs/030
+ 0, 3, 7, 11                       ``clk``       1,345   inverting       runs/030
+ 15                                ``cfg_clk``   203     inverting       runs/030
+================================  ============  ======  ==============  =========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
 in at ``scan_in``. The chains are stitched along the clock leaves after the
@@ -313,15 +314,15 @@ block's database and must stay that way.
 =============================  ===========  ==========
  Figure                         Value        Run
 =============================  ===========  ==========
- Spare cells                    816          runs/027
- Placed cells with spares       97,672       runs/027
- Placed cells without spares    96,856       runs/027
+ Spare cells                    816          runs/030
+ Placed cells with spares       98,405       runs/030
+ Placed cells without spares    97,589       runs/030
 =============================  ===========  ==========
 
 runs/layout_spares.png shows the groups on the routed layout.
 
 Bits 15:8 of the ``ID`` register give the version of the metal layers,
-0x01 in release 1.3 and 0x02 in releases 1.4 and 2.0. Each bit is driven by one of
+0x01 in release 1.3 and 0x02 in releases 1.4, 2.0 and 2.1. Each bit is driven by one of
 a side-by-side pair of tie cells (``u_axil.g_revision[N].u_tie.u_high``
 and ``u_low``), and an ECO that changes the function raises the version by
 moving a bit's connection from one cell of its pair to the other in metal.
@@ -360,6 +361,45 @@ with two lanes. The layout is closed at 626.001 ps, so the base grade has
 Sign your top off with the views of release 2.0 and the constraints of the
 grade that you run.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's function, ports, outline, clocks and
+constraints, and takes power out. Every SRAM clock pin now has a clock gate
+of its own, which passes the clock only on the edges where the SRAM is
+accessed, and the divider, the Gram MAC and the product buffer's column
+terms take their clock through gates that open only while they work
+(specification, Power). The layout is new and closed again at 626.001 ps.
+
+==============================  =========================================================
+ For the integrator              Release 2.1 against release 2.0
+==============================  =========================================================
+ Pins, edges, supplies           The same pins on the same edges and layers, in the
+                                 same regions, and the same supplies. The pin placer
+                                 puts each pin inside its group's region from the
+                                 netlist, so positions moved: the channel stream now
+                                 spans 154.428 to 184.668 um of the left edge instead
+                                 of 114.588 to 186.492 um, and the result stream ends
+                                 at 125.436 um instead of 122.940 um (table Pins).
+                                 Route your side to release 2.1's pin map
+ Outline                         Unchanged, 220.320 by 220.320 um
+ Function, ports, registers      Unchanged: the same latency and throughput in cycles,
+                                 version 0x02 in ``ID``
+ Constraints and timing          The same budgets and constraints at both grades. The
+                                 timing models are new, from the new layout
+ Netlist and views               New, from a new layout, with 21 more clock gates (16 at
+                                 the SRAM clock pins). The spare cells are all unused
+ SRAM clocks                     Each SRAM clock pin is driven through its own gate, so an
+                                 SRAM sees a clock edge only when it is read or written.
+                                 Nothing outside the block depends on that
+ Power                           75.2 mW at 1474.56 MHz and 80.0 mW at 1597.44 MHz,
+                                 against 128.9 mW and 138.2 mW (estimates), split
+                                 below
+==============================  =========================================================
+
+Sign your top off with the views of release 2.1 and the constraints of the
+grade that you run.
+
 Power
 -----
 
@@ -369,28 +409,33 @@ buffer bank is used four times. Both clocks run at full rate, at each
 grade's period, and the activity of that run is applied at TT. The activity
 comes from a run without cell delays, so glitch power is left out. The macro
 power rests on the macros' typical-only Liberty views and the per-macro
-figures of the sign-off limits, so every figure is an estimate. The parts
-split the sign-off's power by instance: clock buffers and clock gates,
-flops, the other cells, and the macros with the rest of the total.
+figures of the sign-off limits, so every figure is an estimate. ``make
+power-table`` splits sign-off's power by instance. The SRAM clock pins are
+given as the kit's models charge them, 1.345 pJ on every edge that reaches
+the pin, and a production macro spends less on its clock than that.
 
-===============  ===============  ===============  ==========
- Part             1474.56 MHz      1597.44 MHz      Run
-===============  ===============  ===============  ==========
- Clock network    10.6 mW          11.4 mW          runs/027
- Registers        22.7 mW          24.6 mW          runs/027
- Logic            15.3 mW          16.5 mW          runs/027
- Macros           80.4 mW          85.6 mW          runs/027
- Total            128.9 mW         138.2 mW         runs/027
-===============  ===============  ===============  ==========
+============================================  ============  ============  =========
+ Part                                          1474.56 MHz   1597.44 MHz   Run
+============================================  ============  ============  =========
+ SRAM clock pins, as the kit's models charge   15.95 mW      17.27 mW      runs/030
+ SRAMs, the specification's estimate           15.60 mW      15.60 mW      runs/030
+ SRAMs, other pins and leakage                 1.59 mW       1.59 mW       runs/030
+ Clock network                                 8.13 mW       8.80 mW       runs/030
+ Registers                                     18.18 mW      19.68 mW      runs/030
+ Logic, hold cells, spares, leakage            15.72 mW      16.99 mW      runs/030
+ Total                                         75.15 mW      79.95 mW      runs/030
+ Standard cells (total less the SRAMs)         42.02 mW      45.49 mW      runs/030
+ Release 2.0's total                           128.92 mW     138.19 mW     runs/027
+============================================  ============  ============  =========
 
-At that power the static IR drop is 2.41% on VDD and 2.17% on VSS at the
-base grade, and 2.58% and 2.32% at the faster one (runs/027), so take your
+At that power the static IR drop is 1.44% on VDD and 1.43% on VSS at the
+base grade, and 1.52% and 1.55% at the faster one (runs/030), so take your
 share of the drop from the grade that you run.
 
 Hand-off views
 --------------
 
-The hand-off is release 2.0. ``make views`` writes its views into
+The hand-off is release 2.1. ``make views`` writes its views into
 ``build/tpmi_sel/views`` from the final database of ``make gds``
 (``final.odb``, ``final.spef`` and ``final.gds``), which the ECO stage
 after routing leaves. The timing models and constraints are written without
@@ -425,8 +470,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/027). runs/028 lists the
-checksums of the views of release 2.0, runs/023 those of release 1.4,
+reads them back among its own checks (runs/030). runs/030 lists the
+checksums of the views of release 2.1, runs/028 those of release 2.0,
+runs/023 those of release 1.4,
 runs/021 those of release 1.3, runs/019 those of release 1.2, runs/017
 those of release 1.1 and runs/013 those of release 1.0, so that you can
 check a rebuild or a copy against them.
@@ -450,26 +496,30 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     467.4 ps    490.8 ps    490.6 ps    runs/027
- clk to res_valid     FF, early    253.2 ps    240.6 ps    240.7 ps    runs/027
+ clk to res_valid     SS, late     487.2 ps    511.6 ps    511.6 ps    runs/030
+ clk to res_valid     FF, early    260.4 ps    247.4 ps    247.6 ps    runs/030
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
-With the derate, all 14 came within 0.4 ps of the layout's, against a limit
-of 2 ps (runs/027).
+With the derate, all 14 came within 0.3 ps of the layout's, against a limit
+of 2 ps (runs/030).
 
 What is open
 ------------
 
-Release 2.0 is signed off at both grades on one layout, and its release run
-on a fresh clone is recorded in runs/028. These points remain open:
+Release 2.1 is signed off at both grades on one layout (runs/030). These
+points remain open:
 
-* Two mutants of the sign-off's draw and one of its control draw survive,
+* Release 2.1 has not yet had its release run with the release bars on a
+  fresh clone of its commit. Release 2.0's is runs/028.
+* The pins sit at new positions inside their regions (section Pins), not
+  at release 2.0's.
+* One mutant of the sign-off's draw and one of its control draw survive,
   although a unit or lane test fails on each (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
   every path through a macro are estimates until real memory views replace
-  them.
+  them. The SRAM clock power is the kit's model of 1.345 pJ an edge.
 * The timing models carry no on-chip variation (section above).
 * No scan capture pattern was simulated.
-* The block holds 96,856 placed cells without its 816 spares (87,708
+* The block holds 97,589 placed cells without its 816 spares (87,973
   synthesized), above the plan's 82,000.

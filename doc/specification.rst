@@ -1208,6 +1208,265 @@ after global routing, and the ECO stage's 5 ps on the extracted wires, the
 layout holds 2,781 hold cells instead of 3,814 and reaches 65.8%
 (runs/027).
 
+Power
+-----
+
+Power is sign-off's figure for the final netlist with its extracted wires at
+the typical corner, on the activity of a netlist simulation of the bench's
+sustained workload (``+test=workload``, eight UEs back to back) at each
+grade's period. ``make power-table`` and ``make power-table-1597`` break a
+sign-off run's power down by unit and by kind from its own files, and fail
+when a file is missing, a line can't be read, the rows do not add up to
+sign-off's total, or the power exceeds the targets below.
+
+======================================  ===============  ===============
+ Target (sustained workload)             1474.56 MHz      1597.44 MHz
+======================================  ===============  ===============
+ Power (``power_mw``)                    95.0 mW          102.0 mW
+ Standard cells (``power_mw`` less        46.1 mW          50.0 mW
+ ``macro_power_mw``)
+======================================  ===============  ===============
+
+The standard-cell targets are 5% below release 2.0's 48.5 mW and 52.6 mW.
+
+Release 2.0's power
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's sign-off runs (runs/027) break down as follows. The clock
+network is every buffer, inverter and clock gate between the clock ports and
+the register and macro clock pins, and the registers include their own clock
+pins.
+
+=============================================  ============  ============
+ Kind                                           1474.56 MHz   1597.44 MHz
+=============================================  ============  ============
+ Macro clock pins, as the kit's models charge   63.18 mW      68.43 mW
+ Macro estimate of the specification            15.60 mW      15.60 mW
+ Other macro pins                               0.04 mW       0.04 mW
+ Macro leakage                                  1.55 mW       1.55 mW
+ Clock network                                  10.56 mW      11.43 mW
+ Registers                                      22.53 mW      24.40 mW
+ Hold cells (2,781)                             0.14 mW       0.15 mW
+ Spares and ties                                0.09 mW       0.09 mW
+ Combinational logic                            15.00 mW      16.25 mW
+ Standard-cell leakage                          0.24 mW       0.24 mW
+ Total (``power_mw``)                           128.92 mW     138.19 mW
+ Standard cells                                 48.56 mW      52.57 mW
+=============================================  ============  ============
+
+By unit at 1474.56 MHz, the two lanes take 31.5 mW (13.8 mW of it in their
+registers), the Gram unit 6.8 mW, the product buffer 5.1 mW and the
+reciprocal unit with the sequencer 3.3 mW. A flop that is clocked on every
+cycle spends about 1.8 uW, mostly in its clock pin, whether or not it
+loads a new value, while a flop behind a closed gate spends about 0.15 uW.
+
+``make duty`` measures, on the RTL over the sustained workload, how often
+each macro port is enabled and how often each register group of more than
+64 bits is clocked and loads a new value. The window is 101,328 ``clk``
+cycles, from the release of both resets to the end of the run, and takes
+the fill of the first UE and the tail of the last.
+
+===================================  ========  ===============================
+ Macro port                           Duty      Clock pin edges (release 2.0)
+===================================  ========  ===============================
+ Channel buffer, each of 8 (``ce``)   1.52%     100% (``clk``)
+ Accumulator read, each of 4          47.97%    99.05% (lane gate)
+ Accumulator write, each of 4         49.52%    99.05% (lane gate)
+===================================  ========  ===============================
+
+===================================  =======  =============  ============  ==========
+ Register group                       Bits     Loaded         Clocked       Clock
+===================================  =======  =============  ============  ==========
+ Channel store ``raw``                1,536    9.27%          10.36%        4 gates
+ Divider ``step_rest``                345      21.38%         100%          ``clk``
+ Divider ``step_divisor``             330      21.71%         100%          ``clk``
+ Stored Gram entries (3 groups)       864      2.5 to 3.8%    3.0 to 4.6%   48 gates
+ Channel input ``beat_data_q``        192      1.93%          100%          ``clk``
+ Divider ``step_quotient``            136      20.26%         100%          ``clk``
+ Lane ``desired_q`` of TRP 1, TRP 2   115      30.6%, 94.6%   99.05%        lane gate
+ Lane ``w1_q``, ``j_q``               85, 68   99.05%         99.05%        lane gate
+ Lane column terms (4 groups)         84       6.16%          99.05%        lane gate
+ Product buffer column terms (4)      84       6.16%          100%          ``clk``
+ Divider ``step_exp``                 80       18.22%         100%          ``clk``
+===================================  =======  =============  ============  ==========
+
+The lanes work on every cycle of a search, so their registers are clocked
+as often as they are used. The divider loads on about a fifth of the
+cycles but is clocked on all of them. The Gram MAC's operand and tree
+registers (groups of 64 bits or fewer, about 900 flops in all) are clocked
+on every cycle for the 72 Gram and cross entries of each 392-cycle subband.
+The column terms change only when w1 changes, every 14 cycles.
+
+Macro clock energy
+~~~~~~~~~~~~~~~~~~
+
+The kit's macro models charge 1.345 pJ on every edge of a macro clock pin,
+rising or falling, whether or not the macro is selected, and 0.013 pJ on an
+edge of any other pin. At 1474.56 MHz one ungated clock pin therefore costs
+3.97 mW. Release 2.0 has sixteen of them, one on each channel buffer and a
+read and a write clock on each accumulator macro. The channel buffers run
+on the core clock and the accumulators on their lane's gate, which is open
+on 99% of the cycles of the workload, so the sixteen pins take 63.2 mW in
+release 2.0's sign-off run. Sign-off
+adds the specification's estimate of 1.2 mW for each channel buffer and
+1.5 mW for each accumulator macro (15.6 mW), and the macros leak 1.5 mW. A
+production macro spends far less on a clock edge while it is deselected than
+the kit's model charges, so the clock share of the macro power, and the part
+of the saving that comes from gating it, is an estimate of the models and
+is given apart from the rest.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+From release 2.1 each macro clock pin has a clock gate of its own, an
+instance of ``clock_gate`` inside the macro's wrapper, whose test enable is
+``scan_en``:
+
+==============================  ==================  ===========================================
+ Macro pin                       Gate                Enable (the port's access)
+==============================  ==================  ===========================================
+ Channel buffer ``clk``          ``u_clock_gate``    chip enable: a write of that channel and
+                                                     bank, or a read of that bank
+ Accumulator ``rclk``            ``u_read_gate``     read enable: a valid pair in lane stage 15,
+                                                     subband 1 to 31, of that macro's half
+ Accumulator ``wclk``            ``u_write_gate``    write enable: a valid pair in lane stage
+                                                     16 of that macro's half
+==============================  ==================  ===========================================
+
+The gate samples its enable while ``clk`` is low, so a macro clock pin sees a
+rising edge on exactly those ``clk`` edges at which its enable is 1, or
+``scan_en`` is 1. The macro's own enable pins (``ce_in``, ``ren_in``,
+``wen_in``) still take the same enables, so a macro is never selected on an
+edge that the gate stops, and on every edge that reaches it the macro is
+selected. The accumulator gates run from the free-running clock, not from
+the lane gate, which is open on every edge that they pass. While its clock
+is stopped a macro keeps its last read word at its output. The pipeline
+never reads that word after the cycle that follows the read: the channel
+store takes the channel buffer's word on the cycle after the read
+(``capture``), and the lane adds the accumulator's word in stage 16, the
+cycle after the read in stage 15, with zero in its place in subband 0, where
+no read is made. A lane's pairs 195 and 196 are the last of the first macro
+and the first of the second, so on that edge the first macro's write clock
+and the second macro's read clock run, each for its own macro. A channel
+buffer is written on one bank while the other bank is read, and each bank
+has its own gate, so the fill and the search never share a gated clock.
+
+In shift mode every gate is open. In capture (``scan_en`` = 0) a gate passes
+the edges that its enable asks for, as in mission mode. Each reset clears
+the valid bits, the channel input's write enables and the sequencer's read
+enable, so no macro clock runs while its unit is in reset.
+
+Gated pipelines
+~~~~~~~~~~~~~~~
+
+Three more register groups that release 2.0 clocks on every cycle take
+their clock through gates of their own, each with ``scan_en`` as its test
+enable:
+
+* The divider of the reciprocal unit (960 flops) works on the 56
+  reciprocals of each subband and the two of each UE. Its gate
+  (``u_search.u_recip_gate``, outside ``reciprocal`` so that the unit's
+  bench keeps a free-running clock) is open while the divider's input is
+  valid, while any of its valid bits is set, and during reset, which clears
+  those bits.
+* The Gram MAC (908 flops) forms the 72 Gram and cross entries of each
+  subband. Its gate (``u_search.u_gram.u_mac.u_clock_gate``) is open on the
+  same terms.
+* The column terms of the product buffer (1,056 flops) change only when w1
+  changes, every 14 cycles, or when a new subband's products are copied into
+  the active bank. Each of their three stages has a gate. The select stage
+  loads when the next precoder's selects differ from those it holds, the
+  sum stage on the edge after a new select or a bank copy, and the output
+  stage on the edge after a new sum. Reset opens all three. Every stage
+  therefore holds, after each edge, exactly the value that it would have
+  loaded, so in mission mode, from the third edge of a reset on, the
+  broadcast column terms are those of release 2.0 on every cycle. A scan
+  capture edge may differ, since the selects it holds are then shifted in.
+  The testbench compares the terms on every edge with a copy of the unit
+  whose gates are held open (``tb/column_terms_checks.sv``).
+
+The divider's and the MAC's outputs are read only where their valid bit is
+set, so a stopped pipeline changes no result.
+
+Layout of the gates
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock gate is placed at the clock pin that it drives and taken off
+the tree builder, like the SRAM clock pins of release 2.0. After the tree is
+built, the gate is hung on the branch of the register leaf nearest its pin,
+from the net whose arrival at the fast corner best matches the mean arrival
+of the registers that drive the SRAM's inputs (found through up to four
+cells), and a BUFx6f at the pin keeps its slew low. A fixed level does not
+suit both kinds of SRAM: the accumulators' registers sit below the lane
+gates and the channel buffers' below none. Fed two levels above the leaf,
+the SRAM pins arrived up to 40 ps after their registers at SS, and hold
+cells on the accumulators' write data then lay on the read, add and write
+loop (design review P1).
+
+The three gated pipelines take about 2,900 flops off the ungated tree, and
+the tree builder clusters each gate's flops apart from the others. With the
+24 loads a leaf that the lane registers need, which the builder takes as its
+clustering limit, the tree grew from 1,740 to 2,145 cells (325 um2), and the
+layout reached 66.0%, the edge of the utilization rule. Leaves of up to 40
+sinks (``CTS_CLUSTER_SIZE``) bring the tree to 1,793 cells (271 um2) and
+the layout to 65.9%. A tree net that then feeds three SRAM gates or more
+gets a BUFx12, since six channel buffer gates on one BUFx6f saw up to 70 ps
+of clock slew at TT. Every clock pin's slew is then within 55.6 ps.
+
+The scan chains take the clock leaves of each window of 21.6 um along a
+band from the latest arrival to the earliest (``SCAN_LEAF_WINDOW``). In the
+first trial this took 336 hold cells out (2,872 to 2,536). After routing,
+however, about 1,000 links between leaves still carry hold cells, and in
+nine of ten of them the two leaves arrive within 3 ps of each other. Their
+hold slack is short by the OCV on the leaf buffers that the two flops do not
+share and by the repair's margin, not by skew.
+
+The route, ECO and final stages are extracted in a session of their own,
+with the extractor and settings that sign-off uses, which gives sign-off's
+SPEF exactly. The router's own extractor had put 3 to 4% more capacitance on
+long nets, so the flow read hold at the channel buffers' data inputs up to
+4.9 ps better than sign-off, and release 2.0's ECO covered that with margin.
+The flow's timer still reads those paths up to 0.8 ps better, at the SRAM
+pin buffers. The ECO now keeps 8 ps of hold and 16 ps of setup at SS at the
+faster period in hand, which keeps sign-off at release 2.0's +6.8 ps and
++14.5 ps or better.
+
+Outcome of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.1 was frozen at f240b7a. The 63% rule on its netlist,
+synthesized at 626.001 ps with the spare groups counted, asks for a 220.285
+um square before the outline is rounded to the 0.432 um grid of widths and
+the 2.16 um grid of heights, within a site (0.054 um) of release 2.0's
+220.320 um, so the outline is kept. The whole sign-off of the layout is
+recorded in runs/030.
+
+================================  =============  ==================  =============  =============
+ Figure                            2.0, base      2.1, base           2.0, faster    2.1, faster
+================================  =============  ==================  =============  =============
+ Power                             128.9 mW       75.2 mW             138.2 mW       80.0 mW
+ Standard cells                    48.6 mW        42.0 mW             52.6 mW        45.5 mW
+ Macro clock pins (kit's models)   63.2 mW        16.0 mW             68.4 mW        17.3 mW
+ Clock network                     10.6 mW        8.1 mW              11.4 mW        8.8 mW
+ Registers                         22.5 mW        18.2 mW             24.4 mW        19.7 mW
+ Combinational logic               15.0 mW        15.2 mW             16.3 mW        16.5 mW
+ Static IR drop, VDD and VSS       2.41%, 2.17%   1.44%, 1.43%        2.58%, 2.32%   1.52%, 1.55%
+ Setup at SS                       +66.7 ps       +67.7 ps            +14.5 ps       +15.5 ps
+ Hold at FF                        +6.8 ps        +9.6 ps             +6.8 ps        +9.6 ps
+ Endpoints within 10, 25, 50 ps    --             none within 60 ps   0, 34, 840     0, 56, 1,113
+================================  =============  ==================  =============  =============
+
+Of the 53.8 mW saved at the base grade, 47.2 mW are the kit's clock energy
+on deselected SRAM edges, an estimate of the models, and 6.5 mW are
+standard cells, 13.5% of release 2.0's. The standard cells save 2.4 mW in
+the clock network and 4.4 mW in registers, and the logic, the 71 more hold
+cells and leakage add 0.3 mW. At the faster grade the standard cells take
+45.5 mW, 13.5% below release 2.0's 52.6 mW. The layout reads 65.9% of the
+L core (15,755.8 um2 of cells), with 2,852 hold cells, SLVT on 15.00% of the
+cells and 0 router and DRC violations. More endpoints lie near zero setup
+slack at 626.001 ps than in release 2.0, since the ECO repairs setup up to
+its 16 ps margin and no further.
+
 Sign-off
 --------
 

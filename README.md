@@ -12,38 +12,40 @@ tpmi_sel_1597). The SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout of release 2.0 (runs/027) with its cells
+The picture shows the routed layout of release 2.1 (runs/030) with its cells
 coloured by unit: the channel buffers and front end in the left column, the
 product buffer at the inner corner of the L, and the two lanes with their
 accumulators along the bottom edge. runs/layout_units.png is a larger copy.
 
-Release 2.0, commit 4c5b0f8, is the hand-off. It has release 1.4's function in
-its RTL, closes its layout at the faster grade's 626.001 ps, and is signed
-off at both grades on that one layout. On a fresh clone of 4c5b0f8, `make
-signoff SIGNOFF_ARGS=--release` rebuilt the layout and gave SIGNOFF PASS
-with the release bars for tpmi_sel and for tpmi_sel_1597, and every own
-check passed (runs/028). The first layout of release 2.0, at f9ce817
-(runs/025, runs/026), missed the own utilization check at 66.0%. The hold
-repair now keeps 10 ps in hand instead of 15, which takes 1,033 hold cells
-out and brings the utilization to 65.8% (runs/027). The figures below are
-from runs/027 unless the last column names another run.
+Release 2.1 is the hand-off. It keeps release 2.0's function, ports,
+outline, clocks and limits, and takes power out: every SRAM clock pin has a clock
+gate of its own, opened by that port's accesses, and the divider, the Gram
+MAC and the product buffer's column terms take their clock through gates
+that open only while they work (specification, Power). It draws 75.2 mW at
+1474.56 MHz and 80.0 mW at 1597.44 MHz on the sustained workload, against
+128.9 mW and 138.2 mW for release 2.0, and `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both configurations on one
+layout, with every own check passing (runs/030). The release run on a fresh
+clone has not been made yet. The figures below are from runs/030 unless the
+last column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
 |---|---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +66.7 ps at SS, hold +6.8 ps at FF, in both modes | setup +14.5 ps at SS, hold +6.8 ps at FF, in both modes | runs/027 |
-| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 293.0 ps and 292.3 ps at SS, gap 0.7 ps (limit 20) | the same trees | runs/027 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 12.7 ps (limit 33.9) | met, port register skew 12.7 ps (limit 31.3) | runs/027 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/027 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +67.7 ps at SS, hold +9.6 ps at FF, in both modes | setup +15.5 ps at SS, hold +9.6 ps at FF, in both modes | runs/030 |
+| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 302.6 ps and 307.1 ps at SS, gap 4.5 ps (limit 20) | the same trees | runs/030 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 19.0 ps (limit 33.9) | met, port register skew 19.0 ps (limit 31.3) | runs/030 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/030 (bench) |
 | Lanes | 2 to 4 | 2 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/027 (own check) |
-| Cells | about 82,000 placed | 87,708 synthesized, 96,856 placed and 816 spares, none in use | one layout | runs/027 |
-| Utilization | 63% at RTL freeze | 64.5% placed (runs/025), 65.8% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/027 (own check) |
-| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/027 |
-| SLVT share | at most 28% of cells | 13.52% | one layout | runs/027 (own check) |
-| Static IR drop | at most 3% per rail | 2.41% on VDD, 2.17% on VSS (estimate) | 2.58% on VDD, 2.32% on VSS (estimate) | runs/027 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 3 on the broadcast registers | one layout | runs/027 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/027 |
-| Power | -- | 128.9 mW over the sustained workload (estimate) | 138.2 mW over the same workload at 0.626 ns (estimate) | runs/027 |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/030 (own check) |
+| Cells | about 82,000 placed | 87,973 synthesized, 97,589 placed and 816 spares, none in use | one layout | runs/030 |
+| Utilization | 63% at RTL freeze | 65.9% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/030 (own check) |
+| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/030 |
+| SLVT share | at most 28% of cells | 15.00% (14,756 of 98,405) | one layout | runs/030 (own check) |
+| Static IR drop | at most 3% per rail | 1.44% on VDD, 1.43% on VSS (estimate) | 1.52%, 1.55% (estimate) | runs/030 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 8 on the broadcast registers | one layout | runs/030 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/030 |
+| Power | at most 95.0 mW at 1474.56 MHz and 102.0 mW at 1597.44 MHz on the sustained workload (release 2.1) | 75.2 mW (estimate) | 80.0 mW (estimate) | runs/030 |
+| Standard-cell power | at most 46.1 mW and 50.0 mW, 5% below release 2.0 (release 2.1) | 42.0 mW (estimate) | 45.5 mW (estimate) | runs/030 (own check) |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -71,28 +73,34 @@ fanout without a cycle added, ends the scan chains beside their pins, and is
 closed at 626.001 ps on a new outline from the 63% rule (specification,
 Speed grade, and runs/024, runs/025). Its hold repair keeps 10 ps in hand
 instead of 15, which took the first layout's routed utilization from
-66.0% to 65.8% (runs/027).
+66.0% to 65.8% (runs/027). Release 2.1 gates every SRAM clock
+pin on its port's accesses and three pipelines that release 2.0 clocked on
+every cycle, extracts the routed stages as sign-off does, and draws 42% less
+power at both grades on release 2.0's outline (specification, Power, and
+runs/029, runs/030).
 
-| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 |
-| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 |
-| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 |
-| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 |
-| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 |
-| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 |
-| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 |
-| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 |
-| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 |
-| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 |
-| Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- |
-| Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- |
-| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 |
+| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run | Release 2.1 | Run |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 | 87,973 | runs/030 |
+| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 | 97,589 | runs/030 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 | 15,755.8 um2 | runs/030 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 | 48,541 um2 (220.320 x 220.320 um) | runs/030 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 | 65.9% | runs/030 |
+| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 | 75.2 mW | runs/030 |
+| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 | 80.0 mW | runs/030 |
+| Standard-cell power at 1474.56 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 48.6 mW | runs/027 | 42.0 mW | runs/030 |
+| Standard-cell power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 52.6 mW | runs/027 | 45.5 mW | runs/030 |
+| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 | +67.7 ps | runs/030 |
+| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 | +15.5 ps | runs/030 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 | +9.6 ps | runs/030 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 | 12,544 | runs/030 |
+| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 | 816 | runs/030 |
+| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 | 2,852, 0 | runs/030 |
+| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 | 0x02 | runs/030 |
+| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 | gated SRAM clocks and pipelines, extraction as sign-off's, clock leaves of up to 40 sinks | runs/030 |
+| Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- | -- | -- |
+| Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- | -- | -- |
+| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 | all | runs/030 |
 
 Each release builds from its own commit. In a fresh clone of this
 repository run, for example for release 1.0:
@@ -108,44 +116,62 @@ builds with `make gds` (runs/021). Release 1.4 is commit 18a13a5, where
 and writes release 1.4's views into build/tpmi_sel_eco1/views (runs/023).
 Release 1.4's base can't be rebuilt from a later commit, since its RTL and
 scripts have changed. Release 2.0 is commit 4c5b0f8 and builds with `make
-gds` (runs/028). Its first layout, built from f9ce817, missed the
+gds` (runs/028). Release 2.1 builds with `make gds` from this
+commit's tree (runs/030). Its first layout, built from f9ce817, missed the
 utilization check (runs/025, runs/026).
 
 What is open:
 
-- Worst hold at FF is +6.8 ps at a channel buffer's data input, against
-  +10.6 ps with the 15 ps repair margin of the first layout (runs/027).
+- Release 2.1 has not yet been signed off with `make signoff
+  SIGNOFF_ARGS=--release` on a fresh clone of its commit; runs/030 is the
+  whole sign-off of the working build, recorded with `--record`.
+- The pins keep their edges, layers and regions, but the pin placer put
+  them at new positions inside each region: the channel stream's pins now
+  span 154.4 to 184.7 um of the left edge instead of 114.6 to 186.5 um
+  (doc/integration.rst, Pins). Holding release 2.0's pin map needs the
+  floorplan to place each pin from that map, which was not done.
+- The SRAM clock power is the kit's model, 1.345 pJ on every edge that
+  reaches the pin; a production macro spends less on its clock, so the
+  saving of the SRAM gates is an estimate (specification, Power).
+- The hold cells that pad scan links between clock leaves stay at about
+  1,000. Ordering the leaves by arrival took 336 out in a trial, but most of
+  the rest come from OCV on the leaf buffers and the repair's margin, not
+  from skew (runs/029).
+- Endpoints near zero setup slack at 626.001 ps are more than in release
+  2.0: 0, 56 and 1,113 within 10, 25 and 50 ps, against 0, 34 and 840
+  (runs/030).
 - The Gram MAC's launch and capture registers still hang on subtrees that
   part near the root, and three tries at a subtree of their own were worse
   than the tree builder's tree (runs/024). The MAC meets both grades by
   sizing.
-- The placed design misses 626 ps by 27.0 ps (4.3% of the period) in the
-  Gram MAC's operand fanout, which the tree stage's repair closes.
-- No scan capture pattern was simulated.
+- No scan capture pattern was simulated, and the SRAM clock assertions
+  never see `scan_en` at 1 (tb/README.rst).
 - The testbench's read model expects SLVERR for a read of an unaligned
   address up to 0x028, where the slave answers OKAY with data 0. No run
   reads such an address (tb/README.rst).
-- Two mutants of the sign-off's draw (28 of 30 caught, bar 85%) and one of
-  the control draw (19 of 20) survive, as in release 1.4, although a unit or
-  lane testbench fails on each (tb/README.rst). The top testbench alone
-  reaches 99.8% of the lines.
+- One mutant of the sign-off's draw (29 of 30 caught, bar 85%) and one of
+  the control draw (19 of 20) survive, the reciprocal's lead valid bit and
+  lane 1's argmax valid bit, although a unit or lane testbench fails on
+  each (tb/README.rst). The sign-off's mutant check builds its benches on a
+  flattened copy, where the SRAM clock and column terms checks find nothing
+  to bind to. The top testbench alone reaches 100% of the lines.
 - The SRAM views are typical only, so the power, the IR drop and every path
   through a macro are estimates.
 - The timing models carry no OCV, so doc/integration.rst asks you to derate
   the block at the top.
 - With `LANES` = 4, release 1.1's RTL synthesized to 116,528 cells, above
   the 110,000 at which the sign-off run fits one level (specification, Lane
-  count). Release 2.0's RTL was not synthesized with four lanes.
+  count). Release 2.1's RTL was not synthesized with four lanes.
 
 ## Hand-off
 
-Release 2.0's views are the hand-off. `make views` builds them from the
+Release 2.1's views are the hand-off. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
-2.0 changes for you. runs/028 gives the checksums of release 2.0's views
-from two builds of its commit, which are equal, since the GDS no longer
-holds its write time (runs/023 gives those of 1.4, runs/021 of 1.3,
-runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
+2.1 changes for you. runs/030 gives the checksums of release 2.1's views,
+and runs/028 those of release 2.0 from two builds of its commit, which are
+equal, since the GDS holds no write time (runs/023 gives those of 1.4,
+runs/021 of 1.3, runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
 
 | View | File |
 |---|---|
@@ -159,6 +185,12 @@ runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
 | Lane count | `lanes.txt` (`LANES 2`) |
 
 ## RTL freeze
+
+The RTL of release 2.1 was frozen at f240b7a. The 63% rule on its netlist,
+synthesized at 626.001 ps with the spare groups counted, asks for a 220.285
+um square before rounding, within a site of release 2.0's 220.320 um, so
+release 2.1 keeps release 2.0's outline (specification, Outcome of release
+2.1).
 
 The RTL of release 2.0 was frozen at bfeb7ba, and its outline set at
 df6552a by the 63% rule on the netlist synthesized at 626.001 ps with the
