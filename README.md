@@ -154,7 +154,8 @@ What is open:
   lane 1's argmax valid bit, although a unit or lane testbench fails on
   each (tb/README.rst). The sign-off's mutant check builds its benches on a
   flattened copy, where the SRAM clock and column terms checks find nothing
-  to bind to. The top testbench alone reaches 100% of the lines.
+  to bind to. The top testbench alone reaches 99.8% of the lines and 99.7% of
+  the branches, and 100% of both with the further benches.
 - The SRAM views are typical only, so the power, the IR drop and every path
   through a macro are estimates.
 - The timing models carry no OCV, so doc/integration.rst asks you to derate
