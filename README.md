@@ -17,16 +17,16 @@ coloured by unit: the channel buffers and front end in the left column, the
 product buffer at the inner corner of the L, and the two lanes with their
 accumulators along the bottom edge. runs/layout_units.png is a larger copy.
 
-Release 2.1 is the hand-off. It keeps release 2.0's function, ports,
-outline, clocks and limits, and takes power out: every SRAM clock pin has a clock
+Release 2.1 is signed off and replaces release 2.0 (commit 4c5b0f8,
+runs/028) as the hand-off once its release run on a fresh clone has been
+made. It keeps release 2.0's function, ports, outline, clocks and limits, and takes power out: every SRAM clock pin has a clock
 gate of its own, opened by that port's accesses, and the divider, the Gram
 MAC and the product buffer's column terms take their clock through gates
 that open only while they work (specification, Power). It draws 75.2 mW at
 1474.56 MHz and 80.0 mW at 1597.44 MHz on the sustained workload, against
 128.9 mW and 138.2 mW for release 2.0, and `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both configurations on one
-layout, with every own check passing (runs/030). The release run on a fresh
-clone has not been made yet. The figures below are from runs/030 unless the
+layout, with every own check passing (runs/030). The figures below are from runs/030 unless the
 last column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
@@ -166,7 +166,7 @@ What is open:
 
 ## Hand-off
 
-Release 2.1's views are the hand-off. `make views` builds them from the
+Release 2.1's views are the hand-off once its release run is made. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
 2.1 changes for you. runs/030 gives the checksums of release 2.1's views,
