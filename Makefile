@@ -63,6 +63,8 @@ export DIE_HEIGHT  ?= 220.32
 export MACRO_HALO  ?= 1.08
 export SRAM_CHANNEL ?= 16.2
 export SCAN_CHAINS ?= 16
+# Pins stand where release 2.0 put them. An empty PIN_MAP places them afresh in their regions.
+export PIN_MAP ?= flow/pin_map.txt
 # each lane's region holds its cells at this utilization
 export LANE_UTILIZATION ?= 55
 # reset synchronizer flops stay off the chains
@@ -151,8 +153,8 @@ $(BUILD_DIR)/synth.v: $(STAMP)/synth
 	$(call run_stage,synth,$(SYNTH_RUN))
 
 $(STAMP)/floorplan: FORCE $(BUILD_DIR)/synth.v
-	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/lanes.tcl flow/spares.tcl $(FLOW_COMMON),\
-	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION) $(SPARE_GROUPS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl $(PIN_MAP) flow/pdn.tcl flow/scan.tcl flow/lanes.tcl flow/spares.tcl $(FLOW_COMMON),\
+	  $(UTILIZATION) $(ASPECT) $(DIE_WIDTH) $(DIE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL) $(SCAN_CHAINS) $(LANE_UTILIZATION) $(SPARE_GROUPS) $(PIN_MAP))
 $(STAMP)/place: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE $(BUILD_DIR)/place.odb

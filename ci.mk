@@ -93,7 +93,7 @@ ci-early:
 check-floorplan:
 	env CHECK_DEF=$(BUILD_DIR)/$(CI_PLACED).def $(CHECK_RUN) scripts/check_floorplan.tcl
 
-# The check must reject a layout with a pin on the notch's edge and an accumulator in the notch.
+# The check must reject a layout with a pin on the notch's edge, off its mapped position, and an accumulator in the notch.
 check-floorplan-fails:
 	python3 tests/bad_floorplan/make_bad.py $(BUILD_DIR)/$(CI_PLACED).def $(CI_DIR)/bad_floorplan.def
 	@echo "env CHECK_DEF=$(CI_DIR)/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl"; \
@@ -101,7 +101,7 @@ check-floorplan-fails:
 	  echo "check-floorplan-fails: FAILED, the check passed the bad floorplan"; exit 1; \
 	fi; \
 	grep "check: FAIL" $(CI_DIR)/bad_floorplan.log; \
-	for check in notch_free pin_sides accumulators; do \
+	for check in notch_free pin_sides pin_map accumulators; do \
 	  if ! grep -q "check: FAIL $$check " $(CI_DIR)/bad_floorplan.log; then \
 	    echo "check-floorplan-fails: FAILED, $$check was not caught (see $(CI_DIR)/bad_floorplan.log)"; exit 1; \
 	  fi; \

@@ -11,6 +11,27 @@ proc port_names {patterns} {
 }
 proc span {edge from to extent} { format "%s:%.3f-%.3f" $edge [expr {$from * $extent}] [expr {$to * $extent}] }
 
+# hold every pin at its position in the pin map
+# The map keeps the pins of the release that chip integration already holds. Without a map, the pins
+# are placed afresh in the regions below.
+if {$::env(PIN_MAP) ne ""} {
+  set mapped {}
+  set file [open $::env(PIN_MAP)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x y pin_width pin_height
+    if {[$block findBTerm $name] eq "NULL"} { error "pins: $name of $::env(PIN_MAP) is no port of the design" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    lappend mapped $name
+  }
+  close $file
+  set ports [lmap bterm [$block getBTerms] { expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]
+  set missing [lmap name $ports { expr {$name in $mapped ? [continue] : $name} }]
+  if {[llength $missing] > 0} { error "pins: [llength $missing] ports missing from $::env(PIN_MAP), first [lindex $missing 0]" }
+  puts "pins: [llength $mapped] pins placed from $::env(PIN_MAP)"
+  return
+}
+
 # clk enters at the height of the inner corner
 place_pin -pin_name clk -layer M4 -location [list 0 $notch_y] -force_to_die_boundary
 

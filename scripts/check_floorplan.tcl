@@ -213,6 +213,34 @@ result pin_sides [expr {[llength $wrong] == 0}] \
   "[dict get $counts left] on the left edge, [dict get $counts bottom] on the bottom edge, [llength $wrong] misplaced"
 foreach item [lrange $wrong 0 9] { detail $item }
 
+# pins at their positions in the pin map
+if {[info exists ::env(PIN_MAP)] && $::env(PIN_MAP) ne ""} {
+  set moved {}
+  set mapped 0
+  set file [open $::env(PIN_MAP)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x y pin_width pin_height
+    incr mapped
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} { lappend moved "$name missing"; continue }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    lassign [box_of [$pin getBBox]] x0 y0 x1 y1
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set expected [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {$centre ne $expected || [[$box getTechLayer] getName] ne $layer} {
+      lappend moved [format "%s on %s at (%.3f, %.3f), mapped on %s at (%.3f, %.3f)" $name \
+        [[$box getTechLayer] getName] [um [lindex $centre 0]] [um [lindex $centre 1]] $layer $x $y]
+    }
+  }
+  close $file
+  set ports [llength [lmap bterm [$block getBTerms] { expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+  result pin_map [expr {$mapped > 0 && $mapped == $ports && [llength $moved] == 0}] \
+    "$mapped pins in [file tail $::env(PIN_MAP)] for $ports signal ports, [llength $moved] moved or missing"
+  foreach item [lrange $moved 0 9] { detail $item }
+}
+
 # side of a macro that its signal pins face
 proc pin_side {inst} {
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1

@@ -27,7 +27,7 @@ for number, line in enumerate(lines):
     # move one result pin onto the notch's top edge
     if line.startswith(f"    - {PIN} "):
         in_pin = True
-    if in_pin and "+ PLACED" in line:
+    if in_pin and ("+ PLACED" in line or "+ FIXED" in line):
         x = die[0] + int(0.8 * width)
         lines[number] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {die[3] - 42} )", line)
         in_pin = False
