@@ -89,6 +89,9 @@ export CTS_CLUSTER_SIZE ?= 40
 # Tree levels above the nearest register leaf from which each SRAM clock gate is fed. The gate and the
 # buffer at the SRAM pin take the place of that many tree buffers.
 export MACRO_GATE_FEED ?= 2
+# Largest offset, in ps at the slow corner on placement wires, of a port register's clock from the mean
+# arrival of its clock's registers. The tree step moves a register further off to a leaf near the mean.
+export PORT_SKEW_TARGET ?= 15
 # Hold slack that repair keeps in hand after the tree and after global routing, in ps. Scan links
 # within one clock leaf have no skew and 8 to 15 ps of hold slack of their own, so a larger margin
 # pads about a thousand of them for nothing. The ECO stage repairs the rest on extracted wires.
@@ -158,7 +161,7 @@ $(STAMP)/floorplan: FORCE $(BUILD_DIR)/synth.v
 $(STAMP)/place: FORCE $(BUILD_DIR)/floorplan.odb
 	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON),$(PLACE_DENSITY) $(SPARE_GROUPS) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR))
 $(STAMP)/cts: FORCE $(BUILD_DIR)/place.odb
-	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(MACRO_GATE_FEED) $(SCAN_LEAF_WINDOW) $(CTS_CLUSTER_SIZE) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/balance.tcl $(FLOW_COMMON),$(COPY_GATE_FEED) $(MACRO_GATE_FEED) $(SCAN_LEAF_WINDOW) $(CTS_CLUSTER_SIZE) $(PORT_SKEW_TARGET) $(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/route: FORCE $(BUILD_DIR)/cts.odb
 	$(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(SLVT_DONT_USE) $(SLVT_SETUP_REPAIR) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS))
 $(STAMP)/eco: FORCE $(BUILD_DIR)/route.odb

@@ -272,6 +272,126 @@ foreach {fill copy} $copy_pairs {
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
+# Move each port register whose clock arrives more than PORT_SKEW_TARGET off the mean arrival of its
+# clock's registers to the leaf with a sink within 15 um, on the same branch root, that arrives
+# nearest the mean.
+# Port budgets count from the mean arrival, which the tree builder does not know: one layout hung 15
+# result registers on a leaf drawn 40 um down from a late branch, 53 ps after the mean at SS. The
+# distance bounds the wire that a moved register adds to its new leaf.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc flop_arrival {inst} { get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise }
+proc is_flop {inst} { regexp {^(SDF|DFF)} [[$inst getMaster] getName] }
+proc port_registers {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk rst_n cfg_rst_n scan_en scan_mode}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set front [list $net]
+      for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+              if {[[$iterm getMTerm] getName] in {D SI}} { dict set found [$inst getName] $inst }
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+              lappend next [[$inst findITerm Y] getNet]
+            }
+          }
+        }
+        set front $next
+      }
+    } else {
+      for {set depth 0} {$depth < 6} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[is_flop $inst]} { dict set found [$inst getName] $inst; break }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc leaf_sinks {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [is_flop [$iterm getInst]] ? [$iterm getInst] : [continue]} }
+}
+set clock_sum [dict create]
+set clock_count [dict create]
+proc flop_clock {inst} {
+  set clocks [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : ""}
+}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set clock [flop_clock $inst]
+  if {$clock eq ""} continue
+  if {![dict exists $clock_sum $clock]} { dict set clock_sum $clock 0.0 }
+  dict incr clock_count $clock
+  dict set clock_sum $clock [expr {[dict get $clock_sum $clock] + [flop_arrival $inst]}]
+}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} { lappend leaf_nets [[$inst findITerm Y] getNet] }
+}
+set moved 0
+set emptied {}
+foreach register [port_registers $block] {
+  set clock [flop_clock $register]
+  if {$clock eq ""} continue
+  set mean [expr {[dict get $clock_sum $clock] / [dict get $clock_count $clock]}]
+  set offset [expr {[flop_arrival $register] - $mean}]
+  if {abs($offset) <= $::env(PORT_SKEW_TARGET)} continue
+  set old [[$register findITerm CLK] getNet]
+  set root [tree_root $old]
+  lassign [$register getLocation] x y
+  set best ""
+  foreach net $leaf_nets {
+    if {$net eq $old || [tree_root $net] ne $root} continue
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks] || [llength $sinks] >= $::env(CTS_CLUSTER_SIZE)} continue
+    set distance [tcl::mathfunc::min {*}[lmap sink $sinks { lassign [$sink getLocation] sx sy; expr {abs($sx - $x) + abs($sy - $y)} }]]
+    if {$distance > [ord::microns_to_dbu 15]} continue
+    set arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { flop_arrival $sink }]] / [llength $sinks]}]
+    set error [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $distance] }
+  }
+  if {$best eq "" || [lindex $best 0] > abs($offset) - 5.0} {
+    puts [format "flow: %s %+.1f ps off the mean of %s, no nearby leaf nearer the mean" [$register getName] $offset $clock]
+    continue
+  }
+  lassign $best error net arrival distance
+  [$register findITerm CLK] disconnect
+  [$register findITerm CLK] connect $net
+  lappend emptied $old
+  incr moved
+  puts [format "flow: %s moved from %s (%+.1f ps) to %s (%+.1f ps), %.1f um from its nearest sink" \
+    [$register getName] [$old getName] $offset [$net getName] [expr {$arrival - $mean}] [ord::dbu_to_microns $distance]]
+}
+foreach net [lsort -unique $emptied] { remove_dead_clock_buffers $net }
+puts "flow: $moved port registers moved to leaves near their clock's mean arrival"
+
+# Clock each lane's score copy (sum_q) through a buffer of its own below its leaf. The copy takes the
+# sum from the accumulator's read port through the score add, and that read clock arrives about 45 ps
+# after the lane's leaves, so the copy binds the read, add and write path at 626.001 ps. Its only
+# load is the argmax compare, which has a cycle to itself, so the later clock costs nothing there.
+set score_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^g_lane\\?\[\d+\\?\]\.u_lane\.sum_q\\?\[} [$inst getName]] || ![is_flop $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend score_pins [[$clock_pin getNet] getName] "[$inst getName]/CLK"
+}
+dict for {net pins} $score_pins {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -buffer_name clkbuf_score -net_name clk_score
+  puts "flow: [llength $pins] score copy registers on $net clocked through a buffer of their own"
+}
+detailed_placement
+
 # restitch the chains along the clock leaves, in the order of their arrival within a window
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
