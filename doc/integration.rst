@@ -56,8 +56,8 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner, in release 2.1's routed
-layout (runs/030, ``final.def``).
+group along its edge, from the lower left corner. Release 2.1's pins stand
+exactly where release 2.0's stand (runs/031, floorplan check).
 
 =======  ======  =================================================  ======  ===================
  Edge     Layer   Pins                                               Count   Span (um)
@@ -67,11 +67,11 @@ layout (runs/030, ``final.def``).
  left     M4      ``cfg_rst_n`` and the AXI4-Lite ready and valid    6       88.668 to 89.148
                   outputs that it gates
  left     M4      other ``s_axil_*`` pins                            101     90.396 to 110.076
- left     M4      ``ch_ready``, ``ch_valid``, ``ch_last``,           195     154.428 to 184.668
+ left     M4      ``ch_ready``, ``ch_valid``, ``ch_last``,           195     114.588 to 186.492
                   ``ch_data``
  bottom   M5      ``scan_in``, ``scan_out``, ``scan_en``,            34      6.684 to 77.724
                   ``scan_mode``
- bottom   M5      ``res_valid``, ``res_ready``, ``res_data``         66      92.604 to 125.436
+ bottom   M5      ``res_valid``, ``res_ready``, ``res_data``         66      92.604 to 122.940
 =======  ======  =================================================  ======  ===================
 
 The bottom edge has no pins where the accumulator macros stand or where the
@@ -374,14 +374,9 @@ terms take their clock through gates that open only while they work
 ==============================  =========================================================
  For the integrator              Release 2.1 against release 2.0
 ==============================  =========================================================
- Pins, edges, supplies           The same pins on the same edges and layers, in the
-                                 same regions, and the same supplies. The pin placer
-                                 puts each pin inside its group's region from the
-                                 netlist, so positions moved: the channel stream now
-                                 spans 154.428 to 184.668 um of the left edge instead
-                                 of 114.588 to 186.492 um, and the result stream ends
-                                 at 125.436 um instead of 122.940 um (table Pins).
-                                 Route your side to release 2.1's pin map
+ Pins, edges, supplies           Unchanged. Every pin stands at release 2.0's
+                                 position, on the same layer, and the supplies are
+                                 the same (table Pins)
  Outline                         Unchanged, 220.320 by 220.320 um
  Function, ports, registers      Unchanged: the same latency and throughput in cycles,
                                  version 0x02 in ``ID``

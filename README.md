@@ -125,11 +125,6 @@ What is open:
 - Release 2.1 has not yet been signed off with `make signoff
   SIGNOFF_ARGS=--release` on a fresh clone of its commit; runs/030 is the
   whole sign-off of the working build, recorded with `--record`.
-- The pins keep their edges, layers and regions, but the pin placer put
-  them at new positions inside each region: the channel stream's pins now
-  span 154.4 to 184.7 um of the left edge instead of 114.6 to 186.5 um
-  (doc/integration.rst, Pins). Holding release 2.0's pin map needs the
-  floorplan to place each pin from that map, which was not done.
 - The SRAM clock power is the kit's model, 1.345 pJ on every edge that
   reaches the pin; a production macro spends less on its clock, so the
   saving of the SRAM gates is an estimate (specification, Power).
