@@ -100,141 +100,6 @@ proc tree_root {net} {
   }
   return $net
 }
-# Leaves that feed clock gates sit high in the tree, with the gated subtree below them, so an
-# SRAM hung on one would be clocked far ahead of the registers.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf* [$inst getName]]} continue
-  set feeds_gate 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
-  }
-  if {$feeds_gate} continue
-  set input [[$inst findITerm A] getNet]
-  lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation] [[$inst findITerm Y] getNet]]
-}
-
-# Feed each SRAM clock gate from MACRO_GATE_FEED levels above the leaf nearest its pin, and give its
-# pin a buffer of its own. The gate and the buffer then stand in for the levels that the registers'
-# branch has below that net, which puts the SRAM clock pin near the registers' arrival.
-proc feed_above {net levels} {
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-set sram_leaves [dict create]
-foreach {gate iterm root} $sram_gates {
-  lassign [$iterm getAvgXY] found x y
-  set nearest {}
-  foreach leaf $leaves {
-    lassign $leaf leaf_root net bx by leaf_net
-    if {$leaf_root ne [$root getName]} continue
-    lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $leaf_net]
-  }
-  if {![llength $nearest]} { error "flow: no leaf of [$root getName] for [$gate getName]" }
-  set nearest [lsort -integer -index 0 $nearest]
-  set feed [lindex $nearest 0 1]
-  dict set sram_leaves $gate [lindex $nearest 0 2]
-  set feed [feed_above $feed [expr {$::env(MACRO_GATE_FEED) - 1}]]
-  [$gate findITerm CLK] connect $feed
-  set name [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
-  # Each clock pin of these views loads 25 fF, so the buffer keeps the pin slew under 60 ps at the
-  # typical corner, which the gate alone would not.
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/$pin] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
-  puts "flow: [$gate getName] fed from [$feed getName]"
-}
-detailed_placement
-
-# Move each SRAM clock gate up or down the branch of the leaf nearest its pin, to the net from which
-# its pin arrives nearest the mean arrival of the registers that drive the SRAM's inputs at the
-# fast corner. The accumulators' registers sit below the lane gates, and the channel buffers' below
-# none, so one level above the leaf suits neither exactly, and a late SRAM clock costs hold cells on
-# the data inputs that the read, add and write path then carries.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc pin_arrival {name} { get_property [sta::find_pin $name] arrival_min_rise }
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 0.0 }
-  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-}
-proc launch_clock_pins {macro} {
-  set pins [dict create]
-  set seen [dict create]
-  set front {}
-  foreach iterm [$macro getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend front [$iterm getNet]
-    }
-  }
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        dict set pins "[$inst getName]/CLK" 1
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-      }
-    }
-    set front $next
-  }
-  return [dict keys $pins]
-}
-set gates_on [dict create]
-foreach {gate iterm root} $sram_gates {
-  set macro [$iterm getInst]
-  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
-  set launch [launch_clock_pins $macro]
-  if {![llength $launch]} { error "flow: no register drives [$macro getName]" }
-  set target 0.0
-  foreach name $launch { set target [expr {$target + [pin_arrival $name]}] }
-  set target [expr {$target / [llength $launch]}]
-  set feed [[$gate findITerm CLK] getNet]
-  set below [expr {[pin_arrival $pin_name] - [net_arrival $feed]}]
-  set best $feed
-  set best_error -1
-  set net [dict get $sram_leaves $gate]
-  while {$net ne "NULL"} {
-    set error [expr {abs([net_arrival $net] + $below - $target)}]
-    if {$best_error < 0 || $error < $best_error} { set best $net; set best_error $error }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$best ne $feed} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $best
-  }
-  dict lappend gates_on [$best getName] $best
-  puts [format "flow: %s fed from %s, %.1f ps from %d launching registers" [$gate getName] [$best getName] \
-    [expr {[net_arrival $best] + $below - $target}] [llength $launch]]
-}
-
-# Give a tree net that now feeds three SRAM gates or more the strongest tree buffer. Six of them
-# along a row of channel buffers on one BUFx6f saw up to 70 ps of clock slew at TT, over the 60 ps
-# of the clock tree table.
-dict for {name nets} $gates_on {
-  if {[llength $nets] < 3} continue
-  set driver [[lindex $nets 0] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates on $name as a BUFx12"
-}
-estimate_parasitics -placement
-
 # Feed each bank copy gate from the tree net of its fill gate, so that the copy's launch and capture
 # clocks share their path down to the two gates. With COPY_GATE_FEED = above it takes the net one
 # buffer higher, which clocks the active bank one buffer ahead of the fill bank at every corner, so
@@ -270,6 +135,41 @@ foreach {fill copy} $copy_pairs {
   remove_dead_clock_buffers $old
 }
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
+detailed_placement
+
+# Move the copy gates of a tree net that feeds more than eight clock gates to a copy of the net's
+# driver, placed among them and fed from the same net, so that they stay one buffer ahead of their
+# fill gates. Fed from above, 17 copy gates on one net, up to 48 um from its BUFx12, saw 65.9 ps of
+# clock slew at TT, over the 60 ps of the clock tree table.
+set copy_nets [lsort -unique [lmap {fill copy} $copy_pairs { [$copy findITerm CLK] getNet }]]
+set clones 0
+foreach net $copy_nets {
+  set gates [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $gates] <= 8} continue
+  set copies [lmap gate $gates { expr {[string match *_copy_gate.* [$gate getName]] ? $gate : [continue]} }]
+  set driver [[$net getFirstOutput] getInst]
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_copy_$clones]
+  set clone_net [odb::dbNet_create $block clknet_copy_$clones]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach gate $copies {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $clone_net
+  }
+  $clone setLocation [expr {$sum_x / [llength $copies]}] [expr {$sum_y / [llength $copies]}]
+  $clone setPlacementStatus PLACED
+  puts "flow: [llength $copies] copy gates on [$net getName] moved to a copy of [$driver getName]"
+  incr clones
+}
+global_connect
 detailed_placement
 
 # Move each port register whose clock arrives more than PORT_SKEW_TARGET off the mean arrival of its
@@ -391,6 +291,164 @@ dict for {net pins} $score_pins {
   puts "flow: [llength $pins] score copy registers on $net clocked through a buffer of their own"
 }
 detailed_placement
+
+# Leaves that feed clock gates sit high in the tree, with the gated subtree below them, so an
+# SRAM hung on one would be clocked far ahead of the registers.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set feeds_gate 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
+  }
+  if {$feeds_gate} continue
+  set input [[$inst findITerm A] getNet]
+  lappend leaves [list [[tree_root $input] getName] $input {*}[$inst getLocation] [[$inst findITerm Y] getNet]]
+}
+
+# Feed each SRAM clock gate from MACRO_GATE_FEED levels above the leaf nearest its pin, and give its
+# pin a buffer of its own. The gate and the buffer then stand in for the levels that the registers'
+# branch has below that net, which puts the SRAM clock pin near the registers' arrival.
+proc feed_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set sram_leaves [dict create]
+foreach {gate iterm root} $sram_gates {
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_root net bx by leaf_net
+    if {$leaf_root ne [$root getName]} continue
+    lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $leaf_net]
+  }
+  if {![llength $nearest]} { error "flow: no leaf of [$root getName] for [$gate getName]" }
+  set nearest [lsort -integer -index 0 $nearest]
+  set feed [lindex $nearest 0 1]
+  dict set sram_leaves $gate [lmap entry [lrange $nearest 0 5] { lindex $entry 2 }]
+  set feed [feed_above $feed [expr {$::env(MACRO_GATE_FEED) - 1}]]
+  [$gate findITerm CLK] connect $feed
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  # Each clock pin of these views loads 25 fF, so the buffer keeps the pin slew under 60 ps at the
+  # typical corner, which the gate alone would not.
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/$pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_sram -net_name clk_sram
+  puts "flow: [$gate getName] fed from [$feed getName]"
+}
+detailed_placement
+
+# Move each SRAM clock gate to the tree net from which its pin arrives nearest the mean arrival of
+# the registers that drive the SRAM's inputs. The accumulators' registers sit below the lane gates,
+# and the channel buffers' below none, so one level above the leaf suits neither exactly, and a late
+# SRAM clock costs hold cells on the data inputs that the read, add and write path then carries.
+# This comes after every other edit of the tree, since moved registers and new buffers change the
+# arrival of the nets that the gates hang on.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc pin_arrival {name} { get_property [sta::find_pin $name] arrival_min_rise }
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+proc launch_clock_pins {macro} {
+  set pins [dict create]
+  set seen [dict create]
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set pins "[$inst getName]/CLK" 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $pins]
+}
+set gates_on [dict create]
+foreach {gate iterm root} $sram_gates {
+  set macro [$iterm getInst]
+  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  set launch [launch_clock_pins $macro]
+  if {![llength $launch]} { error "flow: no register drives [$macro getName]" }
+  set target 0.0
+  foreach name $launch { set target [expr {$target + [pin_arrival $name]}] }
+  set target [expr {$target / [llength $launch]}]
+  set feed [[$gate findITerm CLK] getNet]
+  set below [expr {[pin_arrival $pin_name] - [net_arrival $feed]}]
+  set candidates [dict create]
+  foreach net [dict get $sram_leaves $gate] {
+    while {$net ne "NULL"} {
+      dict set candidates $net [expr {abs([net_arrival $net] + $below - $target)}]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  dict for {name nets} $gates_on {
+    set net [lindex $nets 0]
+    if {[[tree_root $net] getName] eq [$root getName]} { dict set candidates $net [expr {abs([net_arrival $net] + $below - $target)}] }
+  }
+  set candidates [lmap {net estimate} $candidates { list $estimate $net }]
+  # Try the nets of the branches of the six nearest leaves and those that feed the SRAM gates placed
+  # so far, in the order of that estimate, and keep the first whose pin then arrives within 8 ps of
+  # the registers at SS, the corner of the clock-tree check. The estimate reads a net's arrival at
+  # its driver, so it misses the wire to the gate: a channel buffer gate fed that way arrived 22 ps
+  # after its registers at SS.
+  set slow_target [expr {[tcl::mathop::+ {*}[lmap name $launch { get_property [sta::find_pin $name] arrival_max_rise }]] / [llength $launch]}]
+  set best ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set fast_error [expr {[pin_arrival $pin_name] - $target}]
+    set slow_error [expr {[get_property [sta::find_pin $pin_name] arrival_max_rise] - $slow_target}]
+    set error [expr {abs($slow_error)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $fast_error $slow_error] }
+    if {$error <= 8.0} break
+  }
+  lassign $best error best fast_error slow_error
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $best
+  dict lappend gates_on [$best getName] $best
+  puts [format "flow: %s fed from %s, %+.1f ps fast and %+.1f ps slow from %d launching registers" [$gate getName] \
+    [$best getName] $fast_error $slow_error [llength $launch]]
+}
+
+# Give a tree net that now feeds three SRAM gates or more a BUFx12, and one that feeds five or more
+# a BUFx16f. Six of them along a row of channel buffers on one BUFx6f saw up to 70 ps of clock slew
+# at TT, over the 60 ps of the clock tree table, and seven on one BUFx12 saw 61.9 ps.
+dict for {name nets} $gates_on {
+  if {[llength $nets] < 3} continue
+  set driver [[lindex $nets 0] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set master [expr {[llength $nets] >= 5 ? "BUFx16f_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
+  puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates on $name as a $master"
+}
+estimate_parasitics -placement
 
 # restitch the chains along the clock leaves, in the order of their arrival within a window
 set_propagated_clock [all_clocks]
