@@ -1406,10 +1406,16 @@ Layout of the gates
 
 Each SRAM clock gate is placed at the clock pin that it drives and taken off
 the tree builder, like the SRAM clock pins of release 2.0. After the tree is
-built, the gate is hung on the branch of the register leaf nearest its pin,
-from the net whose arrival at the fast corner best matches the mean arrival
-of the registers that drive the SRAM's inputs (found through up to four
-cells), and a BUFx6f at the pin keeps its slew low. A fixed level does not
+built and every other edit of it is made, the gate is hung on the tree net
+from which its pin arrives nearest the mean arrival of the registers that
+drive the SRAM's inputs (found through up to four cells), and a BUFx6f at the
+pin keeps its slew low. The candidates are the nets of the branches of the
+six nearest register leaves and the nets that already feed an SRAM gate. They
+are tried in the order of an estimate from the arrival at each net's driver,
+and the first whose pin then arrives within 8 ps of the registers at SS, on
+placement wires, is kept. The estimate alone misses the wire from a distant
+driver to the gate, and one channel buffer clock fed that way arrived 28.2 ps
+after its registers in a routed layout, over the clock-tree check's 20 ps. A fixed level does not
 suit both kinds of SRAM: the accumulators' registers sit below the lane
 gates and the channel buffers' below none. Fed two levels above the leaf,
 the SRAM pins arrived up to 40 ps after their registers at SS, and hold
@@ -1423,8 +1429,14 @@ clustering limit, the tree grew from 1,740 to 2,145 cells (325 um2), and the
 layout reached 66.0%, the edge of the utilization rule. Leaves of up to 40
 sinks (``CTS_CLUSTER_SIZE``) bring the tree to 1,793 cells (271 um2) and
 the layout to 65.9%. A tree net that then feeds three SRAM gates or more
-gets a BUFx12, since six channel buffer gates on one BUFx6f saw up to 70 ps
-of clock slew at TT. Every clock pin's slew is then within 55.6 ps.
+gets a BUFx12, and one that feeds five or more a BUFx16f, since six channel
+buffer gates on one BUFx6f saw up to 70 ps of clock slew at TT and seven on
+one BUFx12 saw 61.9 ps. Fed from one buffer above their fill gates' leaves,
+17 bank copy gates once hung on one net up to 48 um from its BUFx12 and saw
+65.9 ps, so a net with more than eight copy gates gets a BUFx16f. Moving
+those gates to a copy of the driver instead took load off the fill gates'
+branch, which then arrived earlier, and cost 318 hold cells on the copy
+paths.
 
 The scan chains take the clock leaves of each window of 21.6 um along a
 band from the latest arrival to the earliest (``SCAN_LEAF_WINDOW``). In the

@@ -137,40 +137,22 @@ foreach {fill copy} $copy_pairs {
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
-# Move the copy gates of a tree net that feeds more than eight clock gates to a copy of the net's
-# driver, placed among them and fed from the same net, so that they stay one buffer ahead of their
-# fill gates. Fed from above, 17 copy gates on one net, up to 48 um from its BUFx12, saw 65.9 ps of
-# clock slew at TT, over the 60 ps of the clock tree table.
+# Give a tree net that feeds more than eight copy gates a BUFx16f. Fed from one buffer above their
+# fill gates' leaves, 17 copy gates on one net, up to 48 um from its BUFx12, saw 65.9 ps of clock
+# slew at TT, over the 60 ps of the clock tree table. Moving them to a copy of the driver instead
+# took load off the fill gates' branch, which then arrived earlier, and cost 318 hold cells on the
+# copy paths.
 set copy_nets [lsort -unique [lmap {fill copy} $copy_pairs { [$copy findITerm CLK] getNet }]]
-set clones 0
 foreach net $copy_nets {
-  set gates [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  set copies [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [string match *_copy_gate.* [[$iterm getInst] getName]] ? 1 : [continue]}
   }]
-  if {[llength $gates] <= 8} continue
-  set copies [lmap gate $gates { expr {[string match *_copy_gate.* [$gate getName]] ? $gate : [continue]} }]
+  if {[llength $copies] <= 8} continue
   set driver [[$net getFirstOutput] getInst]
-  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_copy_$clones]
-  set clone_net [odb::dbNet_create $block clknet_copy_$clones]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect [[$driver findITerm A] getNet]
-  [$clone findITerm Y] connect $clone_net
-  set sum_x 0
-  set sum_y 0
-  foreach gate $copies {
-    lassign [$gate getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $clone_net
-  }
-  $clone setLocation [expr {$sum_x / [llength $copies]}] [expr {$sum_y / [llength $copies]}]
-  $clone setPlacementStatus PLACED
-  puts "flow: [llength $copies] copy gates on [$net getName] moved to a copy of [$driver getName]"
-  incr clones
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  puts "flow: [$driver getName] drives [llength $copies] copy gates on [$net getName] as a BUFx16f"
 }
-global_connect
-detailed_placement
 
 # Move each port register whose clock arrives more than PORT_SKEW_TARGET off the mean arrival of its
 # clock's registers to the leaf with a sink within 15 um, on the same branch root, that arrives
