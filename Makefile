@@ -94,8 +94,10 @@ export MACRO_GATE_FEED ?= 2
 export PORT_SKEW_TARGET ?= 15
 # Hold slack that repair keeps in hand after the tree and after global routing, in ps. Scan links
 # within one clock leaf have no skew and 8 to 15 ps of hold slack of their own, so a larger margin
-# pads about a thousand of them for nothing. The ECO stage repairs the rest on extracted wires.
-export HOLD_SLACK_MARGIN ?= 10
+# pads about a thousand of them for nothing. The ECO stage repairs the rest on extracted wires with
+# its own margin of 8 ps, so the earlier stages keep the same: at 10 ps the layout with release 2.0's
+# pins came out 8 um2 over the utilization bound (66.02%), at 8 ps it reads 65.8%.
+export HOLD_SLACK_MARGIN ?= 8
 # Setup and hold slack that the ECO keeps in hand on the extracted wires, in ps. The stages extract as
 # sign-off does, and the flow's timer then reads hold at the SRAM inputs at most 0.8 ps better than
 # sign-off's (runs/029), so these margins hold sign-off at the faster grade to release 2.0's +14.5 ps
