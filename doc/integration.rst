@@ -106,14 +106,14 @@ ideal supply. The drop in your own grid adds to the block's.
 =====  =================  ======  ======================
  Rail   Static drop        Limit   Run
 =====  =================  ======  ======================
- VDD    1.44% (estimate)   3%      runs/030, 1474.56 MHz
- VDD    1.52% (estimate)   3%      runs/030, 1597.44 MHz
- VSS    1.43% (estimate)   3%      runs/030, 1474.56 MHz
- VSS    1.55% (estimate)   3%      runs/030, 1597.44 MHz
+ VDD    1.44% (estimate)   3%      runs/031, 1474.56 MHz
+ VDD    1.52% (estimate)   3%      runs/031, 1597.44 MHz
+ VSS    1.28% (estimate)   3%      runs/031, 1474.56 MHz
+ VSS    1.36% (estimate)   3%      runs/031, 1597.44 MHz
 =====  =================  ======  ======================
 
-The worst drop on VDD lies at an accumulator macro on the bottom edge, and on
-VSS at a clock buffer near the bottom edge.
+The worst drop on both rails lies at an accumulator macro on the bottom
+edge.
 
 Clocks
 ------
@@ -135,12 +135,12 @@ takes in.
 ========  =======  =======  ==========  =========  =========  =====================
  Clock     Corner   Pins     Mean (ps)   Min (ps)   Max (ps)   Run
 ========  =======  =======  ==========  =========  =========  =====================
- clk       SS       20,200   302.6       264.9      332.2      runs/030 (own check)
- cfg_clk   SS       205      307.1       305.5      310.1      runs/030 (own check)
- clk       TT       20,200   223.4       194.3      245.0      runs/030 (own check)
- cfg_clk   TT       205      225.2       224.5      226.8      runs/030 (own check)
- clk       FF       20,200   178.5       154.0      196.4      runs/030 (own check)
- cfg_clk   FF       205      176.9       176.1      177.9      runs/030 (own check)
+ clk       SS       20,200   331.1       289.6      363.7      runs/031 (own check)
+ cfg_clk   SS       205      332.4       330.5      335.2      runs/031 (own check)
+ clk       TT       20,200   242.3       211.3      266.3      runs/031 (own check)
+ cfg_clk   TT       205      244.1       242.8      246.3      runs/031 (own check)
+ clk       FF       20,200   192.1       167.2      211.7      runs/031 (own check)
+ cfg_clk   FF       205      191.7       190.1      193.7      runs/031 (own check)
 ========  =======  =======  ==========  =========  =========  =====================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -239,7 +239,7 @@ input and output delays are 0 on every port.
 
 The budgets are the same in ps at both grades, so your side keeps what it
 had and the block's side has 52.2 ps less at 1597.44 MHz. The registers on
-port paths lie within 19.0 ps of their clock's mean arrival (runs/030),
+port paths lie within 16.8 ps of their clock's mean arrival (runs/031),
 against sign-off's bound of 5% of the period, 33.9 ps and 31.3 ps.
 
 The budgets assume that a BUFx2_ASAP7_75t_L drives every input and that every
@@ -280,9 +280,9 @@ The shift constraints (``constraints/shift.sdc``) give every port a budget of
 ================================  ============  ======  ==============  =========
  Chains                            Clock         Flops   Polarity        Run
 ================================  ============  ======  ==============  =========
- 1, 2, 4 to 6, 8 to 10, 12 to 14   ``clk``       1,346   non-inverting   runs/030
- 0, 3, 7, 11                       ``clk``       1,345   inverting       runs/030
- 15                                ``cfg_clk``   203     inverting       runs/030
+ 1, 2, 4 to 6, 8 to 10, 12 to 14   ``clk``       1,346   non-inverting   runs/031
+ 0, 3, 7, 11                       ``clk``       1,345   inverting       runs/031
+ 15                                ``cfg_clk``   203     inverting       runs/031
 ================================  ============  ======  ==============  =========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
@@ -314,9 +314,9 @@ block's database and must stay that way.
 =============================  ===========  ==========
  Figure                         Value        Run
 =============================  ===========  ==========
- Spare cells                    816          runs/030
- Placed cells with spares       98,405       runs/030
- Placed cells without spares    97,589       runs/030
+ Spare cells                    816          runs/031
+ Placed cells with spares       97,926       runs/031
+ Placed cells without spares    97,110       runs/031
 =============================  ===========  ==========
 
 runs/layout_spares.png shows the groups on the routed layout.
@@ -387,7 +387,7 @@ terms take their clock through gates that open only while they work
  SRAM clocks                     Each SRAM clock pin is driven through its own gate, so an
                                  SRAM sees a clock edge only when it is read or written.
                                  Nothing outside the block depends on that
- Power                           75.2 mW at 1474.56 MHz and 80.0 mW at 1597.44 MHz,
+ Power                           74.9 mW at 1474.56 MHz and 79.7 mW at 1597.44 MHz,
                                  against 128.9 mW and 138.2 mW (estimates), split
                                  below
 ==============================  =========================================================
@@ -412,19 +412,19 @@ the pin, and a production macro spends less on its clock than that.
 ============================================  ============  ============  =========
  Part                                          1474.56 MHz   1597.44 MHz   Run
 ============================================  ============  ============  =========
- SRAM clock pins, as the kit's models charge   15.95 mW      17.27 mW      runs/030
- SRAMs, the specification's estimate           15.60 mW      15.60 mW      runs/030
- SRAMs, other pins and leakage                 1.59 mW       1.59 mW       runs/030
- Clock network                                 8.13 mW       8.80 mW       runs/030
- Registers                                     18.18 mW      19.68 mW      runs/030
- Logic, hold cells, spares, leakage            15.72 mW      16.99 mW      runs/030
- Total                                         75.15 mW      79.95 mW      runs/030
- Standard cells (total less the SRAMs)         42.02 mW      45.49 mW      runs/030
+ SRAM clock pins, as the kit's models charge   15.95 mW      17.27 mW      runs/031
+ SRAMs, the specification's estimate           15.60 mW      15.60 mW      runs/031
+ SRAMs, other pins and leakage                 1.59 mW       1.59 mW       runs/031
+ Clock network                                 7.85 mW       8.50 mW       runs/031
+ Registers                                     18.25 mW      19.76 mW      runs/031
+ Logic, hold cells, spares, leakage            15.67 mW      16.95 mW      runs/031
+ Total                                         74.90 mW      79.68 mW      runs/031
+ Standard cells (total less the SRAMs)         41.77 mW      45.22 mW      runs/031
  Release 2.0's total                           128.92 mW     138.19 mW     runs/027
 ============================================  ============  ============  =========
 
-At that power the static IR drop is 1.44% on VDD and 1.43% on VSS at the
-base grade, and 1.52% and 1.55% at the faster one (runs/030), so take your
+At that power the static IR drop is 1.44% on VDD and 1.28% on VSS at the
+base grade, and 1.52% and 1.36% at the faster one (runs/031), so take your
 share of the drop from the grade that you run.
 
 Hand-off views
@@ -465,7 +465,7 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/030). runs/030 lists the
+reads them back among its own checks (runs/031). runs/031 lists the
 checksums of the views of release 2.1, runs/028 those of release 2.0,
 runs/023 those of release 1.4,
 runs/021 those of release 1.3, runs/019 those of release 1.2, runs/017
@@ -491,24 +491,22 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     487.2 ps    511.6 ps    511.6 ps    runs/030
- clk to res_valid     FF, early    260.4 ps    247.4 ps    247.6 ps    runs/030
+ clk to res_valid     SS, late     505.4 ps    530.6 ps    530.5 ps    runs/031
+ clk to res_valid     FF, early    275.0 ps    261.2 ps    261.4 ps    runs/031
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
-With the derate, all 14 came within 0.3 ps of the layout's, against a limit
-of 2 ps (runs/030).
+With the derate, all 14 came within 0.5 ps of the layout's, against a limit
+of 2 ps (runs/031).
 
 What is open
 ------------
 
-Release 2.1 is signed off at both grades on one layout (runs/030). These
+Release 2.1 is signed off at both grades on one layout (runs/031). These
 points remain open:
 
 * Release 2.1 has not yet had its release run with the release bars on a
   fresh clone of its commit. Release 2.0's is runs/028.
-* The pins sit at new positions inside their regions (section Pins), not
-  at release 2.0's.
 * One mutant of the sign-off's draw and one of its control draw survive,
   although a unit or lane test fails on each (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of
@@ -516,5 +514,5 @@ points remain open:
   them. The SRAM clock power is the kit's model of 1.345 pJ an edge.
 * The timing models carry no on-chip variation (section above).
 * No scan capture pattern was simulated.
-* The block holds 97,589 placed cells without its 816 spares (87,973
+* The block holds 97,110 placed cells without its 816 spares (87,973
   synthesized), above the plan's 82,000.

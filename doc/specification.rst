@@ -856,7 +856,8 @@ placement wires (``PORT_SKEW_TARGET``) to the leaf of the same branch root
 whose sinks arrive nearest the mean, among the leaves with a sink within
 15 um. In release 2.1's layout the builder had hung 15 result registers on a
 leaf drawn 40 um down from a late branch, 53 ps after the mean at SS, and
-sign-off failed the port skew. The move brought it to 21.7 ps (runs/031).
+sign-off failed the port skew. With the move, the release layout reads
+16.8 ps (runs/031).
 
 ======================================  ===========  =============  ==========================
  Figure                                  Limit        Measured       Run
@@ -1452,7 +1453,8 @@ read port, whose gated clock arrives about 45 ps after the lane's leaves, so
 it bound the read, add and write path with 12.0 ps of setup at 626.001 ps in
 the first layout with release 2.0's pins. Its only load is the argmax
 compare, which has a cycle to itself, so the later clock costs nothing there.
-With the buffer, setup at SS is +16.4 ps at 626.001 ps (runs/031).
+With the buffer, the release layout has +19.2 ps of setup at SS at
+626.001 ps (runs/031).
 
 The route, ECO and final stages are extracted in a session of their own,
 with the extractor and settings that sign-off uses, which gives sign-off's
@@ -1471,34 +1473,33 @@ The RTL of release 2.1 was frozen at f240b7a. The 63% rule on its netlist,
 synthesized at 626.001 ps with the spare groups counted, asks for a 220.285
 um square before the outline is rounded to the 0.432 um grid of widths and
 the 2.16 um grid of heights, within a site (0.054 um) of release 2.0's
-220.320 um, so the outline is kept. The whole sign-off of the layout is
-recorded in runs/030.
+220.320 um, so the outline is kept. The first layout, of 762a4bf, is
+recorded in runs/030. Its pins had moved inside their regions, and the
+release layout, which places them from release 2.0's pin map, is recorded
+in runs/031.
 
 ================================  =============  ==================  =============  =============
  Figure                            2.0, base      2.1, base           2.0, faster    2.1, faster
 ================================  =============  ==================  =============  =============
- Power                             128.9 mW       75.2 mW             138.2 mW       80.0 mW
- Standard cells                    48.6 mW        42.0 mW             52.6 mW        45.5 mW
+ Power                             128.9 mW       74.9 mW             138.2 mW       79.7 mW
+ Standard cells                    48.6 mW        41.8 mW             52.6 mW        45.2 mW
  Macro clock pins (kit's models)   63.2 mW        16.0 mW             68.4 mW        17.3 mW
- Clock network                     10.6 mW        8.1 mW              11.4 mW        8.8 mW
- Registers                         22.5 mW        18.2 mW             24.4 mW        19.7 mW
+ Clock network                     10.6 mW        7.9 mW              11.4 mW        8.5 mW
+ Registers                         22.5 mW        18.3 mW             24.4 mW        19.8 mW
  Combinational logic               15.0 mW        15.2 mW             16.3 mW        16.5 mW
- Static IR drop, VDD and VSS       2.41%, 2.17%   1.44%, 1.43%        2.58%, 2.32%   1.52%, 1.55%
- Setup at SS                       +66.7 ps       +67.7 ps            +14.5 ps       +15.5 ps
- Hold at FF                        +6.8 ps        +9.6 ps             +6.8 ps        +9.6 ps
- Endpoints within 10, 25, 50 ps    --             none within 60 ps   0, 34, 840     0, 56, 1,113
+ Static IR drop, VDD and VSS       2.41%, 2.17%   1.44%, 1.28%        2.58%, 2.32%   1.52%, 1.36%
+ Setup at SS                       +66.7 ps       +71.4 ps            +14.5 ps       +19.2 ps
+ Hold at FF                        +6.8 ps        +9.7 ps             +6.8 ps        +9.7 ps
+ Endpoints within 10, 25, 50 ps    --             none within 60 ps   0, 34, 840     0, 9, 636
 ================================  =============  ==================  =============  =============
 
-Of the 53.8 mW saved at the base grade, 47.2 mW are the kit's clock energy
-on deselected SRAM edges, an estimate of the models, and 6.5 mW are
-standard cells, 13.5% of release 2.0's. The standard cells save 2.4 mW in
-the clock network and 4.4 mW in registers, and the logic, the 71 more hold
-cells and leakage add 0.3 mW. At the faster grade the standard cells take
-45.5 mW, 13.5% below release 2.0's 52.6 mW. The layout reads 65.9% of the
-L core (15,755.8 um2 of cells), with 2,852 hold cells, SLVT on 15.00% of the
-cells and 0 router and DRC violations. More endpoints lie near zero setup
-slack at 626.001 ps than in release 2.0, since the ECO repairs setup up to
-its 16 ps margin and no further.
+Of the 54.0 mW saved at the base grade, 47.2 mW are the kit's clock energy
+on deselected SRAM edges, an estimate of the models, and 6.8 mW are
+standard cells, 14.0% of release 2.0's. At the faster grade the standard
+cells take 45.2 mW, 14.0% below release 2.0's 52.6 mW. The layout reads
+65.8% of the L core (15,734.7 um2 of cells), with 2,754 hold cells, SLVT on
+14.25% of the cells and 0 router and DRC violations. Fewer endpoints lie
+near zero setup slack at 626.001 ps than in release 2.0 (runs/031).
 
 Sign-off
 --------

@@ -1,6 +1,10 @@
 Release 2.1 sign-off
 ====================
 
+This layout's pins stood at new positions inside their regions. The
+release layout places them from release 2.0's pin map, and its sign-off is
+runs/031.
+
 ``make signoff SIGNOFF_ARGS=--record`` was run twice on release 2.1's
 layout. The first run, on 6c9ce2f, gave SIGNOFF PASS for tpmi_sel and
 tpmi_sel_1597, but the own clock-tree check failed at both grades::

@@ -12,7 +12,7 @@ tpmi_sel_1597). The SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout of release 2.1 (runs/030) with its cells
+The picture shows the routed layout of release 2.1 (runs/031) with its cells
 coloured by unit: the channel buffers and front end in the left column, the
 product buffer at the inner corner of the L, and the two lanes with their
 accumulators along the bottom edge. runs/layout_units.png is a larger copy.
@@ -22,30 +22,31 @@ runs/028) as the hand-off once its release run on a fresh clone has been
 made. It keeps release 2.0's function, ports, outline, clocks and limits, and takes power out: every SRAM clock pin has a clock
 gate of its own, opened by that port's accesses, and the divider, the Gram
 MAC and the product buffer's column terms take their clock through gates
-that open only while they work (specification, Power). It draws 75.2 mW at
-1474.56 MHz and 80.0 mW at 1597.44 MHz on the sustained workload, against
+that open only while they work (specification, Power). It draws 74.9 mW at
+1474.56 MHz and 79.7 mW at 1597.44 MHz on the sustained workload, against
 128.9 mW and 138.2 mW for release 2.0, and `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both configurations on one
-layout, with every own check passing (runs/030). The figures below are from runs/030 unless the
-last column names another run.
+layout, with every own check passing (runs/031). The pins stand where
+release 2.0 put them. The figures below are from runs/031 unless the last
+column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
 |---|---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +67.7 ps at SS, hold +9.6 ps at FF, in both modes | setup +15.5 ps at SS, hold +9.6 ps at FF, in both modes | runs/030 |
-| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 302.6 ps and 307.1 ps at SS, gap 4.5 ps (limit 20) | the same trees | runs/030 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 19.0 ps (limit 33.9) | met, port register skew 19.0 ps (limit 31.3) | runs/030 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/030 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +71.4 ps at SS, hold +9.7 ps at FF, in both modes | setup +19.2 ps at SS, hold +9.7 ps at FF, in both modes | runs/031 |
+| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 331.1 ps and 332.4 ps at SS, gap 1.4 ps (limit 20) | the same trees | runs/031 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 16.8 ps (limit 33.9) | met, port register skew 16.8 ps (limit 31.3) | runs/031 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/031 (bench) |
 | Lanes | 2 to 4 | 2 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/030 (own check) |
-| Cells | about 82,000 placed | 87,973 synthesized, 97,589 placed and 816 spares, none in use | one layout | runs/030 |
-| Utilization | 63% at RTL freeze | 65.9% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/030 (own check) |
-| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/030 |
-| SLVT share | at most 28% of cells | 15.00% (14,756 of 98,405) | one layout | runs/030 (own check) |
-| Static IR drop | at most 3% per rail | 1.44% on VDD, 1.43% on VSS (estimate) | 1.52%, 1.55% (estimate) | runs/030 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 8 on the broadcast registers | one layout | runs/030 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/030 |
-| Power | at most 95.0 mW at 1474.56 MHz and 102.0 mW at 1597.44 MHz on the sustained workload (release 2.1) | 75.2 mW (estimate) | 80.0 mW (estimate) | runs/030 |
-| Standard-cell power | at most 46.1 mW and 50.0 mW, 5% below release 2.0 (release 2.1) | 42.0 mW (estimate) | 45.5 mW (estimate) | runs/030 (own check) |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/031 (own check) |
+| Cells | about 82,000 placed | 87,973 synthesized, 97,110 placed and 816 spares, none in use | one layout | runs/031 |
+| Utilization | 63% at RTL freeze | 65.8% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/031 (own check) |
+| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/031 |
+| SLVT share | at most 28% of cells | 14.25% (13,955 of 97,926) | one layout | runs/031 (own check) |
+| Static IR drop | at most 3% per rail | 1.44% on VDD, 1.28% on VSS (estimate) | 1.52%, 1.36% (estimate) | runs/031 |
+| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 6 on the broadcast registers | one layout | runs/031 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/031 |
+| Power | at most 95.0 mW at 1474.56 MHz and 102.0 mW at 1597.44 MHz on the sustained workload (release 2.1) | 74.9 mW (estimate) | 79.7 mW (estimate) | runs/031 |
+| Standard-cell power | at most 46.1 mW and 50.0 mW, 5% below release 2.0 (release 2.1) | 41.8 mW (estimate) | 45.2 mW (estimate) | runs/031 (own check) |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -76,31 +77,31 @@ instead of 15, which took the first layout's routed utilization from
 66.0% to 65.8% (runs/027). Release 2.1 gates every SRAM clock
 pin on its port's accesses and three pipelines that release 2.0 clocked on
 every cycle, extracts the routed stages as sign-off does, and draws 42% less
-power at both grades on release 2.0's outline (specification, Power, and
-runs/029, runs/030).
+power at both grades on release 2.0's outline and pins (specification,
+Power, and runs/029 to runs/031).
 
 | Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run | Release 2.1 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 | 87,973 | runs/030 |
-| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 | 97,589 | runs/030 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 | 15,755.8 um2 | runs/030 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 | 48,541 um2 (220.320 x 220.320 um) | runs/030 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 | 65.9% | runs/030 |
-| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 | 75.2 mW | runs/030 |
-| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 | 80.0 mW | runs/030 |
-| Standard-cell power at 1474.56 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 48.6 mW | runs/027 | 42.0 mW | runs/030 |
-| Standard-cell power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 52.6 mW | runs/027 | 45.5 mW | runs/030 |
-| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 | +67.7 ps | runs/030 |
-| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 | +15.5 ps | runs/030 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 | +9.6 ps | runs/030 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 | 12,544 | runs/030 |
-| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 | 816 | runs/030 |
-| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 | 2,852, 0 | runs/030 |
-| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 | 0x02 | runs/030 |
-| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 | gated SRAM clocks and pipelines, extraction as sign-off's, clock leaves of up to 40 sinks | runs/030 |
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 | 87,973 | runs/031 |
+| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 | 97,110 | runs/031 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 | 15,734.7 um2 | runs/031 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 | 48,541 um2 (220.320 x 220.320 um) | runs/031 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 | 65.8% | runs/031 |
+| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 | 74.9 mW | runs/031 |
+| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 | 79.7 mW | runs/031 |
+| Standard-cell power at 1474.56 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 48.6 mW | runs/027 | 41.8 mW | runs/031 |
+| Standard-cell power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 52.6 mW | runs/027 | 45.2 mW | runs/031 |
+| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 | +71.4 ps | runs/031 |
+| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 | +19.2 ps | runs/031 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 | +9.7 ps | runs/031 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 | 12,544 | runs/031 |
+| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 | 816 | runs/031 |
+| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 | 2,754, 0 | runs/031 |
+| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 | 0x02 | runs/031 |
+| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 | gated SRAM clocks and pipelines, extraction as sign-off's, release 2.0's pin map | runs/031 |
 | Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- | -- | -- |
 | Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- | -- | -- |
-| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 | all | runs/030 |
+| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 | all | runs/031 |
 
 Each release builds from its own commit. In a fresh clone of this
 repository run, for example for release 1.0:
@@ -116,15 +117,17 @@ builds with `make gds` (runs/021). Release 1.4 is commit 18a13a5, where
 and writes release 1.4's views into build/tpmi_sel_eco1/views (runs/023).
 Release 1.4's base can't be rebuilt from a later commit, since its RTL and
 scripts have changed. Release 2.0 is commit 4c5b0f8 and builds with `make
-gds` (runs/028). Release 2.1 builds with `make gds` from this
-commit's tree (runs/030). Its first layout, built from f9ce817, missed the
-utilization check (runs/025, runs/026).
+gds` (runs/028); its first layout, built from f9ce817, missed the
+utilization check (runs/025, runs/026). Release 2.1 builds with `make gds`
+from this commit's tree (runs/031). Its first layout, of 762a4bf, had the
+pins at new positions (runs/030).
 
 What is open:
 
 - Release 2.1 has not yet been signed off with `make signoff
-  SIGNOFF_ARGS=--release` on a fresh clone of its commit; runs/030 is the
-  whole sign-off of the working build, recorded with `--record`.
+  SIGNOFF_ARGS=--release` on a fresh clone of its commit; runs/031 is the
+  whole sign-off of the working build, recorded with `--record`. Until that
+  run is made, release 2.0 (4c5b0f8) stays the hand-off.
 - The SRAM clock power is the kit's model, 1.345 pJ on every edge that
   reaches the pin; a production macro spends less on its clock, so the
   saving of the SRAM gates is an estimate (specification, Power).
@@ -132,9 +135,14 @@ What is open:
   1,000. Ordering the leaves by arrival took 336 out in a trial, but most of
   the rest come from OCV on the leaf buffers and the repair's margin, not
   from skew (runs/029).
-- Endpoints near zero setup slack at 626.001 ps are more than in release
-  2.0: 0, 56 and 1,113 within 10, 25 and 50 ps, against 0, 34 and 840
-  (runs/030).
+- The clock tree's mean insertion delay at SS rose from 302.6 ps (runs/030)
+  to 331.1 ps with release 2.0's pins. The two trees still lie within
+  1.4 ps of each other, and the port budgets count from the mean, so
+  nothing fails, but the cause was not traced (runs/031).
+- The flow's choice of a net for each SRAM clock gate is checked on
+  placement wires. On routed wires one gate once arrived 28.2 ps after its
+  registers (runs/031). The clock-tree check catches such a case, but the
+  flow does not correct it.
 - The Gram MAC's launch and capture registers still hang on subtrees that
   part near the root, and three tries at a subtree of their own were worse
   than the tree builder's tree (runs/024). The MAC meets both grades by
@@ -164,7 +172,7 @@ What is open:
 Release 2.1's views are the hand-off once its release run is made. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
-2.1 changes for you. runs/030 gives the checksums of release 2.1's views,
+2.1 changes for you. runs/031 gives the checksums of release 2.1's views,
 and runs/028 those of release 2.0 from two builds of its commit, which are
 equal, since the GDS holds no write time (runs/023 gives those of 1.4,
 runs/021 of 1.3, runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
