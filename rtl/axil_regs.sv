@@ -124,18 +124,23 @@ module axil_regs
 
   // transaction order
   // A read taken on an edge holds back a complete write, so the read returns the old value and
-  // only one response is ever outstanding.
+  // only one response is ever outstanding. Once a read has gone ahead of a complete write, no
+  // further read address is taken until that write is done, or a master that keeps arvalid high
+  // would hold the write back for ever.
   logic do_write;
   logic aw_have_next;
   logic w_have_next;
   logic bvalid_next;
   logic rvalid_next;
+  logic read_ahead_q;
+  logic read_ahead_next;
 
   assign do_write = aw_have_q && w_have_q && !bvalid_q && !rvalid_q && !ar_fire;
   assign aw_have_next = (aw_have_q || aw_fire) && !do_write;
   assign w_have_next = (w_have_q || w_fire) && !do_write;
   assign bvalid_next = do_write || (bvalid_q && !b_fire);
   assign rvalid_next = ar_fire || (rvalid_q && !r_fire);
+  assign read_ahead_next = (read_ahead_q || (ar_fire && aw_have_next && w_have_next)) && !do_write;
 
   // The readies leave reset one edge before the rest of the state, so that the first transfer
   // can come on the fourth edge after cfg_rst_n rises.
@@ -145,6 +150,7 @@ module axil_regs
       w_have_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
+      read_ahead_q <= 1'b0;
       awready_q <= rst_sync_n;
       wready_q <= rst_sync_n;
       arready_q <= rst_sync_n;
@@ -153,9 +159,10 @@ module axil_regs
       w_have_q <= w_have_next;
       bvalid_q <= bvalid_next;
       rvalid_q <= rvalid_next;
+      read_ahead_q <= read_ahead_next;
       awready_q <= !aw_have_next && !bvalid_next;
       wready_q <= !w_have_next && !bvalid_next;
-      arready_q <= !rvalid_next && !bvalid_next;
+      arready_q <= !rvalid_next && !bvalid_next && !read_ahead_next;
     end
   end
 

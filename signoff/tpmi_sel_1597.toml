@@ -46,6 +46,11 @@ top = "shift_saturate_tb"
 files = ["tb/shift_saturate_tb.sv"]
 plusargs = ["+test=shift_saturate"]
 
+[[extra_bench]]
+top = "axil_order_tb"
+files = ["tb/axil_order_tb.sv"]
+plusargs = ["+test=axil_order"]
+
 # The lane assertions are bound into the RTL's lanes, which the design's own bench may not reach and
 # a flat netlist does not have, so they run with the top bench here.
 [[extra_bench]]

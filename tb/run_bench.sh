@@ -13,7 +13,7 @@ if [ -z "$FILES" ]; then
 fi
 
 # unit benches
-UNITS=${UNITS:-rotator reciprocal shift_saturate sum_of_squares}
+UNITS=${UNITS:-rotator reciprocal shift_saturate sum_of_squares axil_order}
 
 # runs, one plusargs entry a line
 if [ -z "$RUNS" ]; then
