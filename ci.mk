@@ -9,7 +9,7 @@ CI_PLACED ?= place
 CI_CONFIG := signoff/$(DESIGN).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_MODES  ?= func shift
-CI_STEPS  := ci-model ci-signoff ci-signoff-1597 ci-flow check-flow equiv ci-early check-floorplan check-floorplan-fails
+CI_STEPS  := ci-model ci-signoff ci-signoff-1597 ci-flow check-flow check-flow-fails equiv ci-early check-floorplan check-floorplan-fails
 
 # equivalence in mission mode: both clocks, scan held off, scan outputs out of the comparison
 # Both resets are held for 8 ticks, which covers the minimum of 4 cycles of cfg_clk.
@@ -69,6 +69,30 @@ check-flow:
 	  first=0; \
 	done; \
 	exit $$status
+
+# The check must reject a final stage whose rule check holds violations, has a line it can't read, or is missing.
+BAD_FLOW = $(CI_DIR)/bad_flow
+check-flow-fails:
+	@rm -rf $(BAD_FLOW); mkdir -p $(BAD_FLOW)/reports $(BAD_FLOW)/logs; cp $(BUILD_DIR)/logs/$(CI_STAGE).log $(BAD_FLOW)/logs/
+	env CHECK_STAGE=$(CI_STAGE) DAMAGE=wiring DAMAGED_DB=$(BAD_FLOW)/$(CI_STAGE).odb DAMAGED_DRC=$(BAD_FLOW)/reports/$(CI_STAGE)_drc.rpt \
+	  $(CHECK_RUN) scripts/damage_database.tcl > $(BAD_FLOW)/damage.log 2>&1 || { tail -5 $(BAD_FLOW)/damage.log; exit 1; }
+	@grep "^damage:" $(BAD_FLOW)/damage.log
+	@status=0; \
+	for case in violations unparsed missing; do \
+	  case $$case in \
+	    unparsed) printf 'Total violations: 1\n' > $(BAD_FLOW)/reports/$(CI_STAGE)_drc.rpt ;; \
+	    missing) rm -f $(BAD_FLOW)/reports/$(CI_STAGE)_drc.rpt ;; \
+	  esac; \
+	  env BUILD_DIR=$(BAD_FLOW) CHECK_STAGE=$(CI_STAGE) CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_CONSTRAINTS_ONLY=0 \
+	    $(CHECK_RUN) scripts/check_flow.tcl > $(BAD_FLOW)/$$case.log 2>&1 && \
+	    { echo "check-flow-fails: FAILED, the check passed the case $$case"; status=1; continue; }; \
+	  if grep "check: FAIL router_drc" $(BAD_FLOW)/$$case.log; then \
+	    echo "check-flow-fails: case $$case rejected"; \
+	  else \
+	    echo "check-flow-fails: FAILED, router_drc passed the case $$case (see $(BAD_FLOW)/$$case.log)"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "check-flow-fails: PASSED, the check rejected every bad rule check report"
 
 # netlists of synthesis and of the last stage, whole and without scan outputs
 netlist:

@@ -39,6 +39,7 @@ if {!$trees_apart && !$setup_misses && !$hold_misses && !$electrical} {
   puts "eco: nothing to fix, the routed layout is kept unchanged"
   save_stage eco
   file copy -force $build/route.spef $build/eco.spef
+  file copy -force $reports/route_drc.rpt $reports/eco_route_drc.rpt
   return
 }
 

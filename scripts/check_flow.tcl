@@ -7,7 +7,7 @@ set sdc     $::env(CHECK_SDC)
 set design  $::env(DESIGN)
 set pending_file signoff/pending
 set layout_checks [expr {![info exists ::env(CHECK_CONSTRAINTS_ONLY)] || !$::env(CHECK_CONSTRAINTS_ONLY)}]
-set routed [expr {$stage in {route final}}]
+set routed [expr {$stage in {route eco final}}]
 
 set failures 0
 proc result {name ok figure} {
@@ -139,14 +139,25 @@ if {$routed} {
   result routed_nets [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted nets"
   foreach item [lrange $unrouted 0 9] { detail $item }
 
-  set drc_file $build/reports/route_drc.rpt
+  # read the rule check of the stage's own database
+  # The ECO reroutes after the route stage, so only the final stage's check sees the final wires.
+  set drc_file $build/reports/[dict get {route route_drc.rpt eco eco_route_drc.rpt final final_drc.rpt} $stage]
   if {![file readable $drc_file]} {
     result router_drc 0 "$drc_file is missing"
   } else {
-    set text [read [set handle [open $drc_file]]]
+    set violations 0
+    set unparsed {}
+    foreach line [split [read [set handle [open $drc_file]]] \n] {
+      if {[regexp {^violation type:} $line]} {
+        incr violations
+      } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs:|bbox = )} $line]} {
+        lappend unparsed $line
+      }
+    }
     close $handle
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    result router_drc [expr {$violations == 0}] "$violations violations in [file tail $drc_file]"
+    result router_drc [expr {$violations == 0 && [llength $unparsed] == 0}] \
+      "$violations violations and [llength $unparsed] unparsed lines in [file tail $drc_file]"
+    foreach line [lrange $unparsed 0 9] { detail $line }
   }
 } else {
   puts "check: skip routed_nets and router_drc, the $stage stage has no routes"

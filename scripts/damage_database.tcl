@@ -114,6 +114,21 @@ switch $damage {
     $clock_pin connect $net
     puts "damage: four buffers ahead of [$gate getName]"
   }
+  wiring {
+    # shift every 20,000th logic cell by 54 nm off its routed pins, then check the rules as the final stage does
+    set moved 0
+    set index 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+      if {[incr index] % 20000} continue
+      lassign [$inst getOrigin] x y
+      $inst setOrigin [expr {$x + 54}] $y
+      incr moved
+    }
+    puts "damage: $moved cells moved off their wires"
+    drt::check_drc -output_file $::env(DAMAGED_DRC)
+  }
   default {
     puts "damage: FAIL, unknown damage $damage"
     exit 1
