@@ -192,7 +192,9 @@ first rising edge of the domain's clock that samples its reset pin low,
 transfers still complete on edges 1 and 2, and the ready and valid outputs
 are 0 from just after edge 2 until the domain leaves reset. They change only
 on a rising edge of their clock, so a neighbour that keeps running sees a
-clean handshake.
+clean handshake. At power-up their value is unknown until the second edge
+that samples the reset pin low, so keep every handshake with the block off
+until then.
 
 ===============  =====================================  ==============================================
  Pin              Ports that close                       First edge that can take a transfer
@@ -202,8 +204,9 @@ clean handshake.
                   ``arready``, ``bvalid``, ``rvalid``
 ===============  =====================================  ==============================================
 
-These edges hold in mission mode. With ``scan_mode`` at 1 the AXI4-Lite slave
-can take a transfer one edge earlier (interface description, Reset).
+These edges hold in mission mode. With ``scan_mode`` at 1 the channel input
+and the AXI4-Lite slave can each take a transfer one edge earlier (interface
+description, Reset).
 
 With ``rst_n`` alone, every UE being received, waiting or searched is lost
 without a result, and a result on the port is withdrawn. The registers keep

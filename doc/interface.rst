@@ -49,7 +49,8 @@ transfer, and the data may change while ``ch_ready`` is 0.
 
 ``ch_ready`` is 0 while the channel input expects a header and one of the
 following holds: ``CTRL.enable`` is 0, or both banks hold a UE. In the middle
-of a UE it is 0 only during the two cycles after each beat. After ``rst_n``
+of a UE, and while beats are discarded after a missing ``ch_last``, it is 0
+only during the two cycles after each beat. After ``rst_n``
 falls it is 0 from the second ``clk`` edge that samples the pin low until the
 channel input leaves reset (specification, Clocks, resets and modes).
 
@@ -94,7 +95,7 @@ as 0.
  0x000       ``ID``               RO      see field     31:16 0x5450, 15:8 version 0x02, 7:0 lane count
  0x004       ``CTRL``             RW      0x00000000    0 enable: accept new UEs
  0x008       ``STATUS``           RO      --            see below
- 0x00C       ``COMMIT``           WO      --            0 write 1 to copy both shadow masks to the working masks
+ 0x00C       ``COMMIT``           WO      --            0 write 1 to copy both shadow masks to the working masks, reads 0
  0x010       ``MASK1``            RW      0x0FFFFFFF    27:0 shadow mask of panel 1
  0x014       ``MASK2``            RW      0x0FFFFFFF    27:0 shadow mask of panel 2
  0x018       ``MASK1_ACTIVE``     RO      0x0FFFFFFF    27:0 working mask of panel 1
@@ -105,15 +106,27 @@ as 0.
 ==========  ===================  =======  ============  ========================================
 
 ``ID`` bits 15:8 hold the version of the block's metal layers. Release 1.3
-reads 0x01, and release 1.4 (its metal change) and release 2.0 read 0x02, so
+reads 0x01, and release 1.4 (its metal change) and every later release read 0x02, so
 ``ID`` reads 0x54500202 with two lanes.
 
-``STATUS`` bits: 0 a UE is being received, 1 a UE is being searched, 2 bank
-A holds a UE, 3 bank B holds a UE, 5:4 results in the queue (0 to 2). These
-are ``clk``-domain levels.
+``STATUS`` holds ``clk``-domain levels:
+
+=====  ==========================================================================
+ Bit    Set while
+=====  ==========================================================================
+ 0      a UE is being received, or beats are discarded after a missing ``ch_last``
+ 1      a UE is being searched
+ 2      bank A holds a UE
+ 3      bank B holds a UE
+ 5:4    results in the queue (0 to 2)
+=====  ==========================================================================
+
+Bits 0, 2 and 3 rise on the edge after the header is taken, and bits 2 and 3
+stay set until the bank is free again.
 
 The counters live on ``clk``, are cleared by ``rst_n`` only, and wrap at
-2^32. A read of ``STATUS`` or of a counter returns the value held just
+2^32. Each counter counts an event on the ``clk`` edge after the one that
+transfers it. A read of ``STATUS`` or of a counter returns the value held just
 before the ``cfg_clk`` edge that takes the read address. ``ID``, ``STATUS`` and the counters do not change with
 ``cfg_rst_n``.
 
@@ -122,7 +135,8 @@ Writes
 
 The write address and write data may arrive in either order or together.
 The slave holds each until it has both, then writes the register and raises
-``bvalid`` on the next edge. Only ``CTRL``, ``COMMIT``, ``MASK1`` and
+``bvalid`` on the next edge on which no response is outstanding and no read
+address is taken (Order). Only ``CTRL``, ``COMMIT``, ``MASK1`` and
 ``MASK2`` are writable, and the address must equal one of them in all 12
 bits. A write to any other address changes nothing and returns SLVERR
 (``bresp`` = 2), so that software sees a write to a wrong address. A write
@@ -138,7 +152,7 @@ depends on the address alone, never on ``wstrb`` or the data.
 
 =============================================  ============  ============
  Write address                                  Release 1.3   Release 1.4
-                                                              and 2.0
+                                                              and later
 =============================================  ============  ============
  0x004 ``CTRL``, 0x00C ``COMMIT``,              OKAY          OKAY
  0x010 ``MASK1``, 0x014 ``MASK2``
@@ -154,9 +168,11 @@ read returns OKAY, in every release.
 Order
 ~~~~~
 
-The slave handles one transaction at a time. When a read address and a
-complete write are both waiting on the same edge, the read is taken first, so
-a read of a register that is being written returns the old value. A header
+The slave carries out one transaction at a time, but takes a write's address
+and data while a read's response waits. When a read address and a complete
+write are both waiting on the same edge, the read is taken first, so a read of
+a register that is being written returns the old value, and the write is
+carried out before the next read address is taken. A header
 accepted on the ``clk`` edge that coincides with the commit's ``cfg_clk`` edge
 uses the old working masks.
 

@@ -143,8 +143,9 @@ Framing errors
 
 A UE is malformed when ``ch_last`` is 1 on the header or on any channel beat
 before the 256th, or 0 on the 256th. A malformed UE gives no result, its bank
-is freed, and ``DROP_COUNT`` counts it once. On an early ``ch_last`` the next
-beat is taken as a new header. On a missing ``ch_last`` the channel input
+is freed, and ``DROP_COUNT`` counts it once, on the beat that shows the
+error (for a missing ``ch_last``, the 256th channel beat). On an early
+``ch_last`` the next beat is taken as a new header. On a missing ``ch_last`` the channel input
 discards beats up to and including the next beat with ``ch_last`` = 1, and the
 beat after that is taken as a header.
 
@@ -154,7 +155,8 @@ Channel buffers
 There are eight single-port 256x64 macros, one per channel c and bank (A or
 B). A UE is written to one bank: the first UE after reset goes to bank A,
 and each later UE goes to the other bank from its predecessor once that bank
-is free. A subband's channel (384 bits) is packed into six 64-bit words at
+is free, except that a UE that follows a dropped UE goes to the dropped UE's
+bank. A subband's channel (384 bits) is packed into six 64-bit words at
 address 6 s + k, word k holding bits [64 k +: 64] of the two beats taken
 together (half 0 in bits 191:0). A bank is free again once the Gram unit has
 read the UE's last subband.
