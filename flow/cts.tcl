@@ -137,22 +137,34 @@ foreach {fill copy} $copy_pairs {
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
-# Give a tree net that feeds more than eight copy gates a BUFx16f. Fed from one buffer above their
-# fill gates' leaves, 17 copy gates on one net, up to 48 um from its BUFx12, saw 65.9 ps of clock
-# slew at TT, over the 60 ps of the clock tree table. Moving them to a copy of the driver instead
-# took load off the fill gates' branch, which then arrived earlier, and cost 318 hold cells on the
-# copy paths.
+# Split the copy gates of a tree net that feeds more than eight of them into groups of eight or
+# fewer by place, and feed each group from a copy of the net's driver placed among it, on the
+# driver's own input. Fed from one buffer above their fill gates' leaves, 30 copy gates on one net,
+# spread over the product buffer, saw up to 80 ps of clock slew at TT under a BUFx16f, over the 60
+# ps of the clock tree table. The copies keep the copy gates one buffer ahead of the fill gates.
 set copy_nets [lsort -unique [lmap {fill copy} $copy_pairs { [$copy findITerm CLK] getNet }]]
 foreach net $copy_nets {
   set copies [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [string match *_copy_gate.* [[$iterm getInst] getName]] ? 1 : [continue]}
+    expr {[$iterm isInputSignal] && [string match *_copy_gate.* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
   }]
   if {[llength $copies] <= 8} continue
   set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  puts "flow: [$driver getName] drives [llength $copies] copy gates on [$net getName] as a BUFx16f"
+  if {![string match clk* [$driver getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  set items [lmap gate $copies { list $gate {*}[$gate getLocation] }]
+  foreach group [place_groups $items 8] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+    set pins [lmap item $group { string cat [[lindex $item 0] getName] /CLK }]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_copy -net_name clk_copy
+    set copy_buffer [[[[[lindex $group 0 0] findITerm CLK] getNet] getFirstOutput] getInst]
+    [$copy_buffer findITerm A] disconnect
+    [$copy_buffer findITerm A] connect $input
+  }
+  puts "flow: [llength $copies] copy gates on [$net getName] fed from [llength [place_groups $items 8]] copies of [$driver getName]"
 }
+detailed_placement
 
 # Move each port register whose clock arrives more than PORT_SKEW_TARGET off the mean arrival of its
 # clock's registers to the leaf with a sink within 15 um, on the same branch root, that arrives
@@ -368,16 +380,28 @@ proc launch_clock_pins {macro} {
   }
   return [dict keys $pins]
 }
+# Feed each SRAM gate through a buffer of its own beside it, so that a tree net carries one buffer
+# input for each gate it feeds. Eight channel buffer gates hung on one leaf saw 110.8 ps of clock
+# slew at TT.
+foreach {gate iterm root} $sram_gates {
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_gate -net_name clk_gate
+}
+detailed_placement
+estimate_parasitics -placement
+proc own_buffer {gate} { [[[$gate findITerm CLK] getNet] getFirstOutput] getInst }
 set gates_on [dict create]
 foreach {gate iterm root} $sram_gates {
   set macro [$iterm getInst]
+  set feed_pin [[own_buffer $gate] findITerm A]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   set launch [launch_clock_pins $macro]
   if {![llength $launch]} { error "flow: no register drives [$macro getName]" }
   set target 0.0
   foreach name $launch { set target [expr {$target + [pin_arrival $name]}] }
   set target [expr {$target / [llength $launch]}]
-  set feed [[$gate findITerm CLK] getNet]
+  set feed [$feed_pin getNet]
   set below [expr {[pin_arrival $pin_name] - [net_arrival $feed]}]
   set candidates [dict create]
   foreach net [dict get $sram_leaves $gate] {
@@ -402,8 +426,8 @@ foreach {gate iterm root} $sram_gates {
   set best ""
   foreach candidate [lsort -real -index 0 $candidates] {
     set net [lindex $candidate 1]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $net
+    $feed_pin disconnect
+    $feed_pin connect $net
     estimate_parasitics -placement
     set fast_error [expr {[pin_arrival $pin_name] - $target}]
     set slow_error [expr {[get_property [sta::find_pin $pin_name] arrival_max_rise] - $slow_target}]
@@ -412,23 +436,22 @@ foreach {gate iterm root} $sram_gates {
     if {$error <= 8.0} break
   }
   lassign $best error best fast_error slow_error
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $best
+  $feed_pin disconnect
+  $feed_pin connect $best
   dict lappend gates_on [$best getName] $best
   puts [format "flow: %s fed from %s, %+.1f ps fast and %+.1f ps slow from %d launching registers" [$gate getName] \
     [$best getName] $fast_error $slow_error [llength $launch]]
 }
 
-# Give a tree net that now feeds three SRAM gates or more a BUFx12, and one that feeds five or more
-# a BUFx16f. Six of them along a row of channel buffers on one BUFx6f saw up to 70 ps of clock slew
-# at TT, over the 60 ps of the clock tree table, and seven on one BUFx12 saw 61.9 ps.
+# Give a tree net that now feeds three SRAM gates' buffers or more a BUFx12, and one that feeds five
+# or more a BUFx16f, for the wire to them.
 dict for {name nets} $gates_on {
   if {[llength $nets] < 3} continue
   set driver [[lindex $nets 0] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set master [expr {[llength $nets] >= 5 ? "BUFx16f_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
   [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
-  puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates on $name as a $master"
+  puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates' buffers on $name as a $master"
 }
 estimate_parasitics -placement
 

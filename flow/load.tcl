@@ -37,6 +37,17 @@ source $platform/setRC.tcl
 # cells that repair may not use
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SLVT_DONT_USE)]
 
+# Split a list of {object x y} into groups of at most limit by halving it along its longer side.
+proc place_groups {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [place_groups [lrange $sorted $half end] $limit]]
+}
+
 # Setup repair may swap SLVT cells in, and only it: it touches failing paths alone, so the
 # SLVT share stays with the paths that need it. Hold and electrical repair keep to LVT.
 proc repair_setup {args} {

@@ -31,6 +31,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 set_dont_touch $port_nets
 puts "flow: [llength $port_nets] port nets kept"
+scan_enable_tree_build
 repair_design
 report_net -digits 1 [get_nets -of_objects [get_ports scan_en]]
 

@@ -40,6 +40,90 @@ proc scan_swap_flops {} {
   puts "scan: $swapped flops swapped, $kept kept off the chains"
 }
 
+# Build the scan enable's tree by place, below the port's buffer: the SE and test enable pins in
+# groups of up to 96 under a BUFx4f at the middle of each, and those buffers in groups of up to 8
+# under a BUFx12f, up to eight on the port buffer's net. Then keep every repair off it. No path from
+# scan_en is timed, so the tree needs only a clean slew. Electrical repair built it to the lane
+# registers' limit of 24 loads, 1,405 cells and 93 um2, and setup repair once rebuilt that in
+# 1,225 BUFx12f cells.
+proc scan_enable_tree_build {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_buffer [[lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "scan: scan_en drives [$port_buffer getName], not a buffer" }
+  set root [[$port_buffer findITerm Y] getNet]
+
+  # take out the buffers and inverter pairs that placement's repair hung below the port's buffer
+  set cells {}
+  set loads {}
+  set front [list $root 0]
+  while {[llength $front]} {
+    set next {}
+    foreach {net inverted} $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend cells $inst
+          lappend next [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        } elseif {$inverted} {
+          error "scan: [$inst getName] takes scan_en inverted"
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "scan: [llength $cells] cells taken out of the scan enable tree, [llength $loads] enable pins"
+  set limit 96
+  set cell BUFx4f_ASAP7_75t_L
+  set buffers 0
+  while {1} {
+    set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= 8} break
+    set items [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
+    foreach group [place_groups $items $limit] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      set pins [lmap item $group { string cat [[[lindex $item 0] getInst] getName] / [[[lindex $item 0] getMTerm] getName] }]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_enable_buffer -net_name scan_enable
+      incr buffers
+    }
+    set limit 8
+    set cell BUFx12f_ASAP7_75t_L
+  }
+  $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+  # keep the tree from repair
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match scan_enable_buffer* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set front $next
+  }
+  puts "scan: scan enable tree of $buffers buffers"
+}
+
 # the port that clocks a pin, through clock gates, buffers and inverters, and the gates on the way
 proc scan_clock_path {iterm} {
   set gates {}
