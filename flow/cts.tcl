@@ -137,22 +137,23 @@ foreach {fill copy} $copy_pairs {
 puts "flow: bank copy gates fed from the $::env(COPY_GATE_FEED) net of their fill gates"
 detailed_placement
 
-# Split the copy gates of a tree net that feeds more than eight of them into groups of eight or
+# Split the copy gates of a tree net that feeds more than four of them into groups of four or
 # fewer by place, and feed each group from a copy of the net's driver placed among it, on the
 # driver's own input. Fed from one buffer above their fill gates' leaves, 30 copy gates on one net,
 # spread over the product buffer, saw up to 80 ps of clock slew at TT under a BUFx16f, over the 60
-# ps of the clock tree table. The copies keep the copy gates one buffer ahead of the fill gates.
+# ps of the clock tree table, and with groups of eight a net of seven left alone saw 60.5 ps. The
+# copies keep the copy gates one buffer ahead of the fill gates.
 set copy_nets [lsort -unique [lmap {fill copy} $copy_pairs { [$copy findITerm CLK] getNet }]]
 foreach net $copy_nets {
   set copies [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] && [string match *_copy_gate.* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
   }]
-  if {[llength $copies] <= 8} continue
+  if {[llength $copies] <= 4} continue
   set driver [[$net getFirstOutput] getInst]
   if {![string match clk* [$driver getName]]} continue
   set input [[$driver findITerm A] getNet]
   set items [lmap gate $copies { list $gate {*}[$gate getLocation] }]
-  foreach group [place_groups $items 8] {
+  foreach group [place_groups $items 4] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
     set pins [lmap item $group { string cat [[lindex $item 0] getName] /CLK }]
@@ -162,7 +163,7 @@ foreach net $copy_nets {
     [$copy_buffer findITerm A] disconnect
     [$copy_buffer findITerm A] connect $input
   }
-  puts "flow: [llength $copies] copy gates on [$net getName] fed from [llength [place_groups $items 8]] copies of [$driver getName]"
+  puts "flow: [llength $copies] copy gates on [$net getName] fed from [llength [place_groups $items 4]] copies of [$driver getName]"
 }
 detailed_placement
 
@@ -391,20 +392,33 @@ foreach {gate iterm root} $sram_gates {
 detailed_placement
 estimate_parasitics -placement
 proc own_buffer {gate} { [[[$gate findITerm CLK] getNet] getFirstOutput] getInst }
-set gates_on [dict create]
+# Note each gate's launching registers, their mean arrival and the delay from its feed to the SRAM
+# pin, then take every gate's buffer off the tree. Left on its first feed while the others are
+# tried, a buffer loads that net: the channel buffers' registers sped up by 21 ps once the gates
+# moved away, and two channel buffer clocks then came 26 ps after them in the routed layout.
+set searches {}
 foreach {gate iterm root} $sram_gates {
   set macro [$iterm getInst]
   set feed_pin [[own_buffer $gate] findITerm A]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   set launch [launch_clock_pins $macro]
   if {![llength $launch]} { error "flow: no register drives [$macro getName]" }
-  set target 0.0
-  foreach name $launch { set target [expr {$target + [pin_arrival $name]}] }
-  set target [expr {$target / [llength $launch]}]
-  set feed [$feed_pin getNet]
-  set below [expr {[pin_arrival $pin_name] - [net_arrival $feed]}]
+  set below [expr {[pin_arrival $pin_name] - [net_arrival [$feed_pin getNet]]}]
+  lappend searches [list $gate $root $feed_pin $pin_name $launch $below]
+}
+foreach search $searches { [lindex $search 2] disconnect }
+
+# Try the nets of the branches of the six nearest leaves and those that feed the SRAM gates placed
+# so far, in the order of an estimate from the arrival at each net's driver, and keep the first
+# whose pin then arrives within 8 ps of the registers at SS, the corner of the clock-tree check.
+# The estimate misses the wire to the gate: a channel buffer gate fed that way arrived 22 ps after
+# its registers at SS.
+proc feed_search {search gates_on} {
+  lassign $search gate root feed_pin pin_name launch below
+  set target [expr {[tcl::mathop::+ {*}[lmap name $launch { pin_arrival $name }]] / [llength $launch]}]
+  set slow_target [expr {[tcl::mathop::+ {*}[lmap name $launch { get_property [sta::find_pin $name] arrival_max_rise }]] / [llength $launch]}]
   set candidates [dict create]
-  foreach net [dict get $sram_leaves $gate] {
+  foreach net [dict get $::sram_leaves $gate] {
     while {$net ne "NULL"} {
       dict set candidates $net [expr {abs([net_arrival $net] + $below - $target)}]
       set driver [$net getFirstOutput]
@@ -416,31 +430,33 @@ foreach {gate iterm root} $sram_gates {
     set net [lindex $nets 0]
     if {[[tree_root $net] getName] eq [$root getName]} { dict set candidates $net [expr {abs([net_arrival $net] + $below - $target)}] }
   }
-  set candidates [lmap {net estimate} $candidates { list $estimate $net }]
-  # Try the nets of the branches of the six nearest leaves and those that feed the SRAM gates placed
-  # so far, in the order of that estimate, and keep the first whose pin then arrives within 8 ps of
-  # the registers at SS, the corner of the clock-tree check. The estimate reads a net's arrival at
-  # its driver, so it misses the wire to the gate: a channel buffer gate fed that way arrived 22 ps
-  # after its registers at SS.
-  set slow_target [expr {[tcl::mathop::+ {*}[lmap name $launch { get_property [sta::find_pin $name] arrival_max_rise }]] / [llength $launch]}]
   set best ""
-  foreach candidate [lsort -real -index 0 $candidates] {
+  foreach candidate [lsort -real -index 0 [lmap {net estimate} $candidates { list $estimate $net }]] {
     set net [lindex $candidate 1]
-    $feed_pin disconnect
     $feed_pin connect $net
     estimate_parasitics -placement
     set fast_error [expr {[pin_arrival $pin_name] - $target}]
     set slow_error [expr {[get_property [sta::find_pin $pin_name] arrival_max_rise] - $slow_target}]
+    $feed_pin disconnect
     set error [expr {abs($slow_error)}]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $fast_error $slow_error] }
     if {$error <= 8.0} break
   }
-  lassign $best error best fast_error slow_error
-  $feed_pin disconnect
-  $feed_pin connect $best
-  dict lappend gates_on [$best getName] $best
+  lassign $best error net fast_error slow_error
+  $feed_pin connect $net
   puts [format "flow: %s fed from %s, %+.1f ps fast and %+.1f ps slow from %d launching registers" [$gate getName] \
-    [$best getName] $fast_error $slow_error [llength $launch]]
+    [$net getName] $fast_error $slow_error [llength $launch]]
+  return $net
+}
+proc sram_offset {search} {
+  lassign $search gate root feed_pin pin_name launch below
+  set slow_target [expr {[tcl::mathop::+ {*}[lmap name $launch { get_property [sta::find_pin $name] arrival_max_rise }]] / [llength $launch]}]
+  return [expr {[get_property [sta::find_pin $pin_name] arrival_max_rise] - $slow_target}]
+}
+set gates_on [dict create]
+foreach search $searches {
+  set net [feed_search $search $gates_on]
+  dict lappend gates_on [$net getName] $net
 }
 
 # Give a tree net that now feeds three SRAM gates' buffers or more a BUFx12, and one that feeds five
@@ -452,6 +468,24 @@ dict for {name nets} $gates_on {
   set master [expr {[llength $nets] >= 5 ? "BUFx16f_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
   [$driver getInst] swapMaster [[ord::get_db] findMaster $master]
   puts "flow: [[$driver getInst] getName] drives [llength $nets] SRAM gates' buffers on $name as a $master"
+}
+
+# Search again for each gate that the later gates and drivers have moved more than 8 ps off its
+# registers, with every other gate in place, until no gate moves.
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach search $searches {
+    if {abs([sram_offset $search]) <= 8.0} continue
+    set old [[lindex $search 2] getNet]
+    [lindex $search 2] disconnect
+    if {[feed_search $search $gates_on] ne $old} { incr moved }
+    estimate_parasitics -placement
+  }
+  if {!$moved} break
+}
+foreach search $searches {
+  puts [format "flow: %s %+.1f ps from its registers at SS" [lindex $search 3] [sram_offset $search]]
 }
 estimate_parasitics -placement
 

@@ -42,7 +42,7 @@ proc scan_swap_flops {} {
 
 # Build the scan enable's tree by place, below the port's buffer: the SE and test enable pins in
 # groups of up to 96 under a BUFx4f at the middle of each, and those buffers in groups of up to 8
-# under a BUFx12f, up to eight on the port buffer's net. Then keep every repair off it. No path from
+# under a BUFx6f, up to eight on the port buffer's net. Then keep every repair off it. No path from
 # scan_en is timed, so the tree needs only a clean slew. Electrical repair built it to the lane
 # registers' limit of 24 loads, 1,405 cells and 93 um2, and setup repair once rebuilt that in
 # 1,225 BUFx12f cells.
@@ -89,6 +89,7 @@ proc scan_enable_tree_build {} {
   set limit 96
   set cell BUFx4f_ASAP7_75t_L
   set buffers 0
+  set leaves {}
   while {1} {
     set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] <= 8} break
@@ -99,12 +100,41 @@ proc scan_enable_tree_build {} {
       set pins [lmap item $group { string cat [[[lindex $item 0] getInst] getName] / [[[lindex $item 0] getMTerm] getName] }]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_enable_buffer -net_name scan_enable
+      if {$limit == 96} { lappend leaves [[[[lindex $group 0 0] getNet] getFirstOutput] getInst] }
       incr buffers
     }
     set limit 8
-    set cell BUFx12f_ASAP7_75t_L
+    set cell BUFx6f_ASAP7_75t_L
   }
   $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+  # Size each leaf buffer for its load, to 250 ps of slew at its pins on placement wires, inside
+  # the libraries' 320 ps. Groups of 96 pins under a BUFx4f saw up to 365 ps at SS once routed,
+  # where placement wires gave 429 ps. The sizes go by their slew per fF at SS.
+  set slopes {BUFx4f_ASAP7_75t_L 2.95 BUFx6f_ASAP7_75t_L 2.0 BUFx8_ASAP7_75t_L 1.55 BUFx10_ASAP7_75t_L 1.27 BUFx12_ASAP7_75t_L 1.09 BUFx16f_ASAP7_75t_L 0.86}
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set worst 0.0
+    foreach buffer $leaves {
+      set slew 0.0
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= 250.0} continue
+      set need [expr {[dict get $slopes [[$buffer getMaster] getName]] * 250.0 / $slew}]
+      set master BUFx16f_ASAP7_75t_L
+      foreach {size slope} $slopes { if {$slope <= $need} { set master $size; break } }
+      if {$master eq [[$buffer getMaster] getName]} continue
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+    }
+    puts [format "scan: scan enable leaves up to %.1f ps of slew, %d resized" $worst $resized]
+    if {!$resized} break
+  }
 
   # keep the tree from repair
   set front [list $root]
