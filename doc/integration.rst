@@ -56,8 +56,9 @@ Pins
 Every signal pin is on the left or the bottom edge. The top edge, the right
 edge and the two edges of the notch carry no pins. Pins on the left edge are
 on M4 and pins on the bottom edge on M5. The table gives the span of each
-group along its edge, from the lower left corner. Release 2.1's pins stand
-exactly where release 2.0's stand (runs/031, floorplan check).
+group along its edge, from the lower left corner. The pins of releases 2.1
+and 2.2 stand exactly where release 2.0's stand (runs/031, runs/032,
+floorplan check).
 
 =======  ======  =================================================  ======  ===================
  Edge     Layer   Pins                                               Count   Span (um)
@@ -135,12 +136,12 @@ takes in.
 ========  =======  =======  ==========  =========  =========  =====================
  Clock     Corner   Pins     Mean (ps)   Min (ps)   Max (ps)   Run
 ========  =======  =======  ==========  =========  =========  =====================
- clk       SS       20,200   331.1       289.6      363.7      runs/031 (own check)
- cfg_clk   SS       205      332.4       330.5      335.2      runs/031 (own check)
- clk       TT       20,200   242.3       211.3      266.3      runs/031 (own check)
- cfg_clk   TT       205      244.1       242.8      246.3      runs/031 (own check)
- clk       FF       20,200   192.1       167.2      211.7      runs/031 (own check)
- cfg_clk   FF       205      191.7       190.1      193.7      runs/031 (own check)
+ clk       SS       20,200   304.8       260.3      339.9      runs/032 (own check)
+ cfg_clk   SS       206      307.2       305.0      309.8      runs/032 (own check)
+ clk       TT       20,200   225.4       191.0      251.9      runs/032 (own check)
+ cfg_clk   TT       206      225.1       222.9      227.3      runs/032 (own check)
+ clk       FF       20,200   180.1       151.8      202.8      runs/032 (own check)
+ cfg_clk   FF       206      176.5       174.5      178.4      runs/032 (own check)
 ========  =======  =======  ==========  =========  =========  =====================
 
 These come from ``make clock-tree`` (``scripts/report_clocks.tcl``), which
@@ -325,7 +326,7 @@ block's database and must stay that way.
 runs/layout_spares.png shows the groups on the routed layout.
 
 Bits 15:8 of the ``ID`` register give the version of the metal layers,
-0x01 in release 1.3 and 0x02 in releases 1.4, 2.0 and 2.1. Each bit is driven by one of
+0x01 in release 1.3 and 0x02 in releases 1.4, 2.0, 2.1 and 2.2. Each bit is driven by one of
 a side-by-side pair of tie cells (``u_axil.g_revision[N].u_tie.u_high``
 and ``u_low``), and an ECO that changes the function raises the version by
 moving a bit's connection from one cell of its pair to the other in metal.
@@ -398,6 +399,41 @@ terms take their clock through gates that open only while they work
 Sign your top off with the views of release 2.1 and the constraints of the
 grade that you run.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the AXI4-Lite slave's order of transactions. Once a read
+has gone ahead of a complete write, the slave takes no further read address
+until that write has been carried out, so a master that keeps ``arvalid``
+at 1 no longer holds a write back, and a read still waits behind at most one
+write (interface description, Order). Release 2.1 held such a write back for
+as long as the reads went on. The layout is new and keeps release 2.0's
+outline and pins.
+
+==============================  =========================================================
+ For the integrator              Release 2.2 against release 2.1
+==============================  =========================================================
+ Pins, edges, supplies           Unchanged. Every pin stands at release 2.0's
+                                 position, on the same layer, and the supplies are
+                                 the same (table Pins)
+ Outline                         Unchanged, 220.320 by 220.320 um
+ AXI4-Lite                       A write is carried out behind at most one read,
+                                 whatever the master does with ``arvalid``. Nothing
+                                 else changes at the ports, and the registers and
+                                 responses are the same
+ Function, latency               Unchanged: the same latency and throughput in cycles,
+                                 version 0x02 in ``ID``
+ Constraints and timing          The same budgets and constraints at both grades. The
+                                 timing models are new, from the new layout
+ Netlist and views               New, from a new layout with one more flop in the
+                                 AXI4-Lite unit. The spare cells are all unused
+ Power                           75.3 mW at 1474.56 MHz and 80.2 mW at
+                                 1597.44 MHz (estimates), split below
+==============================  =========================================================
+
+Sign your top off with the views of release 2.2 and the constraints of the
+grade that you run.
+
 Power
 -----
 
@@ -415,25 +451,25 @@ the pin, and a production macro spends less on its clock than that.
 ============================================  ============  ============  =========
  Part                                          1474.56 MHz   1597.44 MHz   Run
 ============================================  ============  ============  =========
- SRAM clock pins, as the kit's models charge   15.95 mW      17.27 mW      runs/031
- SRAMs, the specification's estimate           15.60 mW      15.60 mW      runs/031
- SRAMs, other pins and leakage                 1.59 mW       1.59 mW       runs/031
- Clock network                                 7.85 mW       8.50 mW       runs/031
- Registers                                     18.25 mW      19.76 mW      runs/031
- Logic, hold cells, spares, leakage            15.67 mW      16.95 mW      runs/031
- Total                                         74.90 mW      79.68 mW      runs/031
- Standard cells (total less the SRAMs)         41.77 mW      45.22 mW      runs/031
+ SRAM clock pins, as the kit's models charge   15.95 mW      17.27 mW      runs/032
+ SRAMs, the specification's estimate           15.60 mW      15.60 mW      runs/032
+ SRAMs, other pins and leakage                 1.59 mW       1.59 mW       runs/032
+ Clock network                                 8.32 mW       9.01 mW       runs/032
+ Registers                                     18.29 mW      19.81 mW      runs/032
+ Logic, hold cells, spares, leakage            15.60 mW      16.86 mW      runs/032
+ Total                                         75.34 mW      80.16 mW      runs/032
+ Standard cells (total less the SRAMs)         42.21 mW      45.70 mW      runs/032
  Release 2.0's total                           128.92 mW     138.19 mW     runs/027
 ============================================  ============  ============  =========
 
 At that power the static IR drop is 1.44% on VDD and 1.28% on VSS at the
-base grade, and 1.52% and 1.36% at the faster one (runs/031), so take your
+base grade, and 1.52% and 1.35% at the faster one (runs/032), so take your
 share of the drop from the grade that you run.
 
 Hand-off views
 --------------
 
-The hand-off is release 2.1. ``make views`` writes its views into
+The hand-off is release 2.2. ``make views`` writes its views into
 ``build/tpmi_sel/views`` from the final database of ``make gds``
 (``final.odb``, ``final.spef`` and ``final.gds``), which the ECO stage
 after routing leaves. The timing models and constraints are written without
@@ -468,8 +504,9 @@ layout, links the abstract and each timing model as the only instance of a
 top in the router, compares the models' port timing with the routed database
 at SS and FF, and runs the netlist through reset in the simulator (runs/011).
 Run it after every new layout. The closing sign-off builds the views and
-reads them back among its own checks (runs/031). runs/031 lists the
-checksums of the views of release 2.1, runs/028 those of release 2.0,
+reads them back among its own checks (runs/032). runs/032 lists the
+checksums of the views of release 2.2, runs/031 those of release 2.1,
+runs/028 those of release 2.0,
 runs/023 those of release 1.4,
 runs/021 those of release 1.3, runs/019 those of release 1.2, runs/017
 those of release 1.1 and runs/013 those of release 1.0, so that you can
@@ -494,21 +531,21 @@ hold times at the inputs already match the layout.
 ===================  ===========  ==========  ==========  ==========  ==========
  Arc                  Corner       Model       Derated     Layout      Run
 ===================  ===========  ==========  ==========  ==========  ==========
- clk to res_valid     SS, late     505.4 ps    530.6 ps    530.5 ps    runs/031
- clk to res_valid     FF, early    275.0 ps    261.2 ps    261.4 ps    runs/031
+ clk to res_valid     SS, late     484.1 ps    508.3 ps    508.3 ps    runs/032
+ clk to res_valid     FF, early    259.6 ps    246.6 ps    246.7 ps    runs/032
 ===================  ===========  ==========  ==========  ==========  ==========
 
 ``make views-check`` compares seven port figures at each corner in this way.
-With the derate, all 14 came within 0.5 ps of the layout's, against a limit
-of 2 ps (runs/031).
+With the derate, all 14 came within 0.2 ps of the layout's, against a limit
+of 2 ps (runs/032).
 
 What is open
 ------------
 
-Release 2.1 is signed off at both grades on one layout (runs/031). These
+Release 2.2 is signed off at both grades on one layout (runs/032). These
 points remain open:
 
-* Release 2.1 has not yet had its release run with the release bars on a
+* Release 2.2 has not yet had its release run with the release bars on a
   fresh clone of its commit. Release 2.0's is runs/028.
 * One mutant of the sign-off's draw and one of its control draw survive,
   although a unit or lane test fails on each (tb/README.rst).
@@ -517,5 +554,5 @@ points remain open:
   them. The SRAM clock power is the kit's model of 1.345 pJ an edge.
 * The timing models carry no on-chip variation (section above).
 * No scan capture pattern was simulated.
-* The block holds 97,110 placed cells without its 816 spares (87,973
+* The block holds 96,409 placed cells without its 816 spares (88,338
   synthesized), above the plan's 82,000.

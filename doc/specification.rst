@@ -888,9 +888,10 @@ the active registers of the same entries (``g_r2[3].u_copy_gate``), so
 that each copy path runs between two subtrees of equal size. After the tree
 is built, the flow places each copy gate beside its fill gate and moves its
 clock pin onto the net that drives the fill gate's clock leaf
-(``COPY_GATE_FEED`` = above). Launch and capture clocks then share every
-buffer down to the leaf buffer, and the active bank is clocked one buffer
-ahead of the fill bank at every corner, so the bare copy paths meet hold
+(``COPY_GATE_FEED`` = above), or onto a copy of that net's driver where the
+net would carry more than four copy gates (Layout of the gates). Launch and
+capture clocks then share every buffer above the copy gate, and the active
+bank is clocked one buffer ahead of the fill bank at every corner, so the bare copy paths meet hold
 without delay cells. The copy paths are bare wires, so the earlier capture
 takes little of their setup slack at SS. Fed from the leaf itself,
 the two banks ended within a few ps of each other, and hold repair still
@@ -924,6 +925,18 @@ Signals route on M2 to M7, with M1 for pin access, and M8 and M9 carry power.
 Cells are LVT, and setup repair alone may swap in SLVT cells, on at most 28%
 of cells. After routing, no register in the lane pipeline drives more than 24
 loads, so the broadcast is a tree of registers.
+
+No path from ``scan_en`` is timed, so its tree needs only a clean slew. The
+placement step builds it by place below the port's buffer: the 20,668 scan
+enable and clock gate test enable pins in groups of up to 96 under a buffer
+at the middle of each, and those buffers in groups of eight under a BUFx6f,
+292 cells in all. Each leaf buffer is sized for 250 ps of slew at its pins
+on placement wires, by the cells' slew per fF at SS, since BUFx4f leaves saw
+up to 365 ps once routed, over the libraries' 320 ps. Every repair leaves
+the tree alone. Built by electrical repair to
+the 24-load limit, the tree took 1,405 cells (93 um2), and setup repair once
+rebuilt it in 1,225 BUFx12f cells, 240 um2 more, which took the layout to
+66.6% of the L core (runs/032).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1409,16 +1422,26 @@ Layout of the gates
 
 Each SRAM clock gate is placed at the clock pin that it drives and taken off
 the tree builder, like the SRAM clock pins of release 2.0. After the tree is
-built and every other edit of it is made, the gate is hung on the tree net
-from which its pin arrives nearest the mean arrival of the registers that
-drive the SRAM's inputs (found through up to four cells), and a BUFx6f at the
+built and every other edit of it is made, the gate takes its clock through a
+BUFx6f placed beside it, and that buffer is hung on the tree net from which
+the SRAM pin arrives nearest the mean arrival of the registers that drive the
+SRAM's inputs (found through up to four cells). A second BUFx6f at the SRAM
 pin keeps its slew low. The candidates are the nets of the branches of the
 six nearest register leaves and the nets that already feed an SRAM gate. They
 are tried in the order of an estimate from the arrival at each net's driver,
 and the first whose pin then arrives within 8 ps of the registers at SS, on
 placement wires, is kept. The estimate alone misses the wire from a distant
 driver to the gate, and one channel buffer clock fed that way arrived 28.2 ps
-after its registers in a routed layout, over the clock-tree check's 20 ps. A fixed level does not
+after its registers in a routed layout, over the clock-tree check's 20 ps.
+Every gate's buffer is off the tree while the gates are placed one by one,
+and a second search, of up to three rounds, moves each gate that the later
+gates and the drivers' new sizes have left more than 8 ps off its registers,
+with all the others in place. A buffer left on its first net while the others
+were tried had slowed the registers' branch by 21 ps, and two channel buffer
+clocks came 26 ps after their registers once it moved (runs/032).
+The buffer beside the gate keeps the gate's clock pin off the tree net's
+wire: eight channel buffer gates hung straight on one leaf saw 110.8 ps of
+clock slew at TT. A fixed level does not
 suit both kinds of SRAM: the accumulators' registers sit below the lane
 gates and the channel buffers' below none. Fed two levels above the leaf,
 the SRAM pins arrived up to 40 ps after their registers at SS, and hold
@@ -1431,15 +1454,18 @@ the tree builder clusters each gate's flops apart from the others. With the
 clustering limit, the tree grew from 1,740 to 2,145 cells (325 um2), and the
 layout reached 66.0%, the edge of the utilization rule. Leaves of up to 40
 sinks (``CTS_CLUSTER_SIZE``) bring the tree to 1,793 cells (271 um2) and
-the layout to 65.9%. A tree net that then feeds three SRAM gates or more
-gets a BUFx12, and one that feeds five or more a BUFx16f, since six channel
-buffer gates on one BUFx6f saw up to 70 ps of clock slew at TT and seven on
-one BUFx12 saw 61.9 ps. Fed from one buffer above their fill gates' leaves,
-17 bank copy gates once hung on one net up to 48 um from its BUFx12 and saw
-65.9 ps, so a net with more than eight copy gates gets a BUFx16f. Moving
-those gates to a copy of the driver instead took load off the fill gates'
-branch, which then arrived earlier, and cost 318 hold cells on the copy
-paths.
+the layout to 65.9%. The tree builder still takes the lane registers'
+fanout limit of 24 as its largest cluster, and lifting that limit for it
+gave 655 more hold cells and 81 ps of clock slew (runs/032), so the limit
+stays. A tree net that then feeds the buffers of three SRAM gates or more
+gets a BUFx12, and one that feeds five or more a BUFx16f. Fed from one buffer
+above their fill gates' leaves, 30 bank copy gates once hung on one net
+spread over the product buffer and saw up to 80 ps of clock slew at TT under
+a BUFx16f, and seven under a tree buffer saw 60.5 ps. A net with more than
+four copy gates therefore has them split into groups of four or fewer by
+place, halving the group along its longer side, and each group is fed from a
+copy of the net's driver placed among it and hung on the driver's own input. The copy gates stay one buffer ahead of
+their fill gates, and the copy paths take no hold cell (runs/032).
 
 The scan chains take the clock leaves of each window of 21.6 um along a
 band from the latest arrival to the earliest (``SCAN_LEAF_WINDOW``). In the
@@ -1503,6 +1529,44 @@ cells take 45.2 mW, 14.0% below release 2.0's 52.6 mW. The layout reads
 14.25% of the cells and 0 router and DRC violations. Fewer endpoints lie
 near zero setup slack at 626.001 ps than in release 2.0 (runs/031).
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 mends the AXI4-Lite slave's order of transactions (interface
+description, Order). Release 2.1 took a read address on every edge with no
+response outstanding, so a master that kept ``arvalid`` at 1 held a
+complete write back for as long as its reads went on. Once a read has gone
+ahead of a complete write, the slave now holds ``arready`` at 0 until that
+write has been carried out. That takes one flop in the AXI4-Lite unit, and
+the rest of the function, the ports, pins, outline, clocks and limits are
+release 2.1's.
+
+The RTL was frozen at 8f39a8e. The 63% rule on its netlist, synthesized at
+626.001 ps with the spare groups counted, asks for a 220.473 um square
+before rounding, 0.153 um over release 2.0's 220.320 um, and the outline is
+kept, at 63.1% of the core by the rule's estimate, so that the pins and the
+abstract stay release 2.0's. The new netlist moved every cell, and the
+first layout with release 2.1's scripts read 66.6% of the L core and 110.8
+ps of clock slew at a channel buffer gate. The scan enable tree, the bank
+copy gates and the SRAM gate feeds are therefore laid out as the sections
+Routing and cells, Clock trees and Layout of the gates give, and the layout
+reads 65.8% (runs/032).
+
+================================  =============  =============  =============  =============
+ Figure                            2.1, base      2.2, base      2.1, faster    2.2, faster
+================================  =============  =============  =============  =============
+ Power                             74.9 mW        75.3 mW        79.7 mW        80.2 mW
+ Standard cells                    41.8 mW        42.2 mW        45.2 mW        45.7 mW
+ Static IR drop, VDD and VSS       1.44%, 1.28%   1.44%, 1.28%   1.52%, 1.36%   1.52%, 1.35%
+ Setup at SS                       +71.4 ps       +75.1 ps       +19.2 ps       +22.9 ps
+ Hold at FF                        +9.7 ps        +10.5 ps       +9.7 ps        +10.5 ps
+ Endpoints within 10, 25, 50 ps    none within    none within    0, 9, 636      0, 8, 431
+                                   60 ps          60 ps
+================================  =============  =============  =============  =============
+
+The layout holds 15,738.0 um2 of cells, 2,575 hold cells, none on the bank
+copy, SLVT on 14.77% of the cells, and 0 router and DRC violations.
+
 Sign-off
 --------
 
@@ -1520,6 +1584,8 @@ simulation, the spare cells and the revision field's tie pairs, and a
 read-back of the hand-off views. The macros' Liberty views are typical only,
 so every figure that rests on them is an estimate.
 
+Release 2.2's whole sign-off is recorded in runs/032, and release 2.1's in
+runs/031.
 Release 2.0's whole sign-off is recorded in runs/027, and its release run on
 a fresh clone in runs/028. Runs/025 and runs/026 record the first layout,
 which missed the utilization bound.

@@ -12,41 +12,40 @@ tpmi_sel_1597). The SoC carries four instances, one per carrier.
 
 <img src="runs/layout.png" alt="Routed layout coloured by unit" width="360">
 
-The picture shows the routed layout of release 2.1 (runs/031) with its cells
+The picture shows the routed layout of release 2.2 (runs/032) with its cells
 coloured by unit: the channel buffers and front end in the left column, the
 product buffer at the inner corner of the L, and the two lanes with their
 accumulators along the bottom edge. runs/layout_units.png is a larger copy.
 
-Release 2.1 is signed off and replaces release 2.0 (commit 4c5b0f8,
-runs/028) as the hand-off once its release run on a fresh clone has been
-made. It keeps release 2.0's function, ports, outline, clocks and limits, and takes power out: every SRAM clock pin has a clock
-gate of its own, opened by that port's accesses, and the divider, the Gram
-MAC and the product buffer's column terms take their clock through gates
-that open only while they work (specification, Power). It draws 74.9 mW at
-1474.56 MHz and 79.7 mW at 1597.44 MHz on the sustained workload, against
-128.9 mW and 138.2 mW for release 2.0, and `make signoff
+Release 2.2 is signed off and replaces release 2.1 (commit 8e3bfd8,
+runs/031) as the hand-off. It mends the AXI4-Lite slave's order of
+transactions: a write is now carried out behind at most one read, also
+when the master keeps a read address valid on every edge, where release 2.1
+held the write back for as long as the reads went on (interface
+description, Order). It keeps release 2.1's other function, its ports,
+pins, outline, clocks and limits, on a new layout. `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both configurations on one
-layout, with every own check passing (runs/031). The pins stand where
-release 2.0 put them. The figures below are from runs/031 unless the last
-column names another run.
+layout, with every own check passing (runs/032). Its release run on a fresh
+clone has not been made yet (What is open). The figures below are from
+runs/032 unless the last column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
 |---|---|---|---|---|
-| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +71.4 ps at SS, hold +9.7 ps at FF, in both modes | setup +19.2 ps at SS, hold +9.7 ps at FF, in both modes | runs/031 |
-| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 331.1 ps and 332.4 ps at SS, gap 1.4 ps (limit 20) | the same trees | runs/031 (own check) |
-| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 16.8 ps (limit 33.9) | met, port register skew 16.8 ps (limit 31.3) | runs/031 |
-| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/031 (bench) |
+| Core clock | 1474.56 MHz (678.168 ps) or 1597.44 MHz (626.001 ps) at SS, 5% OCV | setup +75.1 ps at SS, hold +10.5 ps at FF, in both modes | setup +22.9 ps at SS, hold +10.5 ps at FF, in both modes | runs/032 |
+| Config clock | `clk` / 2, in phase (737.28 or 798.72 MHz) | trees 304.8 ps and 307.2 ps at SS, gap 2.4 ps (limit 20) | the same trees | runs/032 (own check) |
+| Port budgets | 270, 340 and 610 ps from the mean arrival | met, port register skew 26.3 ps (limit 33.9) | met, port register skew 26.3 ps (limit 31.3) | runs/032 |
+| Throughput | at most 13,000 cycles a UE with two lanes | 12,544 cycles (8.51 us) | 12,544 cycles (7.85 us) | runs/032 (bench) |
 | Lanes | 2 to 4 | 2 | 2 | runs/001 |
-| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/031 (own check) |
-| Cells | about 82,000 placed | 87,973 synthesized, 97,110 placed and 816 spares, none in use | one layout | runs/031 |
-| Utilization | 63% at RTL freeze | 65.8% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/031 (own check) |
-| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/031 |
-| SLVT share | at most 28% of cells | 14.25% (13,955 of 97,926) | one layout | runs/031 (own check) |
-| Static IR drop | at most 3% per rail | 1.44% on VDD, 1.28% on VSS (estimate) | 1.52%, 1.36% (estimate) | runs/031 |
-| Lane register fanout | at most 24 loads after routing | 24 in the lanes, 6 on the broadcast registers | one layout | runs/031 (own check) |
-| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/031 |
-| Power | at most 95.0 mW at 1474.56 MHz and 102.0 mW at 1597.44 MHz on the sustained workload (release 2.1) | 74.9 mW (estimate) | 79.7 mW (estimate) | runs/031 |
-| Standard-cell power | at most 46.1 mW and 50.0 mW, 5% below release 2.0 (release 2.1) | 41.8 mW (estimate) | 45.2 mW (estimate) | runs/031 (own check) |
+| Hypothesis pipeline | at most 18 cycles, score add one cycle | 17 cycles from the broadcast to the score write on the RTL and on the routed netlist, both lanes | 17 cycles, the same run at 0.626001 ns | runs/032 (own check) |
+| Cells | about 82,000 placed | 88,338 synthesized, 96,409 placed and 816 spares, none in use | one layout | runs/032 |
+| Utilization | 63% at RTL freeze | 65.8% routed with the spares, within the own check's 63% +- 3 points | one layout | runs/032 (own check) |
+| Die area | at most 52,324 um2 | 48,541 um2 (220.320 x 220.320 um) | one layout | runs/032 |
+| SLVT share | at most 28% of cells | 14.77% (14,362 of 97,225) | one layout | runs/032 (own check) |
+| Static IR drop | at most 3% per rail | 1.44% on VDD, 1.28% on VSS (estimate) | 1.52%, 1.35% (estimate) | runs/032 |
+| Lane register fanout | at most 24 loads after routing | 23 in the lanes, 7 on the broadcast registers | one layout | runs/032 (own check) |
+| DRC, LVS | no error beyond a stock block's | 0 router and 0 DRC violations, LVS clean | one layout | runs/032 |
+| Power | at most 95.0 mW at 1474.56 MHz and 102.0 mW at 1597.44 MHz on the sustained workload (release 2.1) | 75.3 mW (estimate) | 80.2 mW (estimate) | runs/032 |
+| Standard-cell power | at most 46.1 mW and 50.0 mW, 5% below release 2.0 (release 2.1) | 42.2 mW (estimate) | 45.7 mW (estimate) | runs/032 (own check) |
 
 Figures that rest on the typical-only SRAM views (the IR drop, power and
 every path through an SRAM) are estimates.
@@ -78,30 +77,34 @@ instead of 15, which took the first layout's routed utilization from
 pin on its port's accesses and three pipelines that release 2.0 clocked on
 every cycle, extracts the routed stages as sign-off does, and draws 42% less
 power at both grades on release 2.0's outline and pins (specification,
-Power, and runs/029 to runs/031).
+Power, and runs/029 to runs/031). Release 2.2 carries a write out behind at
+most one read when the AXI4-Lite master keeps a read address valid, and is
+laid out again with a scan enable tree built by place, bank copy gate nets
+split into groups of four and a buffer of its own at each SRAM clock gate
+(runs/032).
 
-| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run | Release 2.1 | Run |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 | 87,973 | runs/031 |
-| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 | 97,110 | runs/031 |
-| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 | 15,734.7 um2 | runs/031 |
-| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 | 48,541 um2 (220.320 x 220.320 um) | runs/031 |
-| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 | 65.8% | runs/031 |
-| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 | 74.9 mW | runs/031 |
-| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 | 79.7 mW | runs/031 |
-| Standard-cell power at 1474.56 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 48.6 mW | runs/027 | 41.8 mW | runs/031 |
-| Standard-cell power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 52.6 mW | runs/027 | 45.2 mW | runs/031 |
-| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 | +71.4 ps | runs/031 |
-| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 | +19.2 ps | runs/031 |
-| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 | +9.7 ps | runs/031 |
-| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 | 12,544 | runs/031 |
-| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 | 816 | runs/031 |
-| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 | 2,754, 0 | runs/031 |
-| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 | 0x02 | runs/031 |
-| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 | gated SRAM clocks and pipelines, extraction as sign-off's, release 2.0's pin map | runs/031 |
-| Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- | -- | -- |
-| Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- | -- | -- |
-| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 | all | runs/031 |
+| Figure | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run | Release 1.4 | Run | Release 2.0 | Run | Release 2.1 | Run | Release 2.2 | Run |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Synthesized cells | 102,758 | runs/013 | 82,537 | runs/016 | 82,537 | runs/018 | 82,487 | runs/020 | 82,487, the patched RTL 82,353 for equivalence only | runs/022 | 87,708 | runs/027 | 87,973 | runs/031 | 88,338 | runs/032 |
+| Placed cells, spares aside | 112,376 | runs/013 | 96,132 | runs/016 | 92,822 | runs/018 | 93,520 | runs/020 | 93,520 | runs/022 | 96,856 | runs/027 | 97,110 | runs/031 | 96,409 | runs/032 |
+| Cell area | 17,315.1 um2 | runs/013 | 15,296.1 um2 | runs/016 | 15,158.0 um2 | runs/018 | 15,295.9 um2 | runs/020 | 15,295.9 um2 | runs/022 | 15,728.5 um2 | runs/027 | 15,734.7 um2 | runs/031 | 15,738.0 um2 | runs/032 |
+| Die area | 52,324 um2 (228.528 x 228.960 um) | runs/013 | 47,311 um2 (216.864 x 218.160 um) | runs/016 | 47,311 um2 | runs/018 | 47,500 um2 (217.728 x 218.160 um) | runs/020 | 47,500 um2 | runs/022 | 48,541 um2 (220.320 x 220.320 um) | runs/027 | 48,541 um2 (220.320 x 220.320 um) | runs/031 | 48,541 um2 (220.320 x 220.320 um) | runs/032 |
+| Utilization, routed | 65.1% | runs/013 | 66.0% | runs/016 | 65.6% | runs/018 | 65.7% | runs/020 | 65.7% | runs/022 | 65.8% | runs/027 | 65.8% | runs/031 | 65.8% | runs/032 |
+| Power at 1474.56 MHz | 154.8 mW | runs/013 | 125.9 mW | runs/016 | 127.7 mW | runs/018 | 128.1 mW | runs/020 | 128.1 mW | runs/022 | 128.9 mW | runs/027 | 74.9 mW | runs/031 | 75.3 mW | runs/032 |
+| Power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 138.2 mW | runs/027 | 79.7 mW | runs/031 | 80.2 mW | runs/032 |
+| Standard-cell power at 1474.56 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 48.6 mW | runs/027 | 41.8 mW | runs/031 | 42.2 mW | runs/032 |
+| Standard-cell power at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | 52.6 mW | runs/027 | 45.2 mW | runs/031 | 45.7 mW | runs/032 |
+| Worst setup slack, SS, at 1474.56 MHz | +31.7 ps | runs/013 | +23.4 ps | runs/016 | +13.0 ps | runs/018 | +22.6 ps | runs/020 | +22.6 ps | runs/022 | +66.7 ps | runs/027 | +71.4 ps | runs/031 | +75.1 ps | runs/032 |
+| Worst setup slack, SS, at 1597.44 MHz | -- | -- | -- | -- | -- | -- | -- | -- | -- | -- | +14.5 ps | runs/027 | +19.2 ps | runs/031 | +22.9 ps | runs/032 |
+| Worst hold slack, FF | +10.3 ps | runs/013 | +12.7 ps | runs/016 | +13.2 ps | runs/018 | +7.3 ps | runs/020 | +6.9 ps | runs/022 | +6.8 ps | runs/027 | +9.7 ps | runs/031 | +10.5 ps | runs/032 |
+| Cycles a UE | 12,544 | runs/013 | 12,544 | runs/016 | 12,544 | runs/018 | 12,544 | runs/020 | 12,544 | runs/022 | 12,544 | runs/027 | 12,544 | runs/031 | 12,544 | runs/032 |
+| Spare cells | -- | -- | -- | -- | -- | -- | 816 | runs/020 | 816, 6 in use | runs/022 | 816 | runs/027 | 816 | runs/031 | 816 | runs/032 |
+| Hold cells, on the bank copy | -- | -- | 6,718, about 2,000 | runs/016 | 2,994, 0 (exception) | runs/018 | 3,763, 0 | runs/020 | 3,763, 0 | runs/022 | 2,781, 0 | runs/027 | 2,754, 0 | runs/031 | 2,575, 0 | runs/032 |
+| Version field (`ID` bits 15:8) | -- | -- | -- | -- | -- | -- | 0x01 | runs/020 | 0x02 | runs/022 | 0x02 | runs/027 | 0x02 | runs/031 | 0x02 | runs/032 |
+| Change | first release | runs/013 | area recovery | runs/016 | bank copy exception | runs/018 | copy gates, spares, version field | runs/020 | SLVERR for writes to no writable register, in metal | runs/022 | release 1.4's function in the RTL, closed at 626 ps, new outline, hold repair margin 10 ps | runs/027 | gated SRAM clocks and pipelines, extraction as sign-off's, release 2.0's pin map | runs/031 | AXI4-Lite write behind at most one read, scan enable tree by place, copy gate groups of four, own buffer at each SRAM gate | runs/032 |
+| Spares used | -- | -- | -- | -- | -- | -- | -- | -- | 6 of group axil 0 (AO22, 2 NAND2, 2 NOR2, AOI21) | runs/022 | -- | -- | -- | -- | -- | -- |
+| Nets rerouted | -- | -- | -- | -- | -- | -- | -- | -- | 22 | runs/022 | -- | -- | -- | -- | -- | -- |
+| Layers changed | all | runs/013 | all | runs/016 | all | runs/018 | all | runs/020 | M1 to M5, V1 to V4 | runs/022 | all | runs/027 | all | runs/031 | all | runs/032 |
 
 Each release builds from its own commit. In a fresh clone of this
 repository run, for example for release 1.0:
@@ -118,16 +121,27 @@ and writes release 1.4's views into build/tpmi_sel_eco1/views (runs/023).
 Release 1.4's base can't be rebuilt from a later commit, since its RTL and
 scripts have changed. Release 2.0 is commit 4c5b0f8 and builds with `make
 gds` (runs/028); its first layout, built from f9ce817, missed the
-utilization check (runs/025, runs/026). Release 2.1 builds with `make gds`
-from this commit's tree (runs/031). Its first layout, of 762a4bf, had the
-pins at new positions (runs/030).
+utilization check (runs/025, runs/026). Release 2.1 is commit 8e3bfd8 and
+builds with `make gds` (runs/031); its first layout, of 762a4bf, had the
+pins at new positions (runs/030), and it had no release run on a fresh
+clone. Release 2.2 is commit 16260b8 and builds with `make gds`
+(runs/032).
 
 What is open:
 
-- Release 2.1 has not yet been signed off with `make signoff
-  SIGNOFF_ARGS=--release` on a fresh clone of its commit; runs/031 is the
-  whole sign-off of the working build, recorded with `--record`. Until that
-  run is made, release 2.0 (4c5b0f8) stays the hand-off.
+- Release 2.2 has not yet been signed off with `make signoff
+  SIGNOFF_ARGS=--release` on a fresh clone of 16260b8; runs/032 is the
+  whole sign-off of the working build, recorded with `--record`.
+- The utilization reads 65.8%, and the layouts of release 2.2's RTL on the
+  way read 65.8% to 66.6% against the own check's bound of 66.0%, so a new
+  layout can miss the bound by chance (runs/032).
+- The 63% rule on release 2.2's netlist, with the spare groups counted, asks
+  for a 220.473 um square before rounding, 0.153 um over release 2.0's
+  outline, which release 2.2 keeps so that the pins and abstract stay
+  release 2.0's (63.1% of the core at the RTL freeze).
+- The SRAM clock feeds are chosen on placement wires, and the flow does not
+  correct them after routing. The routed layout reads -15.1 to +14.8 ps
+  against the clock-tree check's 20 ps (runs/032).
 - The SRAM clock power is the kit's model, 1.345 pJ on every edge that
   reaches the pin; a production macro spends less on its clock, so the
   saving of the SRAM gates is an estimate (specification, Power).
@@ -135,14 +149,6 @@ What is open:
   1,000. Ordering the leaves by arrival took 336 out in a trial, but most of
   the rest come from OCV on the leaf buffers and the repair's margin, not
   from skew (runs/029).
-- The clock tree's mean insertion delay at SS rose from 302.6 ps (runs/030)
-  to 331.1 ps with release 2.0's pins. The two trees still lie within
-  1.4 ps of each other, and the port budgets count from the mean, so
-  nothing fails, but the cause was not traced (runs/031).
-- The flow's choice of a net for each SRAM clock gate is checked on
-  placement wires. On routed wires one gate once arrived 28.2 ps after its
-  registers (runs/031). The clock-tree check catches such a case, but the
-  flow does not correct it.
 - The Gram MAC's launch and capture registers still hang on subtrees that
   part near the root, and three tries at a subtree of their own were worse
   than the tree builder's tree (runs/024). The MAC meets both grades by
@@ -165,16 +171,17 @@ What is open:
   the block at the top.
 - With `LANES` = 4, release 1.1's RTL synthesized to 116,528 cells, above
   the 110,000 at which the sign-off run fits one level (specification, Lane
-  count). Release 2.1's RTL was not synthesized with four lanes.
+  count). Release 2.2's RTL was not synthesized with four lanes.
 
 ## Hand-off
 
-Release 2.1's views are the hand-off once its release run is made. `make views` builds them from the
+Release 2.2's views are the hand-off. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
-2.1 changes for you. runs/031 gives the checksums of release 2.1's views,
-and runs/028 those of release 2.0 from two builds of its commit, which are
-equal, since the GDS holds no write time (runs/023 gives those of 1.4,
+2.2 changes for you. runs/032 gives the checksums of release 2.2's views,
+runs/031 those of release 2.1, and runs/028 those of release 2.0 from two
+builds of its commit, which are equal, since the GDS holds no write time
+(runs/023 gives those of 1.4,
 runs/021 of 1.3, runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
 
 | View | File |
@@ -189,6 +196,12 @@ runs/021 of 1.3, runs/019 of 1.2, runs/017 of 1.1 and runs/013 of 1.0).
 | Lane count | `lanes.txt` (`LANES 2`) |
 
 ## RTL freeze
+
+The RTL of release 2.2 was frozen at 8f39a8e. The 63% rule on its netlist,
+synthesized at 626.001 ps with the spare groups counted, asks for a 220.473
+um square before rounding, 0.153 um over release 2.0's 220.320 um. Release
+2.2 keeps release 2.0's outline and pins, at 63.1% of the core by the
+rule's estimate (specification, Release 2.2).
 
 The RTL of release 2.1 was frozen at f240b7a. The 63% rule on its netlist,
 synthesized at 626.001 ps with the spare groups counted, asks for a 220.285
@@ -236,7 +249,7 @@ stage at the grade's period (`GRADE_STAGE`, and `GRADE_SPEF=placement` or
 the spare cells (runs/layout_spares.png), and `make copy-clocks` reports the
 clock arrivals and hold of the product buffer's bank copy. `make signoff`
 runs the sign-off command on tpmi_sel and on tpmi_sel_1597, one after the
-other, then the own checks (1 h 49 min in runs/028; `SIGNOFF_ARGS=--record` writes the
+other, then the own checks (1 h 47 min in runs/032; `SIGNOFF_ARGS=--record` writes the
 figures to runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the
 release bars).
 
@@ -262,7 +275,8 @@ base grade's.
 | Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage of tpmi_sel | 6.6 min |
 | Sign-off, faster grade | `ci-signoff-1597` | Lock, design and bench of tpmi_sel_1597 | 55 s |
 | Layout | `ci-flow` | The flow at full size through routing and GDS, at 626.001 ps | 3.3 min |
-| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no router violation, and slack at both corners at 626.001 ps unless signoff/pending lists it | 6 s |
+| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no violation in the final database's rule check, and slack at both corners at 626.001 ps unless signoff/pending lists it | 6 s |
+| Flow check fails | `check-flow-fails` | The flow check rejects the final stage when four cells are moved off their wires, when its rule check holds a line it can't read, and when the rule check is missing | 12 s |
 | Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 36 s |
 | Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.8 min |
 | Floorplan | `check-floorplan` | Utilization over the L-shaped core, the notch, pin sides, macros, keep-outs, scan chains, routing layers and lane density | 1 s |
