@@ -231,7 +231,7 @@ Verilator, Python 3 and the team's synthesis, place-and-route, simulation
 and equivalence tools. tools/README.rst names them and the step each one
 runs.
 
-    make gds          # the layout, closed at 626.001 ps (about five minutes on eight threads)
+    make gds          # the layout, closed at 626.001 ps (about seven minutes on eight threads)
     make views        # the hand-off views, with the constraints of both grades
     make views-check  # read the views back
     make signoff      # layout, views, both sign-off configurations and the own checks
@@ -262,7 +262,7 @@ Run every test with:
 CI runs the same command through `.ci/run` in a fresh clone. The script
 installs any missing Debian package, checks that the tools are on the path
 and calls `make ci`. Every step runs even after one fails, the target fails
-at the end, and the summary goes to build/ci/summary.txt. A clean run of commit 4c5b0f8 passed all nine steps in 14.4 minutes on 15 cores, beside a release run on the same machine, and the times below are from that run. CI builds
+at the end, and the summary goes to build/ci/summary.txt. A clean run of commit f9a35f2 passed all ten steps in 16.4 minutes on 15 cores, beside a release run on the same machine, and the times below are from that run. CI builds
 the layout but signs it off at neither grade: the whole sign-off runs
 outside CI, in `make signoff`. The faster grade's configuration reads the
 same RTL, bench and runs as the base grade's, so CI runs its lock, design
@@ -271,16 +271,16 @@ base grade's.
 
 | Step | Target | What it checks | Time |
 |---|---|---|---|
-| Model | `ci-model` | The reference model's self-test | 4 s |
+| Model | `ci-model` | The reference model's self-test | 2 s |
 | Sign-off, sources | `ci-signoff` | Lock, design, bench, mutants and coverage of tpmi_sel | 6.6 min |
-| Sign-off, faster grade | `ci-signoff-1597` | Lock, design and bench of tpmi_sel_1597 | 55 s |
-| Layout | `ci-flow` | The flow at full size through routing and GDS, at 626.001 ps | 3.3 min |
-| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no violation in the final database's rule check, and slack at both corners at 626.001 ps unless signoff/pending lists it | 6 s |
-| Flow check fails | `check-flow-fails` | The flow check rejects the final stage when four cells are moved off their wires, when its rule check holds a line it can't read, and when the rule check is missing | 12 s |
-| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 36 s |
+| Sign-off, faster grade | `ci-signoff-1597` | Lock, design and bench of tpmi_sel_1597 | 51 s |
+| Layout | `ci-flow` | The flow at full size through routing and GDS, at 626.001 ps | 5.2 min |
+| Flow check | `check-flow` | Constraints that match, no unconstrained endpoint in either mode, legal macros, connected supplies, no unrouted net, no violation in the final database's rule check, and slack at both corners at 626.001 ps unless signoff/pending lists it | 7 s |
+| Flow check fails | `check-flow-fails` | The flow check rejects the final stage when four cells are moved off their wires, when its rule check holds a line it can't read, and when the rule check is missing | 11 s |
+| Equivalence | `equiv` | The routed netlist against the RTL from both resets, in mission mode, with X in the RTL free | 35 s |
 | Early sign-off | `ci-early` | Constraints and taps on the placed DEF | 2.8 min |
 | Floorplan | `check-floorplan` | Utilization over the L-shaped core, the notch, pin sides, macros, keep-outs, scan chains, routing layers and lane density | 1 s |
-| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 2 s |
+| Floorplan check fails | `check-floorplan-fails` | The floorplan check rejects a layout with a pin on the notch's edge and an accumulator in the notch | 1 s |
 
 `make equiv-steps` proves the same in two steps, the synthesized netlist
 against the RTL and the routed netlist against the synthesized one register
