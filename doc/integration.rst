@@ -486,7 +486,9 @@ grade has its own constraints.
                                layout, its SPEF and the SS libraries alone
  ``tpmi_sel_fast.lib``         The same at FF
  ``tpmi_sel.v``                Routed netlist with the scan chains stitched
- ``tpmi_sel.spef``             Parasitics of the routed layout, a copy of ``final.spef``
+ ``tpmi_sel.spef``             Parasitics of the routed layout, a copy of ``final.spef``.
+                               Its ``*DATE`` line holds the time of extraction, so two
+                               builds of one commit differ in that line alone
  ``tpmi_sel_func.sdc``         Mission-mode constraints at 1474.56 MHz, with the port
                                budgets referred to a register at the mean clock arrival
  ``tpmi_sel_shift.sdc``        Shift-mode constraints of that grade, written the same way
@@ -542,11 +544,9 @@ of 2 ps (runs/032).
 What is open
 ------------
 
-Release 2.2 is signed off at both grades on one layout (runs/032). These
-points remain open:
+Release 2.2 is signed off at both grades on one layout (runs/032), and its
+release run on a fresh clone is runs/033. These points remain open:
 
-* Release 2.2 has not yet had its release run with the release bars on a
-  fresh clone of its commit. Release 2.0's is runs/028.
 * One mutant of the sign-off's draw and one of its control draw survive,
   although a unit or lane test fails on each (tb/README.rst).
 * The SRAM views are typical only. The power, the IR drop and the slack of

@@ -1584,8 +1584,8 @@ simulation, the spare cells and the revision field's tie pairs, and a
 read-back of the hand-off views. The macros' Liberty views are typical only,
 so every figure that rests on them is an estimate.
 
-Release 2.2's whole sign-off is recorded in runs/032, and release 2.1's in
-runs/031.
+Release 2.2's whole sign-off is recorded in runs/032, its release run on a
+fresh clone in runs/033, and release 2.1's whole sign-off in runs/031.
 Release 2.0's whole sign-off is recorded in runs/027, and its release run on
 a fresh clone in runs/028. Runs/025 and runs/026 record the first layout,
 which missed the utilization bound.

@@ -281,4 +281,5 @@ final DEF:
  final.def                  e9d3c5841a5c6cd00c6d258e4ae4a624a4b286ccfb830c1d4d3026b05bd8ed37
 ==========================  ================================================================
 
-Not run here: a scan capture pattern, and the release run on a fresh clone.
+Not run here: a scan capture pattern. The release run on a fresh clone is
+runs/033.

@@ -44,6 +44,7 @@ folder.
  31     sign-off, whole      2, 87,973      +19.2       0           +9.7        0           0        22,476     031-release-2.1-pins-signoff.rst
  32     final (routed)       2, 88,338      +18.6       0           +10.3       0           0        22,750     032-release-2.2-signoff.rst
  32     sign-off, whole      2, 88,338      +22.9       0           +10.5       0           0        22,480     032-release-2.2-signoff.rst
+ 33     sign-off, release    2, 88,338      +22.9       0           +10.5       0           0        22,480     033-release-2.2-release-run.rst
 =====  ===================  =============  ==========  ==========  ==========  ==========  =======  =========  ==============================
 
 Rows marked * count placed cells (taps, fill and repair buffers aside, as sign-off counts them); the others count synthesized cells. Area is cells and macros. Runs 22 and 23 are the metal change of release 1.4 on release 1.3's layout, whose synthesized count is that of the patched RTL, the equivalence reference. From run 24 on, WNS is at the faster grade's 626.001 ps: the first row of run 24 times release 1.4's layout at that period, the second row is the first layout at 626 ps (area marked * is the flow's design area), run 25 gives +67.2 ps at the base grade, and run 27 +66.7 ps. Run 29 gives the best trial layout of the power recovery (r27), timed by sign-off, run 30 +67.7 ps at the base grade, and run 31, on release 2.0's pins, +71.4 ps. The first row of run 32 is the first layout of release 2.2's RTL with release 2.1's scripts, which failed the utilization and clock-tree checks, and the second row is the signed-off layout, +75.1 ps at the base grade.

@@ -25,9 +25,9 @@ held the write back for as long as the reads went on (interface
 description, Order). It keeps release 2.1's other function, its ports,
 pins, outline, clocks and limits, on a new layout. `make signoff
 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for both configurations on one
-layout, with every own check passing (runs/032). Its release run on a fresh
-clone has not been made yet (What is open). The figures below are from
-runs/032 unless the last column names another run.
+layout, with every own check passing (runs/032), and the release run on a
+fresh clone of commit 16260b8 passed too (runs/033). The figures below are
+from runs/032 unless the last column names another run.
 
 | Target | Specification | 1474.56 MHz (tpmi_sel) | 1597.44 MHz (tpmi_sel_1597) | Run |
 |---|---|---|---|---|
@@ -124,14 +124,11 @@ gds` (runs/028); its first layout, built from f9ce817, missed the
 utilization check (runs/025, runs/026). Release 2.1 is commit 8e3bfd8 and
 builds with `make gds` (runs/031); its first layout, of 762a4bf, had the
 pins at new positions (runs/030), and it had no release run on a fresh
-clone. Release 2.2 is commit 16260b8 and builds with `make gds`
-(runs/032).
+clone. Release 2.2 is commit 16260b8, builds with `make gds` (runs/032) and
+was signed off with the release bars on a fresh clone (runs/033).
 
 What is open:
 
-- Release 2.2 has not yet been signed off with `make signoff
-  SIGNOFF_ARGS=--release` on a fresh clone of 16260b8; runs/032 is the
-  whole sign-off of the working build, recorded with `--record`.
 - The utilization reads 65.8%, and the layouts of release 2.2's RTL on the
   way read 65.8% to 66.6% against the own check's bound of 66.0%, so a new
   layout can miss the bound by chance (runs/032).
@@ -179,6 +176,8 @@ Release 2.2's views are the hand-off. `make views` builds them from the
 final database into build/tpmi_sel/views, and `make views-check` reads them
 back. doc/integration.rst is the integrator's guide and says what release
 2.2 changes for you. runs/032 gives the checksums of release 2.2's views,
+which the release run on a fresh clone rebuilt to the byte but for the
+SPEF's date line (runs/033),
 runs/031 those of release 2.1, and runs/028 those of release 2.0 from two
 builds of its commit, which are equal, since the GDS holds no write time
 (runs/023 gives those of 1.4,
